@@ -1,0 +1,399 @@
+.. ============================================================================
+.. specification.rst
+.. Function, structure and physical plan of Meaux-SIE
+.. ============================================================================
+
+==========================
+Meaux-SIE specification
+==========================
+
+1 Design
+========
+
+Meaux-SIE estimates the coupling from each of the 32 transmit chains of a
+32T32R radio unit into each of its 32 receive chains, over 8 delay taps. Each
+transmit chain adds a pilot about 30 dB below its signal: a PN scramble common
+to all chains, times a length-32 Walsh cover unique to the chain. The block
+correlates every receive antenna against the pilots and returns 8,192
+complex coefficients per estimation period on a valid/ready stream to the
+canceller. It is built in ASAP7 for a core clock of 1.125 GHz (888 ps).
+
+The block has two levels. The lane partition ``sie_lane`` receives four
+antennas, crosses them into the core clock and folds and transforms them. It
+is hardened once and placed eight times. The top level ``sie_top`` holds the
+code generator, eight accumulator banks, the solver, the coefficient store,
+the stream and the configuration port. Ports and registers are given in the
+interface document of this block (Meaux-SIE interface).
+
+.. table:: Main figures
+
+   ===========================  ===================================================
+   Figure                       Value
+   ===========================  ===================================================
+   Couplings                    32 tx x 32 rx x 8 taps = 8,192 complex
+   Receive input                8 lanes x 4 antennas, 16-bit I/Q at 491.52 Msps
+   Window                       256 samples = 8 code periods = 586.4 core cycles
+   Streams per lane             4 antennas x 8 taps = 32, S folded per window
+   S                            4 (``sie_pkg::STREAMS``)
+   Sweep                        ceil(32/S) windows, 8 at S = 4 (4,691 cycles)
+   Estimation period            M sweeps, M = 2 to 128
+   Memories                     12 fakeram7_256x256: 8 banks, 4 coefficient store
+   ===========================  ===================================================
+
+2 Function
+==========
+
+2.1 Pilot code
+--------------
+
+The PN register is 15 bits wide with the polynomial x^15 + x^14 + 1. One step
+shifts it left by one and enters bit 14 XOR bit 13 at bit 0. The chip of a
+step is bit 14 before the step, and chip 0 stands for +1 and chip 1 for -1.
+At chip 0 of a slot the register holds SEED, and it steps once per sample.
+PN(n) is the chip of sample n of the slot, counted from chip 0. The pilot of
+transmit chain t is PN(n) W_t(n mod 32), with the Walsh function
+W_t(k) = (-1)^popcount(t AND k) in natural (Hadamard) order.
+
+2.2 Fold and transform
+----------------------
+
+Stream s of a lane is antenna a = s[4:3] at tap d = s[2:0]. For a window of
+the slot that starts at sample 256j, its bin k (0 to 31) holds, separately
+for I and Q,
+
+   B[k] = sum over i = 0 to 255 with (i - d) mod 32 = k of  r_a(256j + i) PN(256j + i - d)
+
+where r_a is antenna a's clamped input. Eight samples meet in each bin, so
+|B| < 2^18 and a bin is 19 bits. The transform gives
+
+   C[t] = sum over k of W_t(k) B[k],  t = 0 to 31
+
+with |C| < 2^23, 24 bits. C[t] is the window's estimate of the coupling of
+transmit chain t into antenna a at tap d, scaled by 256.
+
+2.3 Windows, groups and sweeps
+------------------------------
+
+The windows of a slot are numbered from 0 at chip 0. Window 0 is a guard
+window and is not folded, because its tap history belongs to the previous
+slot. Every later window folds one group of streams: group g holds streams gS
+to min(gS + S, 32) - 1, so the last group is short when S does not divide 32.
+The descriptor carries the first stream and the stream count, and fold slots
+past the count stay idle. A sweep folds groups 0 to ceil(32/S) - 1 in turn,
+and M sweeps make an estimation period. Updates of the first sweep of a
+period carry ``first`` and write their accumulators; those of the last carry
+``last`` and make them final.
+
+A window is kept only if every participating lane folded all of it. A slot
+strobe cuts the window in progress, which is discarded, and its group is
+issued again, so every accumulator receives exactly M updates in a period.
+The period count and group schedule run on across slot restarts.
+
+2.4 Accumulation
+----------------
+
+Each lane's bank holds 1,024 accumulators (32 streams x 32 tx) of 32-bit I
+and Q. A bank word holds four accumulators of one stream, at word = 8 x
+stream + tx[4:2] and slot tx[1:0]; slot j is bits [64j+63 : 64j] with I in
+the upper half. An update with ``first`` writes the sign-extended C, and
+later updates add C. M updates of 24 bits fit in 32 bits for M up to 128.
+
+2.5 Solver and smoothing
+------------------------
+
+Each final accumulator A of a lane whose bank took part in the whole period
+is scaled and smoothed, separately for I and Q:
+
+   x = sat16( (A x gain + R) >>> shift ),  R = 2^(shift-1) for shift > 0, else 0
+
+   c = x                                       for mu = 0 or a lane not loaded
+   c = c + ((x - c + 2^(mu-1)) >>> mu)          otherwise
+
+gain is unsigned, ``>>>`` is an arithmetic shift and sat16 clamps to -32,768
+to 32,767. A lane is not loaded after a core reset or after a period from
+which its bank was left out, and the first period that it completes then
+writes c = x and loads it. With constant x, c settles within 2^(mu-1) LSB of
+x. Coefficients of a lane left out of a period are not rewritten, and STALE
+names that lane for the frame that follows.
+
+3 Units and pipeline
+====================
+
+3.1 Lane
+--------
+
+The lane units are listed below in data-flow order.
+
+.. table:: Lane units
+
+   ===============  ===========  =====================================================
+   Unit             Clock        Function
+   ===============  ===========  =====================================================
+   rx_capture       rx_clk       input register of the bus and valid, -32,768 clamp
+   rx_fifo          both         asynchronous FIFO, 8 entries, Gray pointers
+   chip_expander    core_clk     PN register of the window and 7 chips of history
+   descrambler      core_clk     each fold slot's sample times PN(n - d)
+   fold             core_clk     two bin sets of S x 32 complex bins, used in turn
+   wht              core_clk     serial 32-point transform, one result per two cycles
+   dump             core_clk     update port, verdict and first/last flags
+   lane_reset       both         reset synchronizers and the two-sided hold
+   ===============  ===========  =====================================================
+
+The core side pops a sample in every cycle in which the FIFO is not empty,
+so it can take one sample a cycle after a stall. The bins of each fold slot
+are a 32-entry circular shift register that rotates once per sample, with the
+adder at its head, so a bin set needs no address decode. After 256 samples
+entry p holds bin (p - d) mod 32. The transform rotates a set d places, reads
+its 32 entries in bin order into a five-stage serial Walsh-Hadamard pipeline
+(delays 16, 8, 4, 2 and 1), and produces C[0] to C[31] in natural order. The
+transform advances only when the dump port can take a result, so it never
+needs a buffer. A set is transformed only after the verdict on its window is
+keep; a discarded set is released at once.
+
+A lane that has taken part since a restart offers 32 x count updates for
+each kept window, stream by stream in fold-slot order and tx from 0 to 31.
+The dump of window w ends well before window w + 1 ends, since 32 x S
+updates at one per two cycles take 256 of the window's 586 cycles at S = 4
+and 320 at S = 5.
+
+3.2 Top
+-------
+
+.. table:: Top units
+
+   ===============  ===========  =====================================================
+   Unit             Clock        Function
+   ===============  ===========  =====================================================
+   code_gen         core_clk     PN state per window, group schedule, pacing, verdicts
+   bank_rmw (x8)    core_clk     read-modify-write pipeline of one bank
+   solver           core_clk     scaling and smoothing into the coefficient store
+   coef_store       core_clk     four macros, lanes 2m and 2m + 1 in macro m
+   coef_stream      core_clk     frame of 2,048 beats per period
+   ahb_regs         hclk         AHB-Lite slave and register file
+   cfg_cdc          both         handshake transfer of configuration and status
+   clk_rst          each         clock muxes for shift mode and reset synchronizers
+   ===============  ===========  =====================================================
+
+code_gen sends the descriptor of window j + 1 once every participating lane
+has flipped ``stat_window`` for the start of window j, about half a window
+before any lane needs it, so no cycle count paces the code. The descriptor of
+window j + 1 carries the verdict on window j - 1, which every participating
+lane has then ended. A lane takes part from a slot restart at which it was
+live and enabled and CTRL.run was set, until it leaves the live state.
+
+On a slot strobe code_gen issues the restart to every lane and, in the same
+cycle, the descriptor of guard window 0 of the new slot with SEED as its PN
+state. That descriptor carries the verdict on the last window that every
+participating lane had ended before the restart and that had no verdict yet;
+every later window is discarded and its group queued to be issued again
+before any new group. The PN state of window j is SEED stepped 256j times.
+
+3.3 Bank schedule
+-----------------
+
+Each bank is one single-port macro with no write mask, so an update reads
+the whole word, adds into one slot and writes the whole word. An update
+registered at the top at edge E0 is read at E1, summed into the sum register
+at E2 and written at E4. Reads fall on odd and writes on even edges of the
+update's pair, and the bank raises ``dump_ready`` only on the read phase, so
+updates are at least two cycles apart. When the next update to the same bank
+reads at E3, before that write, and its word matches, it takes the in-flight
+write word (the held word with the sum merged into its slot) as its held word
+and operand source, whatever the slot (DR-1). The loop through sum register,
+merge, bypass mux, adder and sum register closes in one cycle, and an update
+reaches its word within 4 cycles of arrival.
+
+The solver reads a bank word only at an edge where the bank has no update in
+flight (none registered in the four cycles before) and none is being read, so
+it never delays an update or reads a word with a pending write (DR-13). All
+lanes dump together, so every bank is busy for 64 x S + 3 cycles of a window
+and the solver has the rest, 327 cycles at S = 4.
+
+3.4 Solver schedule
+-------------------
+
+A group becomes final when the window that carried its ``last`` updates is
+kept. The solver takes final groups in the order they were kept, and starts a
+group once the verdict on the following window has been given, when the dump
+of the final window has ended at every lane. For each lane whose bank took
+part in the period, each stream of the group and each octet, it reads the two
+bank words of tx 8o to 8o+7, reads the coefficient word, computes eight
+coefficients and writes the word once (DR-15). It handles ceil(S/2)
+accumulators a cycle on average, two at S = 4, and finishes a group within
+the ceil(32/S) - 1 windows before the next period's first update of that
+group (DR-2). An update with ``first`` to a word of a final group that the
+solver has not yet read increments OVERWRITE. When the solver has handled
+ceil(32/S) final groups since the last frame, a frame becomes due.
+
+4 Memories
+==========
+
+All twelve macros are fakeram7_256x256 (256 words of 256 bits, 33.25 x
+84.0 um, pins on M4 at one edge). Each is behind the wrapper ``sie_ram``.
+The kit gives them a typical timing view only, so figures that rest on them
+are estimates, and sign-off derates them by 10%.
+
+.. table:: Memory use
+
+   ==============  =====  ==================================================
+   Memory          Count  Word
+   ==============  =====  ==================================================
+   Bank l          8      4 accumulators (I and Q, 32 bits) of one stream
+   Store m         4      8 coefficients (I and Q, 16 bits) of lane 2m or 2m+1,
+                          at address {l[0], stream, octet}
+   ==============  =====  ==================================================
+
+Coefficient j of a store word (tx 8o + j) is bits [32j+31 : 32j], I in the
+upper half. The store has no reset; the first period of a lane writes c = x
+(DR-9).
+
+5 Slot restart and alignment
+============================
+
+A restart reaches every lane as ``ctl_restart``. A taking-part lane drops the
+window that it is folding and any descriptor that it holds, and keeps a
+pending window until its verdict. Its next popped sample is chip 0 of the new
+slot, and ``stat_chip0`` takes that sample's count. Chip 0 is therefore
+uncertain by one sample across the receive crossing, and the count lets
+software and the testbench see where it fell (section 9).
+
+A lane that has just left reset takes part from the next restart, and sends
+no update before it. A lane that leaves the live state is left out of the
+pacing and the verdicts at once, so the other lanes run on, and its bank is
+left out of the period in progress and of the next period if that starts
+before the lane takes part again.
+
+6 Clocks and modes
+==================
+
+.. table:: Clocks
+
+   =============  ==========  ===========  ============  =======================
+   Clock          Period      Setup unc.   Hold unc.     Mode
+   =============  ==========  ===========  ============  =======================
+   core_clk       888 ps      30 ps        10 ps         func
+   rx_clk0 to 7   2,034 ps    60 ps        10 ps         func
+   hclk           4,000 ps    120 ps       10 ps         func
+   scan_clk       10,000 ps   120 ps       10 ps         shift
+   =============  ==========  ===========  ============  =======================
+
+The receive clocks, ``hclk`` and ``core_clk`` are asynchronous to each other.
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and the reset synchronizers
+are bypassed. ``scan_clk`` enters one mux at the core clock root of the top,
+so it reaches every register through the core tree, the lanes' ``core_clk``
+pins included. Each lane's receive domain and the ``hclk`` domain have a mux
+at their root that takes the core tree's clock in test mode. Clock gates are
+ICG cells whose test enable is ``scan_en``. Every clock mux, clock gate and
+synchronizer is behind a wrapper in ``rtl/common``.
+
+7 Resets
+========
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchronizer in its domain. Control registers (valid bits,
+pointers, counters, state machines, flags) reset synchronously from the
+synchronized reset, and datapath registers have no reset (DR-12). The top
+sends its synchronized core reset to the lanes as the registered signal
+``core_reset``.
+
+A reset on one side of a crossing is taken into the other side. In a lane the
+core side is held while the receive side's reset is active, and the receive
+side (capture, FIFO write side) is held until the core side has released, so
+the receive side releases last and no sample written before the release is
+popped (DR-4). The configuration crossing is held the same way between
+``hclk`` and ``core_clk``.
+
+.. table:: Resets
+
+   ==============  ========================  =============================================
+   Reset           Minimum length            A reset of this domain alone
+   ==============  ========================  =============================================
+   core_rst_n      16 core_clk cycles        clears the top's core side, every lane's core
+                                             side and, through them, every receive side and
+                                             the core side of the configuration crossing;
+                                             AHB registers keep their values and are sent
+                                             again after the release
+   rx_rst_n{k}     4 rx_clk{k} cycles        clears lane k; the lane leaves the live state,
+                                             the other lanes run on, lane k takes part from
+                                             the next slot restart after both sides release
+   hresetn         4 hclk cycles             clears the AHB registers and the hclk side of
+                                             the crossing; the core side keeps its last
+                                             configuration until the reset values arrive
+   ==============  ========================  =============================================
+
+The core reset's length covers three cycles of the slowest clock that it
+must reach through a synchronizer (``hclk``, 12 ns = 14 core cycles) with
+margin. Every port that accepts a transfer refuses it while the logic behind
+it is in reset: ``dump_ready`` and ``coef_valid`` are low and no sample is
+taken.
+
+8 Physical plan
+===============
+
+8.1 Floorplan
+-------------
+
+The block is built in three tiers, following the data flow from the receive
+pins at the south to the stream at the east. The eight lanes stand in a row
+along the south edge, lane 0 at the west, each with its receive pins on its
+south edge and its dump port on its north edge. The bank row stands above
+them, with banks in facing pairs: the bank of lane 2k is mirrored (MY) with
+its pins to the east, that of lane 2k + 1 is unrotated with its pins to the
+west, and the two bank_rmw units sit between them, above their lanes' dump
+ports. The north tier holds the configuration port and its crossing at the
+west, the code generator at the centre, the solver, and the four store macros
+at the east, with the stream registers beside the east edge.
+
+Lanes route signals on M1 to M6 and have supply pins on M6 straps. The top
+routes on M1 to M7, using M7 alone over the lanes. M8 and M9 carry only
+power, a mesh over the whole die with wide straps over the two macro tiers,
+fed from bump pads on a 50 um pitch over their pad footprints on the M9
+straps (DR-7). Channels between lanes, and between macros and lanes, are at
+most 8 um wide. Macros stand on the manufacturing grid with a 2 um halo.
+
+8.2 Sizes and margins
+---------------------
+
+The lane outline is the scan netlist's cell area times 1.12 (clock tree, hold
+and repair) divided by 0.62, the target utilization (DR-6). The die follows
+from eight lane widths plus channels and the two macro tiers of 84 um each.
+Both are set from the first synthesis and recorded in the run records.
+
+Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
+at the top, with each macro taken at 9 mW.
+
+8.3 Clocking
+------------
+
+The core tree runs from the north centre to the lanes' clock pins and the
+top's registers. Insertion delay is at most 595 ps through the hierarchy,
+planned as 330 ps to the lane pins and 200 ps inside a lane. Skew within a
+domain is at most 100 ps, apart from the offsets below. Offsets made of
+skipped tree stages scale with the corner, so arrivals are checked against
+their own corner's figure within 15 ps.
+
+.. table:: Clock schedule
+
+   ====================================  ============  ============  =============================
+   Sinks                                 Offset at SS  Offset at FF  Reason
+   ====================================  ============  ============  =============================
+   clk of the 8 bank macros              80 ps early   45 ps early   macro input hold; read path
+   clk of the 4 store macros             80 ps early   45 ps early   macro input hold
+   coef_valid, coef_last, coef_data      120 ps early  70 ps early   400 ps output budget
+   registers
+   ====================================  ============  ============  =============================
+
+The stream's output registers drive the pins with no logic after them. At SS
+a top register at the planned 430 ps arrival, with 5% OCV, would leave about
+7 ps of the 458 ps that the 400 ps output budget allows after the core_clk
+port, so those registers are clocked about 120 ps early, near 310 ps. The
+budget stays referenced to the core_clk port.
+
+9 Limits of this design
+=======================
+
+Chip 0 of a slot is the first sample that a lane pops after the restart, so
+it is uncertain by one sample across the receive crossing. A slot in which it
+falls one sample late adds a path to the neighbouring tap in that slot's
+sweeps. This is not corrected in the present design and is listed as an open
+item; ``stat_chip0`` shows where chip 0 fell.

@@ -1,0 +1,69 @@
+# Meaux-SIE top level: limits of the specification
+kind = "block"
+kit = "asap7"
+cells = 32000
+
+[limits]
+ir_drop_pct = 2.5
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x256 = 9.0
+
+[[timing.clock]]
+name = "core_clk"
+period_ns = 0.888
+uncertainty_ns = [0.010, 0.030]
+modes = ["func"]
+
+[[timing.clock]]
+name = "rx_clk*"
+period_ns = 2.034
+uncertainty_ns = [0.010, 0.060]
+modes = ["func"]
+
+[[timing.clock]]
+name = "hclk"
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
+modes = ["func"]
+
+[[timing.clock]]
+name = "scan_clk"
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.120]
+modes = ["shift"]
+
+[[timing.port]]
+name = "rx_data*"
+input_ns = [0.0, 1.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "rx_valid*"
+input_ns = [0.0, 1.0]
+modes = ["func"]
+
+[[timing.port]]
+name = "coef_*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+modes = ["func"]
+
+[[timing.port]]
+name = "cfg_h*"
+input_ns = [0.0, 1.8]
+output_ns = [0.0, 1.8]
+modes = ["func"]
+
+[[timing.port]]
+name = "slot_strobe"
+input_ns = [0.0, 0.35]
+modes = ["func"]
+
+[[goal]]
+figure = "bench_sweep_cycles"
+max = 4700
