@@ -34,8 +34,8 @@ interface document of this block (Meaux-SIE interface).
    Receive input                8 lanes x 4 antennas, 16-bit I/Q at 491.52 Msps
    Window                       256 samples = 8 code periods = 586.4 core cycles
    Streams per lane             4 antennas x 8 taps = 32, S folded per window
-   S                            4 (``sie_pkg::STREAMS``)
-   Sweep                        ceil(32/S) windows, 8 at S = 4 (4,691 cycles)
+   S                            5 (``sie_pkg::STREAMS``), set by the first synthesis
+   Sweep                        ceil(32/S) windows, 7 at S = 5 (4,105 cycles)
    Estimation period            M sweeps, M = 2 to 128
    Memories                     12 fakeram7_256x256: 8 banks, 4 coefficient store
    ===========================  ===================================================
@@ -153,8 +153,7 @@ keep; a discarded set is released at once.
 A lane that has taken part since a restart offers 32 x count updates for
 each kept window, stream by stream in fold-slot order and tx from 0 to 31.
 The dump of window w ends well before window w + 1 ends, since 32 x S
-updates at one per two cycles take 256 of the window's 586 cycles at S = 4
-and 320 at S = 5.
+updates at one per two cycles take 320 of the window's 586 cycles at S = 5.
 
 3.2 Top
 -------
@@ -207,7 +206,7 @@ The solver reads a bank word only at an edge where the bank has no update in
 flight (none registered in the four cycles before) and none is being read, so
 it never delays an update or reads a word with a pending write (DR-13). All
 lanes dump together, so every bank is busy for 64 x S + 3 cycles of a window
-and the solver has the rest, 327 cycles at S = 4.
+and the solver has the rest, 263 cycles at S = 5.
 
 3.4 Solver schedule
 -------------------
@@ -219,7 +218,7 @@ of the final window has ended at every lane. For each lane whose bank took
 part in the period, each stream of the group and each octet, it reads the two
 bank words of tx 8o to 8o+7, reads the coefficient word, computes eight
 coefficients and writes the word once (DR-15). It handles ceil(S/2)
-accumulators a cycle on average, two at S = 4, and finishes a group within
+accumulators a cycle on average, three at S = 5, and finishes a group within
 the ceil(32/S) - 1 windows before the next period's first update of that
 group (DR-2). An update with ``first`` to a word of a final group that the
 solver has not yet read increments OVERWRITE. When the solver has handled
@@ -251,8 +250,10 @@ upper half. The store has no reset; the first period of a lane writes c = x
 ============================
 
 A restart reaches every lane as ``ctl_restart``. A taking-part lane drops the
-window that it is folding and any descriptor that it holds, and keeps a
-pending window until its verdict. Its next popped sample is chip 0 of the new
+window that it is folding and any descriptor that it holds. A pending window
+is kept only if the guard descriptor that comes with the restart carries its
+verdict, and is dropped otherwise, since no later descriptor can refer to
+it. Its next popped sample is chip 0 of the new
 slot, and ``stat_chip0`` takes that sample's count. Chip 0 is therefore
 uncertain by one sample across the receive crossing, and the count lets
 software and the testbench see where it fell (section 9).

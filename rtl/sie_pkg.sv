@@ -6,7 +6,7 @@
 package sie_pkg;
 
   // Sizing
-  localparam int STREAMS         = 4;    // antenna-tap streams folded per window (2 to 5)
+  localparam int STREAMS         = 5;    // antenna-tap streams folded per window (2 to 5)
 
   // Array shape
   localparam int LANES           = 8;

@@ -1,0 +1,68 @@
+// =============================================================================
+// lane_rx_capture.sv
+// Receive bus input register and clamp
+// =============================================================================
+
+module lane_rx_capture
+  import sie_pkg::*;
+(
+  input  logic            rx_clock,
+  input  logic            rx_hold,
+  input  logic [RX_W-1:0] rx_data,
+  input  logic            rx_valid,
+  output logic [RX_W-1:0] sample,
+  output logic            sample_valid,
+  output logic            gap
+);
+
+  localparam int FIELDS = RX_W / SAMPLE_W;
+
+  // Input registers
+  logic [RX_W-1:0] data_q;
+  logic            valid_q;
+
+  always_ff @(posedge rx_clock) begin
+    data_q <= rx_data;
+  end
+
+  always_ff @(posedge rx_clock) begin
+    if (rx_hold) begin
+      valid_q <= 1'b0;
+    end else begin
+      valid_q <= rx_valid;
+    end
+  end
+
+  // Clamp -32,768 to -32,767 so that eight chips of one bin fit its width
+  always_comb begin
+    for (int field = 0; field < FIELDS; field++) begin
+      sample[field*SAMPLE_W +: SAMPLE_W] = data_q[field*SAMPLE_W +: SAMPLE_W];
+      if (data_q[field*SAMPLE_W +: SAMPLE_W] == {1'b1, {(SAMPLE_W-1){1'b0}}}) begin
+        sample[field*SAMPLE_W] = 1'b1;
+      end
+    end
+  end
+
+  assign sample_valid = valid_q;
+
+  // Gap after the first sample
+  logic seen_q;
+  logic gap_q;
+
+  always_ff @(posedge rx_clock) begin
+    if (rx_hold) begin
+      seen_q <= 1'b0;
+      gap_q  <= 1'b0;
+    end else begin
+      if (valid_q) begin
+        seen_q <= 1'b1;
+      end
+      if (seen_q && !valid_q) begin
+        gap_q <= 1'b1;
+      end
+    end
+  end
+
+  assign gap = gap_q;
+
+endmodule

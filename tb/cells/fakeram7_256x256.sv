@@ -1,0 +1,30 @@
+// =============================================================================
+// fakeram7_256x256.sv
+// Simulation model of the 256 x 256 memory macro
+// =============================================================================
+
+module fakeram7_256x256 (
+  output logic [255:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] memory [256];
+
+  // A write returns the old word, as a read does. Output is unknown after an
+  // idle cycle, as in the kit's own model, so stale read data shows up as X.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
