@@ -1,0 +1,103 @@
+// =============================================================================
+// top_lane_port.sv
+// Top-side boundary registers of one lane
+// =============================================================================
+
+module top_lane_port
+  import sie_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+
+  // From the code generator
+  input  logic                      desc_toggle,
+  input  logic [PN_W-1:0]           desc_pn,
+  input  logic [STREAM_W-1:0]       desc_stream,
+  input  logic [COUNT_W-1:0]        desc_count,
+  input  logic                      desc_first,
+  input  logic                      desc_last,
+  input  logic                      desc_guard,
+  input  logic                      desc_verdict_valid,
+  input  logic                      desc_verdict_keep,
+  input  logic                      restart,
+  input  logic                      enable,
+
+  // To the lane
+  output logic                      core_reset,
+  output logic                      code_toggle,
+  output logic [PN_W-1:0]           code_pn,
+  output logic [STREAM_W-1:0]       code_stream,
+  output logic [COUNT_W-1:0]        code_count,
+  output logic                      code_first,
+  output logic                      code_last,
+  output logic                      code_guard,
+  output logic                      code_verdict_valid,
+  output logic                      code_verdict_keep,
+  output logic                      ctl_enable,
+  output logic                      ctl_restart,
+
+  // From the lane
+  input  logic [SAMPLE_COUNT_W-1:0] stat_chip0,
+  input  logic                      stat_overflow,
+  input  logic                      stat_gap,
+  input  logic                      stat_window,
+  input  logic                      stat_live,
+
+  // Captured status
+  output logic [SAMPLE_COUNT_W-1:0] chip0,
+  output logic                      overflow,
+  output logic                      gap,
+  output logic                      window,
+  output logic                      live
+);
+
+  // Registered core reset
+  always_ff @(posedge clk) begin
+    core_reset <= ~rst_n;
+  end
+
+  // Descriptor and control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      code_toggle        <= 1'b0;
+      code_verdict_valid <= 1'b0;
+      ctl_enable         <= 1'b0;
+      ctl_restart        <= 1'b0;
+    end else begin
+      code_toggle        <= desc_toggle;
+      code_verdict_valid <= desc_verdict_valid;
+      ctl_enable         <= enable;
+      ctl_restart        <= restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    code_pn           <= desc_pn;
+    code_stream       <= desc_stream;
+    code_count        <= desc_count;
+    code_first        <= desc_first;
+    code_last         <= desc_last;
+    code_guard        <= desc_guard;
+    code_verdict_keep <= desc_verdict_keep;
+  end
+
+  // Status capture
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+      gap      <= 1'b0;
+      window   <= 1'b0;
+      live     <= 1'b0;
+    end else begin
+      overflow <= stat_overflow;
+      gap      <= stat_gap;
+      window   <= stat_window;
+      live     <= stat_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chip0 <= stat_chip0;
+  end
+
+endmodule
