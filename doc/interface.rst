@@ -230,6 +230,12 @@ that the lane's core side took since its last reset, counted from 0.
 ``stat_overflow`` and ``stat_gap`` are cleared only by a reset of the lane.
 ``stat_live`` is high when neither side of the lane is in reset.
 
+The lane flips ``stat_window`` for the guard window of a new slot no earlier
+than two edges after it registers ``ctl_restart``. The top ignores flips that
+reach it within five edges of issuing a restart, since these belong to the
+cut window. Both figures depend on the boundary registers at each end, and a
+change to either side's pipeline must keep them.
+
 3 Registers
 ===========
 

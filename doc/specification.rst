@@ -212,15 +212,22 @@ and the solver has the rest, 263 cycles at S = 5.
 -------------------
 
 A group becomes final when the window that carried its ``last`` updates is
-kept. The solver takes final groups in the order they were kept, and starts a
-group once the verdict on the following window has been given, when the dump
-of the final window has ended at every lane. For each lane whose bank took
-part in the period, each stream of the group and each octet, it reads the two
-bank words of tx 8o to 8o+7, reads the coefficient word, computes eight
-coefficients and writes the word once (DR-15). It handles ceil(S/2)
-accumulators a cycle on average, three at S = 5, and finishes a group within
-the ceil(32/S) - 1 windows before the next period's first update of that
-group (DR-2). An update with ``first`` to a word of a final group that the
+kept. The solver takes final groups in the order they were kept. It takes a
+stream of a lane once that lane's bank has written the stream's last final
+update, so a strobe that discards the following window cannot let it read a
+word early. For each lane that took part when the group was kept, each
+stream of the group and each octet, it reads the two bank words of tx 8o to
+8o+7, reads the coefficient word, computes eight coefficients and writes the
+word once (DR-15). A lane that leaves the live state during the period loses
+the streams that it had not finished dumping, and is marked stale and not
+loaded for that period.
+
+The solver writes one coefficient word every three cycles with six scale
+units, which is 8/3 accumulators a cycle on average. The plan asks for
+ceil(S/2), three at S = 5; the lower rate still finishes every group before
+the next period's first update of that group at M = 2, with about one
+window to spare on the last group, and OVERWRITE stays 0 in the workload run
+of the testbench (DR-2). An update with ``first`` to a word of a final group that the
 solver has not yet read increments OVERWRITE. When the solver has handled
 ceil(32/S) final groups since the last frame, a frame becomes due.
 
@@ -321,6 +328,12 @@ popped (DR-4). The configuration crossing is held the same way between
                                              the crossing; the core side keeps its last
                                              configuration until the reset values arrive
    ==============  ========================  =============================================
+
+A reset ends two cycles of its own clock after its pin rises, when its
+synchronizer releases, and the logic behind each port takes transfers from
+the first cycle after that. The receive side of a lane releases last, after
+the core side has released (about five ``rx_clk`` cycles after
+``rx_rst_n{k}`` rises). A transfer offered earlier is not taken.
 
 The core reset's length covers three cycles of the slowest clock that it
 must reach through a synchronizer (``hclk``, 12 ns = 14 core cycles) with
