@@ -1,0 +1,236 @@
+# =============================================================================
+# Makefile
+# Build of both levels from RTL through placement
+# =============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+RTL_DIR ?= rtl
+BUILD   ?= build
+
+include tools/tools.mk
+include flow/kit.mk
+
+export THREADS
+export SDC_HELPER_DIR := /opt/signoff
+
+LANE := $(BUILD)/sie_lane
+TOP  := $(BUILD)/sie_top
+
+# -----------------------------------------------------------------------------
+# Sources
+# -----------------------------------------------------------------------------
+COMMON_SOURCES := $(RTL_DIR)/sie_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv))
+LANE_SOURCES   := $(COMMON_SOURCES) $(sort $(wildcard $(RTL_DIR)/lane/*.sv))
+TOP_SOURCES    := $(LANE_SOURCES) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+
+FLOW_COMMON := flow/common.tcl flow/kit.mk tools/tools.mk
+LANE_SDC    := constraints/sie_common.sdc constraints/sie_lane.func.sdc constraints/sie_lane.shift.sdc
+TOP_SDC     := constraints/sie_common.sdc constraints/sie_top.func.sdc constraints/sie_top.shift.sdc
+
+LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc \
+            BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
+TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) SDC_FUNC=constraints/sie_top.func.sdc \
+            BLOCK_LEFS=$(LANE)/views/sie_lane.lef BLOCK_LIBS_SS=$(LANE)/views/sie_lane_SS.lib \
+            BLOCK_LIBS_TT=$(LANE)/views/sie_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/sie_lane_FF.lib
+
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, which is rewritten only when
+# their content changes, so a stage is redone only after a real change.
+.PHONY: FORCE
+FORCE:
+
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call run,ENV,COMMAND,LOG)
+define run
+	@echo "== $(3)"
+	@$(1) $(2) > $(3) 2>&1 || { tail -40 $(3); echo "failed, see $(3)"; exit 1; }
+endef
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+$(LANE)/1_synth.v: $(LANE)/.1_synth.inputs
+	@rm -rf $(LANE)/stages
+	$(call run,$(LANE_ENV) SYNTH_TOP=sie_lane SYNTH_SOURCES="$(LANE_SOURCES)" SYNTH_BLACKBOXES= \
+		SYNTH_NETLIST=$@ SYNTH_STAGES=$(LANE)/stages,$(SYNTH_RUN),$(LANE)/1_synth.log)
+$(LANE)/.1_synth.inputs: $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl flow/kit.mk
+
+$(TOP)/1_synth.v: $(TOP)/.1_synth.inputs
+	@rm -rf $(TOP)/stages
+	$(call run,$(TOP_ENV) SYNTH_TOP=sie_top SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOXES=sie_lane \
+		SYNTH_NETLIST=$@ SYNTH_STAGES=$(TOP)/stages,$(SYNTH_RUN),$(TOP)/1_synth.log)
+$(TOP)/.1_synth.inputs: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl flow/kit.mk
+
+# -----------------------------------------------------------------------------
+# Outlines
+# -----------------------------------------------------------------------------
+$(LANE)/outline.tcl: $(LANE)/.outline.inputs
+	$(call run,,python3 flow/outline.py --level sie_lane --netlist $(LANE)/1_synth.v \
+		--lef $(TECH_LEF) $(CELL_LEFS) --tcl $@ --json $(LANE)/outline.json,$(LANE)/outline.log)
+$(LANE)/.outline.inputs: flow/outline.py flow/settings.py flow/sie_lane.tcl $(LANE)/1_synth.v
+
+$(TOP)/outline.tcl: $(TOP)/.outline.inputs
+	$(call run,,python3 flow/outline.py --level sie_top \
+		--lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef \
+		--tcl $@ --json $(TOP)/outline.json,$(TOP)/outline.log)
+$(TOP)/.outline.inputs: flow/outline.py flow/settings.py flow/sie_top.tcl $(LANE)/views/sie_lane.lef
+
+# -----------------------------------------------------------------------------
+# Layout stages
+# -----------------------------------------------------------------------------
+# $(call stage,DIR,ENV,NAME,SCRIPT,INPUTS)
+define stage
+$(1)/$(3).odb: $(1)/.$(3).inputs
+	$$(call run,$(2),$$(PNR_RUN) $(4),$(1)/$(3).log)
+$(1)/.$(3).inputs: $(4) $(5) $$(FLOW_COMMON) flow/$(notdir $(1)).tcl constraints/sie_common.sdc constraints/$(notdir $(1)).func.sdc
+endef
+
+LANE_STAGE_ENV := $(LANE_ENV) NETLIST=$(LANE)/1_synth.v OUTLINE=$(LANE)/outline.tcl
+TOP_STAGE_ENV  := $(TOP_ENV) NETLIST=$(TOP)/1_synth.v OUTLINE=$(TOP)/outline.tcl
+
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),2_floorplan,flow/floorplan.tcl,flow/sie_lane.tcl $(LANE_SDC) $(LANE)/1_synth.v $(LANE)/outline.tcl))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),3_scan,flow/scan_swap.tcl,$(LANE)/2_floorplan.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),4_pdn,flow/power_grid.tcl,flow/sie_lane.grid.tcl $(LANE)/3_scan.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),5_global_place,flow/global_place.tcl,$(LANE)/4_pdn.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),6_scan_stitch,flow/scan_stitch.tcl,$(LANE)/5_global_place.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),7_place,flow/place.tcl,$(LANE)/6_scan_stitch.odb))
+
+TOP_VIEWS := $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib
+
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),2_floorplan,flow/floorplan.tcl,flow/sie_top.tcl $(TOP_SDC) $(TOP)/1_synth.v $(TOP)/outline.tcl $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),3_scan,flow/scan_swap.tcl,$(TOP)/2_floorplan.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),4_pdn,flow/power_grid.tcl,flow/sie_top.grid.tcl $(TOP)/3_scan.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),5_global_place,flow/global_place.tcl,$(TOP)/4_pdn.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),6_scan_stitch,flow/scan_stitch.tcl,$(TOP)/5_global_place.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),7_place,flow/place.tcl,$(TOP)/6_scan_stitch.odb $(TOP_VIEWS)))
+
+# -----------------------------------------------------------------------------
+# Lane views for the top
+# -----------------------------------------------------------------------------
+# The abstract comes from the placed lane until the lane is routed. Each corner
+# is written in a session of its own, and every top stage reads them.
+define views
+$(LANE)/views/sie_lane_$(1).lib: $(LANE)/.views_$(1).inputs
+	$$(call run,$$(LANE_ENV) CORNER=$(1) FREE_PORTS=1 ABSTRACT_STAGE=7_place,$$(PNR_RUN) flow/abstract.tcl,$(LANE)/views_$(1).log)
+$(LANE)/.views_$(1).inputs: flow/abstract.tcl flow/sie_lane.tcl $(LANE)/7_place.odb $$(LANE_SDC) $$(FLOW_COMMON)
+endef
+$(foreach corner,SS TT FF,$(eval $(call views,$(corner))))
+
+$(LANE)/views/sie_lane.lef: $(LANE)/views/sie_lane_SS.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan and scan checks
+# -----------------------------------------------------------------------------
+CHECK = python3 flow/checks/check_layout.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# $(call check,DIR,LEVEL,STAGE,EXTRA_LEFS)
+define check
+$(1)/check_$(3).pass: $(1)/.check_$(3).inputs
+	$$(call run,,$$(CHECK) $(4) --level $(2) --def $(1)/$(3).def --outline $(1)/outline.json,$(1)/check_$(3).log)
+	@touch $$@
+$(1)/.check_$(3).inputs: flow/checks/check_layout.py flow/settings.py flow/$(2).tcl $(1)/$(3).odb
+endef
+$(eval $(call check,$(LANE),sie_lane,6_scan_stitch,))
+$(eval $(call check,$(LANE),sie_lane,7_place,))
+$(eval $(call check,$(TOP),sie_top,7_place,$(LANE)/views/sie_lane.lef))
+
+# The check must fail on layouts that break the floorplan and scan targets,
+# and name each fault planted in them
+BAD_LANE_FAULTS := "FAIL  utilization planned" "rx_data.0. is on the north" "FAIL  core_clk" \
+                   "FAIL  supply pins" "ends on u_reset.u_rx_to_core.stage1" "FAIL  chain 1:"
+BAD_TOP_FAULTS  := "is N (wants FN)" "FAIL  g_lane.1..u_bank.* steps" "10.38 um channel" \
+                   "rebuffer1 in the halo"
+
+# $(call bad_case,LEVEL,CASE,EXTRA_LEFS,FAULTS)
+define bad_case
+	@mkdir -p $(BUILD)
+	@if $(CHECK) $(3) --level $(1) --def tests/cases/$(2).def --outline tests/cases/$(2).outline.json \
+		> $(BUILD)/check_$(2).log 2>&1; then \
+		echo "the check passed $(2)"; exit 1; \
+	fi
+	@for fault in $(4); do \
+		grep -q "$$fault" $(BUILD)/check_$(2).log || { echo "the check missed in $(2): $$fault"; exit 1; }; \
+	done
+	@echo "the check failed $(2) on each planted fault"
+endef
+
+.PHONY: check-bad-layout
+check-bad-layout:
+	$(call bad_case,sie_lane,bad_lane,,$(BAD_LANE_FAULTS))
+	$(call bad_case,sie_top,bad_top,tests/cases/bad_top_lane.lef,$(BAD_TOP_FAULTS))
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+PICTURE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+$(LANE)/%.png: $(LANE)/%.odb flow/picture.py
+	$(call run,DEF=$(LANE)/$*.def LEFS="$(PICTURE_LEFS)" PNG=$@ WIDTH=300,klayout -zz -r flow/picture.py,$(LANE)/picture_$*.log)
+
+$(TOP)/%.png: $(TOP)/%.odb flow/picture.py
+	$(call run,DEF=$(TOP)/$*.def LEFS="$(PICTURE_LEFS) $(LANE)/views/sie_lane.lef" PNG=$@ WIDTH=900,klayout -zz -r flow/picture.py,$(TOP)/picture_$*.log)
+
+.PHONY: pictures
+pictures: $(LANE)/7_place.png $(TOP)/7_place.png
+
+# -----------------------------------------------------------------------------
+# Equivalence of the stitched lane with the RTL
+# -----------------------------------------------------------------------------
+$(LANE)/equiv.pass: $(LANE)/.equiv.inputs
+	$(call run,EQUIV_CLOCKS="core_clk rx_clk",$(EQUIV_RUN) sie_lane $(LANE)/6_scan_stitch.v $(LANE)/equiv $(LANE)/stages $(LANE_SOURCES),$(LANE)/equiv.log)
+	@touch $@
+$(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
+
+# -----------------------------------------------------------------------------
+# Early sign-off of constraints and taps
+# -----------------------------------------------------------------------------
+.PHONY: early early-lane early-top
+early: early-lane early-top
+early-lane: $(LANE)/7_place.odb
+	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
+early-top: $(TOP)/7_place.odb
+	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
+
+# -----------------------------------------------------------------------------
+# Targets by level and stage
+# -----------------------------------------------------------------------------
+STAGES := synth floorplan scan pdn global_place scan_stitch place
+
+.PHONY: all lane top equiv ci-flow ci $(addprefix lane-,$(STAGES)) $(addprefix top-,$(STAGES))
+all: lane top pictures
+lane: $(LANE)/7_place.odb $(LANE)/check_7_place.pass $(LANE)/views/sie_lane.lef \
+      $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+top: $(TOP)/7_place.odb $(TOP)/check_7_place.pass
+
+lane-synth:        $(LANE)/1_synth.v
+lane-floorplan:    $(LANE)/2_floorplan.odb
+lane-scan:         $(LANE)/3_scan.odb
+lane-pdn:          $(LANE)/4_pdn.odb
+lane-global_place: $(LANE)/5_global_place.odb
+lane-scan_stitch:  $(LANE)/6_scan_stitch.odb
+lane-place:        $(LANE)/7_place.odb
+top-synth:         $(TOP)/1_synth.v
+top-floorplan:     $(TOP)/2_floorplan.odb
+top-scan:          $(TOP)/3_scan.odb
+top-pdn:           $(TOP)/4_pdn.odb
+top-global_place:  $(TOP)/5_global_place.odb
+top-scan_stitch:   $(TOP)/6_scan_stitch.odb
+top-place:         $(TOP)/7_place.odb
+
+equiv: $(LANE)/equiv.pass
+
+# Continuous integration: the lane through global placement and stitching, its
+# checks and its proof, and the early sign-off of both levels
+ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
+ci: ci-flow equiv early

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+# =============================================================================
+# outline.py
+# Die, core and macro slots from the netlist
+# =============================================================================
+
+import argparse
+import json
+import math
+import re
+
+from settings import lef_macros, netlist_masters, number, read_settings
+
+SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
+
+
+def snap_up(value, step):
+    return round(math.ceil(round(value / step, 6)) * step, 3)
+
+
+def snap_down(value, step):
+    return round(math.floor(round(value / step, 6)) * step, 3)
+
+
+def scan_area(netlist, macros):
+    """Cell area of the netlist once every flop has its scan twin."""
+    area, flops, cells = 0.0, 0, 0
+    for master, count in netlist_masters(netlist).items():
+        twin = SCAN_TWIN.match(master)
+        if twin:
+            flops += count
+            master = f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}"
+        if master not in macros:
+            raise SystemExit(f"no LEF for {master}")
+        if macros[master]["class"] == "BLOCK":
+            continue
+        width, height = macros[master]["size"]
+        area += count * width * height
+        cells += count
+    return area, flops, cells
+
+
+def lane_outline(settings, netlist, macros):
+    site_width, row_height = macros["site"]
+    area, flops, cells = scan_area(netlist, macros)
+    core_area = area * number(settings, "growth") / number(settings, "utilization")
+    height = snap_up(number(settings, "core_height"), row_height)
+    width = snap_up(core_area / height, 8 * site_width)
+    margin = number(settings, "core_margin")
+    return {
+        "cells": cells, "flops": flops, "scan_area": round(area, 3),
+        "core_area_target": round(core_area, 3),
+        "core": [margin, margin, round(margin + width, 3), round(margin + height, 3)],
+        "die": [0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3)],
+    }
+
+
+def top_outline(settings, macros):
+    step_x, step_y = number(settings, "step_x"), number(settings, "step_y")
+    lane_width, lane_height = macros[settings["lane_master"]]["size"]
+    ram_width, ram_height = macros[settings["ram_master"]]["size"]
+    margin, gap = number(settings, "edge_margin"), number(settings, "lane_gap")
+    tier_gap, store_gap = number(settings, "tier_gap"), number(settings, "store_gap")
+    lanes, stores = int(settings["lanes"]), int(settings["stores"])
+
+    # Lane row along the south edge, lane 0 at the west
+    lane_y = snap_up(margin, step_y)
+    lane_slots = [[snap_up(margin + index * (lane_width + gap), step_x), lane_y, "R0"] for index in range(lanes)]
+    width = snap_up(lane_slots[-1][0] + lane_width + margin, step_x)
+
+    # Bank row: facing pairs above their lanes, even banks mirrored with pins to the east
+    bank_y = snap_up(lane_y + lane_height + tier_gap, step_y)
+    bank_slots = []
+    for index, (x, _, _) in enumerate(lane_slots):
+        if index % 2 == 0:
+            bank_slots.append([x, bank_y, "MY"])
+        else:
+            bank_slots.append([snap_down(x + lane_width - ram_width, step_x), bank_y, "R0"])
+
+    # North tier: store macros in facing pairs at the east end
+    north_y = snap_up(bank_y + ram_height + tier_gap, step_y)
+    store_slots, right = [], width - margin
+    for index in reversed(range(stores)):
+        x = snap_down(right - ram_width, step_x)
+        store_slots.insert(0, [x, north_y, "R0" if index % 2 else "MY"])
+        right = x - (store_gap if index % 2 else gap)
+    height = snap_up(north_y + ram_height + margin, step_y)
+
+    core_margin = number(settings, "core_margin")
+    return {
+        "die": [0.0, 0.0, width, height],
+        "core": [core_margin, core_margin, round(width - core_margin, 3), round(height - core_margin, 3)],
+        "lane_slots": lane_slots, "bank_slots": bank_slots, "store_slots": store_slots,
+    }
+
+
+def tcl_value(value):
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    return f"{value:.3f}" if isinstance(value, float) else str(value)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--netlist")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--json", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.level)
+    macros = lef_macros(args.lef)
+    for path in args.lef:
+        with open(path) as lef:
+            site = re.search(r"^SITE \S+.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S | re.M)
+        if site:
+            macros["site"] = (float(site.group(1)), float(site.group(2)))
+            break
+
+    if args.netlist:
+        outline = lane_outline(settings, args.netlist, macros)
+    else:
+        outline = top_outline(settings, macros)
+
+    with open(args.json, "w") as out:
+        json.dump(outline, out, indent=2)
+    with open(args.tcl, "w") as out:
+        for name, value in outline.items():
+            out.write(f"set {name} {tcl_value(value)}\n")
+    print(json.dumps(outline))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,77 @@
+# =============================================================================
+# sie_top.tcl
+# Floorplan, scan and placement settings of the top level
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set lane_master      sie_lane
+set ram_master       fakeram7_256x256
+set bank_pattern     *bank*
+set lanes            8
+set stores           4
+
+set edge_margin      10.8
+set lane_gap         4.32
+set tier_gap         4.32
+set store_gap        21.6
+set macro_halo       2.0
+
+# Channels between macros are plain (at most max_channel) or hold logic (at least logic_channel)
+set max_channel      8.0
+set logic_channel    20.0
+set core_margin      2.16
+set place_density    0.60
+
+# Macro origins sit on these steps, so that every pin falls on a routing track
+set step_x           0.432
+set step_y           2.16
+
+# -----------------------------------------------------------------------------
+# Pins by interface and edge
+# -----------------------------------------------------------------------------
+# Receive groups and lane chains stand under their lane, {lane} being its index
+set lane_pin_group   {rx_clk{lane} rx_rst_n{lane} rx_valid{lane} rx_data{lane}* scan_in[{chain}] scan_out[{chain}]}
+# The stream pins stand beside the store macros, whose reads feed the stream registers
+set pin_groups {
+    east/store_slots {coef_*}
+    west  {hclk hresetn cfg_h* slot_strobe scan_mode scan_en}
+    north {core_rst_n}
+}
+set pin_layer_vertical   M5
+set pin_layer_horizontal M4
+set clock_pins           {core_clk scan_clk}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set signal_layers        M2-M7
+set clock_layers         M4-M7
+set top_layer            M7
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set supply_pin_layer     M9
+set bump_pitch           50.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Two chains in bands from south to north, each running east and back west
+set scan_chains          2
+set scan_first_chain     32
+set scan_split_axis      y
+set chain_pin_edge       west
+set scan_run_axis        x
+
+# Clock of the chain ports in functional mode, whose flops start and end each chain
+set chain_clock          core_clk
+
+# Shift enable tree: buffer and loads per buffer
+set enable_buffer        BUFx4_ASAP7_75t_L
+set enable_fanout        24
+
+# First stages of the synchronizer wrapper, which no chain may end on
+set sync_first_stage     {*.stage1[[$]*}

@@ -1,0 +1,30 @@
+.. ============================================================================
+.. index.rst
+.. Table of the implementation runs
+.. ============================================================================
+
+===================
+Implementation runs
+===================
+
+Each run that decided something has a record of its own. The runs are listed
+in the following table, in the order they were made. WNS and TNS are setup
+figures at the slow corner after placement, with ideal clocks. Hold, routing
+overflow and DRC are not measured before the clock tree and routing, and the
+area is the cell area that the placer reports, macros included.
+
+.. table:: Runs
+
+   =====================  =====================  ==========  ===========  ========  =========  ====  ============
+   Record                 Level, stage reached   WNS         TNS          Hold      Overflow   DRC   Area
+   =====================  =====================  ==========  ===========  ========  =========  ====  ============
+   lane_first_placement   lane, placement        -17.0 ps    -18.6 ps     not run   0.099      n/a   6,001 um2
+   lane_first_placement   lane, placement        -1.6 ps     -1.6 ps      not run   0.099      n/a   6,001 um2
+   chain_ends             top, placement         -586.4 ps   -60,660 ps   not run   0.099      n/a   128,131 um2
+   chain_ends             top, placement         -834.3 ps   -85,419 ps   not run   0.099      n/a   not kept
+   top_channels           top, placement         -309.2 ps   -33,586 ps   not run   0.099      n/a   not kept
+   top_channels           top, placement         -381.8 ps   -66,772 ps   not run   0.099      n/a   136,064 um2
+   lane_first_placement   lane, placement        -17.2 ps    -17.2 ps     not run   0.099      n/a   6,573 um2
+   top_first_placement    top, placement         -329.3 ps   -36,058 ps   not run   0.100      n/a   137,301 um2
+   top_first_placement    top, placement         -232.2 ps   -35,418 ps   not run   0.099      n/a   137,301 um2
+   =====================  =====================  ==========  ===========  ========  =========  ====  ============
