@@ -13,6 +13,7 @@ module tb_config;
   localparam int READ_CYCLES   = 12;     // longest data phase of a core-side read
   localparam int HRESET_LENGTH = 4;      // hclk cycles
   localparam int CRESET_LENGTH = 16;     // core_clk cycles
+  localparam int TAKE_EDGE     = 3;      // first hclk edge after hresetn rises that takes a transfer
 
   localparam logic [31:0] ID_VALUE = 32'h5349_4501;
 
@@ -228,6 +229,7 @@ module tb_config;
     logic [31:0] wdata;
     bit          expect_valid;
     logic [31:0] expect_data;
+    bit          watched;
   } transfer_t;
 
   transfer_t   pending[$];
@@ -246,7 +248,10 @@ module tb_config;
   int          error_responses = 0;
   int          core_reads = 0;
   int          max_read_cycles = 0;
+  int          last_core_read_cycles = 0;
   longint      hclk_count = 0;
+  bit          direct_drive = 1'b0;
+  bit          core_match;
 
   function automatic transfer_t make_transfer(input bit write, input logic [11:0] address,
                                               input logic [2:0] size, input logic [31:0] data);
@@ -257,6 +262,7 @@ module tb_config;
     item.wdata        = data;
     item.expect_valid = 1'b0;
     item.expect_data  = '0;
+    item.watched      = 1'b0;
     return item;
   endfunction
 
@@ -266,6 +272,17 @@ module tb_config;
 
   task automatic issue_sized(input bit write, input logic [11:0] address, input logic [2:0] size);
     pending.push_back(make_transfer(write, address, size, $urandom()));
+  endtask
+
+  // A write whose landing edge is recorded in watched_edge
+  longint watched_edge = -1;
+
+  task automatic issue_watched(input logic [11:0] address, input logic [31:0] data);
+    transfer_t item;
+    item         = make_transfer(1'b1, address, 3'b010, data);
+    item.watched = 1'b1;
+    watched_edge = -1;
+    pending.push_back(item);
   endtask
 
   task automatic issue_expect(input logic [11:0] address, input logic [31:0] data);
@@ -323,6 +340,9 @@ module tb_config;
         fail($sformatf("write %03h took %0d cycles", item.address, cycles));
       end
       model_write(item.address, item.wdata);
+      if (item.watched) begin
+        watched_edge = hclk_count;
+      end
       return;
     end
 
@@ -348,6 +368,7 @@ module tb_config;
 
     if (core_address(item.address)) begin
       core_reads++;
+      last_core_read_cycles = cycles;
       if (cycles > max_read_cycles) begin
         max_read_cycles = cycles;
       end
@@ -406,35 +427,38 @@ module tb_config;
       end
     end
 
-    // Address phase
-    if (hrst_n && hreadyout) begin
-      if (address_valid) begin
-        data_item        = address_item;
-        data_valid       = 1'b1;
-        data_cycles      = 0;
-        data_error_first = 1'b0;
-        data_bad_early   = 1'b0;
-        data_core_reset  = (core_reset_age < 4);
-        if (core_address(address_item.address)) begin
-          data_core_start = core_value(address_item.address);
+    // Address phase, unless a directed case drives the port itself
+    if (!direct_drive) begin
+      if (hrst_n && hreadyout) begin
+        if (address_valid) begin
+          data_item        = address_item;
+          data_valid       = 1'b1;
+          data_cycles      = 0;
+          data_error_first = 1'b0;
+          data_bad_early   = 1'b0;
+          data_core_reset  = (core_reset_age < 4);
+          if (core_address(address_item.address)) begin
+            data_core_start = core_value(address_item.address);
+          end
         end
+        address_valid = 1'b0;
       end
-      address_valid = 1'b0;
-    end
 
-    if (!address_valid && pending.size() != 0) begin
-      address_item  = pending.pop_front();
-      address_valid = 1'b1;
-    end
+      if (!address_valid && pending.size() != 0) begin
+        address_item  = pending.pop_front();
+        address_valid = 1'b1;
+      end
 
-    hsel   <= address_valid;
-    htrans <= address_valid ? 2'b10 : 2'b00;
-    haddr  <= address_valid ? address_item.address : 12'($urandom());
-    hwrite <= address_valid ? address_item.write : 1'($urandom());
-    hsize  <= address_valid ? address_item.size : 3'($urandom());
-    hwdata <= (data_valid && data_item.write) ? data_item.wdata : $urandom();
+      hsel   <= address_valid;
+      htrans <= address_valid ? 2'b10 : 2'b00;
+      haddr  <= address_valid ? address_item.address : 12'($urandom());
+      hwrite <= address_valid ? address_item.write : 1'($urandom());
+      hsize  <= address_valid ? address_item.size : 3'($urandom());
+      hwdata <= (data_valid && data_item.write) ? data_item.wdata : $urandom();
+    end
 
     history_update();
+    core_match = core_holds_model();
   end
 
   // ===========================================================================
@@ -603,12 +627,14 @@ module tb_config;
   // ===========================================================================
 
   // The core side of the crossing may leave reset only while the hclk side is
-  // in reset with both requests at 0.
+  // in reset with both requests at 0. The check starts once the core reset
+  // has reached the crossing, because a random start state can hold anything.
   logic core_live_previous = 1'b0;
+  bit   core_reset_seen = 1'b0;
   int   core_releases = 0;
 
   always @(negedge core_clk) begin
-    if (u_config.u_cdc.core_live === 1'b1 && core_live_previous !== 1'b1) begin
+    if (core_reset_seen && u_config.u_cdc.core_live === 1'b1 && core_live_previous !== 1'b1) begin
       core_releases++;
       if (u_config.u_cdc.hclk_live !== 1'b0 || u_config.u_cdc.control_request !== 1'b0
           || u_config.u_cdc.status_request !== 1'b0) begin
@@ -616,6 +642,7 @@ module tb_config;
       end
     end
     core_live_previous = u_config.u_cdc.core_live;
+    core_reset_seen    = core_reset_seen | (core_rst_n === 1'b0);
   end
 
   // ===========================================================================
@@ -660,6 +687,223 @@ module tb_config;
 
   task automatic wait_follow();
     wait_hclk(FOLLOW_CYCLES + 2);
+  endtask
+
+  // ===========================================================================
+  // Directed reset cases
+  // ===========================================================================
+
+  // Smallest and largest value of each measured count
+  int span_least[string];
+  int span_most[string];
+
+  function automatic void measure(input string name, input longint edges);
+    int value;
+    value = int'(edges);
+    if (!span_least.exists(name) || value < span_least[name]) begin
+      span_least[name] = value;
+    end
+    if (!span_most.exists(name) || value > span_most[name]) begin
+      span_most[name] = value;
+    end
+  endfunction
+
+  function automatic bit core_holds_model();
+    return {cfg_run, cfg_lane_enable, cfg_period_log2, cfg_seed} === model_control()
+           && {cfg_gain, cfg_shift, cfg_mu} === {model_gain, model_shift, model_mu};
+  endfunction
+
+  // One CTRL write driven here, with its address phase sampled at the given
+  // hclk edge counted from the hresetn pin rise (edge 1 is the first edge
+  // after the rise, edge 0 the last one before it). It must be taken exactly
+  // from TAKE_EDGE on, and get OKAY either way.
+  int first_taken_edge = 1000;
+
+  task automatic probe_after_hreset(input int address_edge);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          expected;
+
+    value    = {16'd0, 8'($urandom_range(254)), 7'd0, 1'b1};
+    expected = (address_edge >= TAKE_EDGE);
+    wait_idle();
+    direct_drive = 1'b1;
+    hsel         = 1'b0;
+    htrans       = 2'b00;
+
+    // Both pin edges fall in mid-cycle
+    @(posedge hclk);
+    #($urandom_range(HCLK_PERIOD - 200, 200));
+    response = 2'b10;
+    fork
+      hreset_pulse(HRESET_LENGTH);
+      for (int index = 1 - HRESET_LENGTH; index <= address_edge + 1; index++) begin
+        if (index == address_edge) begin
+          hsel   = 1'b1;
+          htrans = 2'b10;
+          haddr  = 12'h004;
+          hwrite = 1'b1;
+          hsize  = 3'b010;
+        end
+        if (index == address_edge + 1) begin
+          hsel   = 1'b0;
+          htrans = 2'b00;
+          hwdata = value;
+          @(negedge hclk);
+          response = {hreadyout, hresp};
+        end
+        @(posedge hclk);
+        #1;
+      end
+    join
+
+    // The write lands at the end of its data phase
+    if (expected) begin
+      model_write(12'h004, value);
+    end
+    direct_drive = 1'b0;
+
+    if (response !== 2'b10) begin
+      fail($sformatf("write at edge %0d after hresetn got hreadyout %0b hresp %0b", address_edge,
+                     response[1], response[0]));
+    end
+    read(12'h004, data);
+    if ((data === value) !== expected) begin
+      fail($sformatf("write at edge %0d after hresetn %0s", address_edge, expected ? "not taken" : "taken"));
+    end
+    if (data === value && address_edge < first_taken_edge) begin
+      first_taken_edge = address_edge;
+    end
+    wait_follow();
+  endtask
+
+  // A reset while the core runs with run set, then a CTRL write. The write is
+  // presented during the reset (write_delay below 0) or the given number of
+  // hclk edges after the last pin rises, and must reach the core within
+  // FOLLOW_CYCLES of landing in the register.
+  typedef enum int {HRESET_ALONE, CORE_ALONE, BOTH_TOGETHER, HRESET_FIRST, CORE_FIRST} reset_case_t;
+
+  task automatic reset_then_write(input reset_case_t kind, input int step, input int write_delay);
+    logic [7:0]  running_enable;
+    logic [31:0] value;
+    longint      hreset_rise_edge;
+    longint      core_rise_edge;
+    longint      start_edge;
+    int          offset;
+    string       name;
+
+    // The new lane mask differs from the running one, so the core cannot
+    // hold it early
+    name           = kind.name();
+    running_enable = 8'($urandom());
+    value          = {16'd0, running_enable ^ 8'($urandom_range(255, 1)), 7'd0, 1'b1};
+
+    // Core running, traffic in flight that leaves CTRL alone
+    write(12'h004, {16'd0, running_enable, 7'd0, 1'b1});
+    write(12'h010, $urandom());
+    wait_follow();
+    core_randomize();
+    if (write_delay >= 0) begin
+      for (int count = 0; count < 4; count++) begin
+        if ($urandom_range(1) == 1) begin
+          issue(1'b0, 12'h024 + 12'(4 * $urandom_range(14)), '0);
+        end else begin
+          issue(1'b1, 12'h008 + 12'(4 * $urandom_range(2)), $urandom());
+        end
+      end
+    end
+    wait_hclk(1 + step % 3);
+    #($urandom_range(HCLK_PERIOD - 100, 100));
+
+    hreset_rise_edge = -1;
+    core_rise_edge   = -1;
+    start_edge       = hclk_count;
+    case (kind)
+      HRESET_FIRST: offset = (step % 8 + 1) * HRESET_LENGTH * HCLK_PERIOD / 9;
+      CORE_FIRST:   offset = (step % 8 + 1) * CRESET_LENGTH * CORE_PERIOD / 9;
+      default:      offset = 0;
+    endcase
+
+    fork
+      if (kind != CORE_ALONE) begin
+        if (kind == CORE_FIRST) begin
+          #(offset);
+        end
+        hreset_pulse(HRESET_LENGTH);
+        hreset_rise_edge = hclk_count;
+      end
+      if (kind != HRESET_ALONE) begin
+        if (kind == HRESET_FIRST) begin
+          #(offset);
+        end
+        core_reset_pulse(CRESET_LENGTH);
+        core_rise_edge = hclk_count;
+      end
+      begin
+        // The master drops its queue when the port is reset
+        if (kind == CORE_ALONE) begin
+          wait (core_reset_n === 1'b0);
+        end else begin
+          wait (hresetn === 1'b0);
+          #1;
+          pending.delete();
+          address_valid = 1'b0;
+        end
+        if (write_delay < 0) begin
+          issue_watched(12'h004, value);
+          issue(1'b0, 12'h024, '0);
+        end
+      end
+    join
+
+    if (write_delay >= 0) begin
+      wait_hclk(write_delay);
+      issue_watched(12'h004, value);
+    end
+
+    // Landing and arrival at the core, sampled where the master counts edges
+    forever begin
+      @(posedge hclk);
+      #1;
+      if (watched_edge >= 0 && core_match) begin
+        break;
+      end
+      if (watched_edge >= 0 && hclk_count - watched_edge > longint'(FOLLOW_CYCLES)) begin
+        fail($sformatf("%s step %0d: CTRL write not held by the core %0d hclk cycles after it landed", name,
+                       step, FOLLOW_CYCLES));
+        break;
+      end
+      if (hclk_count - start_edge > 400) begin
+        fail($sformatf("%s step %0d: CTRL write never landed", name, step));
+        break;
+      end
+    end
+
+    // Edge counts. A write presented during hresetn is taken in the first
+    // cycle after it.
+    measure({name, ": landing to core"}, hclk_count - watched_edge);
+    if (write_delay < 0) begin
+      if (hreset_rise_edge >= 0) begin
+        if (watched_edge - hreset_rise_edge != TAKE_EDGE + 1) begin
+          fail($sformatf("%s step %0d: write presented during hresetn landed at edge %0d after the rise",
+                         name, step, watched_edge - hreset_rise_edge));
+        end
+        measure({name, ": hresetn rise to core"}, hclk_count - hreset_rise_edge);
+      end
+      if (core_rise_edge >= 0) begin
+        measure({name, ": core_rst_n rise to core"}, hclk_count - core_rise_edge);
+      end
+      if (kind == CORE_ALONE) begin
+        measure({name, ": core_rst_n rise to landing"}, watched_edge - core_rise_edge);
+      end
+    end
+    wait_idle();
+    if (write_delay < 0) begin
+      measure({name, ": LIVE read data phase"}, last_core_read_cycles);
+    end
+    check_local_registers();
+    wait_follow();
   endtask
 
   // ===========================================================================
@@ -1036,7 +1280,29 @@ module tb_config;
     end
 
     // -------------------------------------------------------------------------
+    $display("TEST first transfer after hresetn");
+    for (int round = 0; round < 4; round++) begin
+      for (int address_edge = -2; address_edge <= TAKE_EDGE + 2; address_edge++) begin
+        probe_after_hreset(address_edge);
+      end
+    end
+
+    // -------------------------------------------------------------------------
+    $display("TEST CTRL write after each reset");
+    for (int kind = HRESET_ALONE; kind <= CORE_FIRST; kind++) begin
+      for (int step = 0; step < 26; step++) begin
+        reset_then_write(reset_case_t'(kind), step, (step % 2 == 0) ? -1 : step / 2);
+      end
+    end
+
+    // -------------------------------------------------------------------------
     wait_follow();
+    $display("RESULT first transfer taken at hclk edge %0d after the hresetn pin rises (required %0d)",
+             first_taken_edge, TAKE_EDGE);
+    $display("RESULT counts in hclk edges, from the pin rise for a write presented during the reset");
+    foreach (span_least[name]) begin
+      $display("RESULT %s: %0d to %0d", name, span_least[name], span_most[name]);
+    end
     $display("RESULT transfers %0d, ERROR responses %0d, core-side reads %0d", completed, error_responses,
              core_reads);
     $display("RESULT longest core-side read %0d hclk cycles (limit %0d)", max_read_cycles, READ_CYCLES);
