@@ -1,0 +1,150 @@
+# =============================================================================
+# checks.mk
+# Scan shift and reset-state simulations of both levels
+# =============================================================================
+
+BUILD   ?= build
+RTL_DIR ?= rtl
+THREADS ?= 2
+
+CHECKS       := $(BUILD)/checks
+SIM_RUN      := tools/sim_run.sh
+CELL_MODELS  := $(CHECKS)/cells/cells.f
+RTL_CELLS    := tb/cells/asap7_cells.sv
+MEMORY_MODEL := tb/cells/fakeram7_256x256.sv
+
+# The scan check reads the stitched netlists, and the reset-state check the
+# synthesized ones. Either stage can be moved later, such as SCAN_LANE_STAGE=final.
+SCAN_LANE_STAGE ?= 6_scan_stitch
+SCAN_TOP_STAGE  ?= 6_scan_stitch
+XPROP_STAGE     ?= 1_synth
+
+SCAN_LANE_NETLIST := $(BUILD)/sie_lane/$(SCAN_LANE_STAGE).v
+SCAN_TOP_NETLIST  := $(BUILD)/sie_top/$(SCAN_TOP_STAGE).v
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# $(call simulate,FLAGS,TESTBENCH,LOG,FILES,PASS_LINE)
+define simulate
+	@echo "== $(3)"
+	@SIM=$(SIM) THREADS=$(THREADS) $(SIM_RUN) $(1) $(2) $(3) $(4) \
+		|| { tail -40 $(3); echo "failed, see $(3)"; exit 1; }
+	@grep -q "$(5)" $(3) || { tail -40 $(3); echo "no pass line in $(3)"; exit 1; }
+	@cat $(3)
+endef
+
+# A run on a planted fault must fail, and name the fault
+# $(call simulate_bad,FLAGS,TESTBENCH,LOG,FILES,FAULT_PATTERN)
+define simulate_bad
+	@echo "== $(3)"
+	@if SIM=$(SIM) THREADS=$(THREADS) $(SIM_RUN) $(1) $(2) $(3) $(4); then \
+		cat $(3); echo "the run passed a planted fault, see $(3)"; exit 1; \
+	fi
+	@grep -qE "$(strip $(5))" $(3) || { tail -40 $(3); echo "the run failed without naming the fault, see $(3)"; exit 1; }
+	@echo "failed on the planted fault: $$(grep -E "$(strip $(5))" $(3) | head -1)"
+endef
+
+$(CELL_MODELS): tb/scan/kit_cells.sh
+	@tb/scan/kit_cells.sh $(PLATFORM_DIR)/verilog/stdcell $(CHECKS)/cells
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+SCAN_BENCH := tb/scan/scan_shift.sv
+
+# $(call trace,NETLIST,TOP,DIR,EXTRA)
+define trace
+	@mkdir -p $(3)
+	@python3 tb/scan/chains.py --netlist $(1) --top $(2) --include $(3)/scan_chains.svh $(4) > $(3)/chains.log 2>&1 \
+		|| { cat $(3)/chains.log; exit 1; }
+	@grep "scan flops" $(3)/chains.log
+endef
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+scan-shift: scan-shift-lane scan-shift-top
+
+scan-shift-lane: $(BUILD)/sie_lane/$(SCAN_LANE_STAGE).odb $(CELL_MODELS)
+	$(call trace,$(SCAN_LANE_NETLIST),sie_lane,$(CHECKS)/scan_lane)
+	$(call simulate,-n -i $(CHECKS)/scan_lane,tb_scan_lane,$(CHECKS)/scan_lane/shift.log,\
+		$(CELL_MODELS) $(SCAN_LANE_NETLIST) $(SCAN_BENCH) tb/scan/tb_scan_lane.sv,chains PASS)
+
+# Each lane instance of the top runs the stitched lane netlist
+scan-shift-top: $(BUILD)/sie_lane/$(SCAN_LANE_STAGE).odb $(BUILD)/sie_top/$(SCAN_TOP_STAGE).odb $(CELL_MODELS)
+	$(call trace,$(SCAN_TOP_NETLIST),sie_top,$(CHECKS)/scan_top,--lane-netlist $(SCAN_LANE_NETLIST))
+	$(call simulate,-n -i $(CHECKS)/scan_top,tb_scan_top,$(CHECKS)/scan_top/shift.log,\
+		$(CELL_MODELS) $(MEMORY_MODEL) $(SCAN_LANE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BENCH) tb/scan/tb_scan_top.sv,chains PASS)
+
+# Three copies with one fault each: lane chain 1 cut in the middle, the shift
+# enable of a lane chain 2 flop and of a top chain 32 flop tied low. The runs
+# take the chain tables of the intact netlists, and each must fail on its
+# chain alone.
+SCAN_BAD := $(CHECKS)/scan_bad
+ONE_FAIL  = [ "$$(grep -cE '^ +[0-9]+ .* FAIL$$' $(1))" = 1 ]
+
+scan-shift-bad: scan-shift-lane scan-shift-top
+	@mkdir -p $(SCAN_BAD)
+	@python3 tb/scan/plant_fault.py --netlist $(SCAN_LANE_NETLIST) --top sie_lane --chain 1 --fault cut \
+		--out $(SCAN_BAD)/lane_cut.v
+	@if python3 tb/scan/chains.py --netlist $(SCAN_BAD)/lane_cut.v --top sie_lane \
+		--include $(SCAN_BAD)/unused.svh > $(SCAN_BAD)/chains_cut.log 2>&1; then \
+		echo "the trace passed a cut chain, see $(SCAN_BAD)/chains_cut.log"; exit 1; \
+	fi
+	@grep "chain 1 ends without reaching" $(SCAN_BAD)/chains_cut.log
+	$(call simulate_bad,-n -i $(CHECKS)/scan_lane,tb_scan_lane,$(SCAN_BAD)/lane_cut.log,\
+		$(CELL_MODELS) $(SCAN_BAD)/lane_cut.v $(SCAN_BENCH) tb/scan/tb_scan_lane.sv,^ +1 .* FAIL$$)
+	@$(call ONE_FAIL,$(SCAN_BAD)/lane_cut.log) || { echo "other chains failed too"; exit 1; }
+
+	@python3 tb/scan/plant_fault.py --netlist $(SCAN_LANE_NETLIST) --top sie_lane --chain 2 --fault enable \
+		--out $(SCAN_BAD)/lane_enable.v
+	$(call simulate_bad,-n -i $(CHECKS)/scan_lane,tb_scan_lane,$(SCAN_BAD)/lane_enable.log,\
+		$(CELL_MODELS) $(SCAN_BAD)/lane_enable.v $(SCAN_BENCH) tb/scan/tb_scan_lane.sv,^ +2 .* FAIL$$)
+	@$(call ONE_FAIL,$(SCAN_BAD)/lane_enable.log) || { echo "other chains failed too"; exit 1; }
+
+	@python3 tb/scan/plant_fault.py --netlist $(SCAN_TOP_NETLIST) --top sie_top --chain 32 --fault enable \
+		--out $(SCAN_BAD)/top_enable.v
+	$(call simulate_bad,-n -i $(CHECKS)/scan_top,tb_scan_top,$(SCAN_BAD)/top_enable.log,\
+		$(CELL_MODELS) $(MEMORY_MODEL) $(SCAN_LANE_NETLIST) $(SCAN_BAD)/top_enable.v $(SCAN_BENCH) tb/scan/tb_scan_top.sv,^ +32 .* FAIL$$)
+	@$(call ONE_FAIL,$(SCAN_BAD)/top_enable.log) || { echo "other chains failed too"; exit 1; }
+	@echo "the scan shift check failed on each planted fault"
+
+# -----------------------------------------------------------------------------
+# Control outputs after reset
+# -----------------------------------------------------------------------------
+XPROP_BENCH     := tb/xprop/xprop_pkg.sv tb/xprop/xprop_lane_outputs.sv
+XPROP_TOP_BENCH := $(XPROP_BENCH) tb/xprop/xprop_memory_fill.sv tb/xprop/tb_xprop_top.sv
+
+# The Makefile's source lists, with the RTL folder replaced
+rtl_sources = $(patsubst $(RTL_DIR)/%,$(1)/%,$(2))
+
+.PHONY: xprop xprop-rtl xprop-netlist xprop-bad
+xprop: xprop-rtl xprop-netlist
+
+xprop-rtl:
+	$(call simulate,,tb_xprop_lane,$(CHECKS)/xprop/lane_rtl.log,\
+		$(LANE_SOURCES) $(RTL_CELLS) $(XPROP_BENCH) tb/xprop/tb_xprop_lane.sv,xprop: PASS)
+	$(call simulate,,tb_xprop_top,$(CHECKS)/xprop/top_rtl.log,\
+		$(TOP_SOURCES) $(RTL_CELLS) $(MEMORY_MODEL) $(XPROP_TOP_BENCH),xprop: PASS)
+
+xprop-netlist: $(BUILD)/sie_lane/$(XPROP_STAGE).v $(BUILD)/sie_top/$(XPROP_STAGE).v $(CELL_MODELS)
+	$(call simulate,-n,tb_xprop_lane,$(CHECKS)/xprop/lane_$(XPROP_STAGE).log,\
+		$(CELL_MODELS) $(BUILD)/sie_lane/$(XPROP_STAGE).v $(XPROP_BENCH) tb/xprop/tb_xprop_lane.sv,xprop: PASS)
+	$(call simulate,-n,tb_xprop_top,$(CHECKS)/xprop/top_$(XPROP_STAGE).log,\
+		$(CELL_MODELS) $(MEMORY_MODEL) $(BUILD)/sie_lane/$(XPROP_STAGE).v $(BUILD)/sie_top/$(XPROP_STAGE).v $(XPROP_TOP_BENCH),xprop: PASS)
+
+# RTL copies with one reset removed each: coef_valid of the stream at the top,
+# and the receive gap flag of the lane, which reaches stat_gap
+XPROP_BAD := $(CHECKS)/xprop_bad
+
+xprop-bad:
+	@python3 tb/xprop/remove_reset.py --rtl $(RTL_DIR) --out $(XPROP_BAD)/coef_valid \
+		--file top/top_coef_stream.sv --register coef_valid
+	$(call simulate_bad,,tb_xprop_top,$(XPROP_BAD)/coef_valid.log,\
+		$(call rtl_sources,$(XPROP_BAD)/coef_valid,$(TOP_SOURCES)) $(RTL_CELLS) $(MEMORY_MODEL) $(XPROP_TOP_BENCH),\
+		unknown at .*: coef_valid$$)
+	@python3 tb/xprop/remove_reset.py --rtl $(RTL_DIR) --out $(XPROP_BAD)/gap \
+		--file lane/lane_rx_capture.sv --register gap_q
+	$(call simulate_bad,,tb_xprop_lane,$(XPROP_BAD)/gap.log,\
+		$(call rtl_sources,$(XPROP_BAD)/gap,$(LANE_SOURCES)) $(RTL_CELLS) $(XPROP_BENCH) tb/xprop/tb_xprop_lane.sv,\
+		unknown at .*: tb_xprop_lane.dut.stat_gap$$)
+	@echo "the reset-state check failed on each planted fault"
