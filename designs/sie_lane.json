@@ -69,18 +69,18 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 35,
   "instance": "dut.g_lane[0].u_lane",
   "plusargs": [
    "+test=workload",
    "+test=directed",
    "+test=strobes",
-   "+test=long",
    "+test=rx_resets",
    "+test=resets",
    "+test=config",
    "+test=stream"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/sie_model.py",

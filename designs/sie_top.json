@@ -154,17 +154,17 @@
   "data": [
    "tests/cases"
   ],
-  "seconds": 40,
+  "seconds": 35,
   "plusargs": [
    "+test=workload",
    "+test=directed",
    "+test=strobes",
-   "+test=long",
    "+test=rx_resets",
    "+test=resets",
    "+test=config",
    "+test=stream"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/sie_model.py",

@@ -1,0 +1,982 @@
+// =============================================================================
+// sie_tb.sv
+// Self-checking testbench of sie_top
+// =============================================================================
+
+module sie_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sie_tb_pkg::*;
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  localparam real RX_PERIOD_NS   = 2.034;
+  localparam real HCLK_PERIOD_NS = 4.0;
+
+  real core_period_ns = 0.888;
+  real rx_phase_ns    = 0.0;
+
+  logic       core_clk = 1'b0;
+  logic       hclk     = 1'b0;
+  logic       scan_clk = 1'b0;
+  logic [7:0] rx_clk   = '0;
+
+  function automatic longint cycle();
+    return longint'($realtime / core_period_ns);
+  endfunction
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.888;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
+
+  // Every lane has its own phase, in steps of about an eighth of a period.
+  // Lanes 4 to 7 lag lanes 0 to 3 by half a period, so that their rising
+  // edges meet the others' falling edges and the run has fewer time steps.
+  // The workload, the longest run, uses two phases half a period apart,
+  // which takes a third off its time. +rx_phase_ns=P puts lane k at k x P.
+  for (genvar lane = 0; lane < 8; lane++) begin : rx_clock
+    initial begin
+      real offset;
+      string test;
+      offset = (lane % 4) * 0.254 + (lane / 4) * (RX_PERIOD_NS / 2.0);
+      if ($value$plusargs("test=%s", test) && test == "workload")
+        offset = (lane % 2) * (RX_PERIOD_NS / 2.0);
+      if ($value$plusargs("rx_phase_ns=%f", rx_phase_ns)) offset = rx_phase_ns * lane;
+      #(offset + 0.1);
+      forever #(RX_PERIOD_NS / 2.0) rx_clk[lane] = ~rx_clk[lane];
+    end
+  end
+
+  // ===========================================================================
+  // Device under test
+  // ===========================================================================
+
+  logic         core_rst_n = 1'b0;
+  logic         hresetn    = 1'b0;
+  logic [7:0]   rx_rst_n   = '0;
+  logic [127:0] rx_data [8];
+  logic [7:0]   rx_valid   = '0;
+  logic         slot_strobe = 1'b0;
+  logic         coef_valid;
+  logic         coef_last;
+  logic [127:0] coef_data;
+  logic         coef_ready = 1'b0;
+  logic         cfg_hsel   = 1'b0;
+  logic [11:0]  cfg_haddr  = '0;
+  logic [1:0]   cfg_htrans = '0;
+  logic         cfg_hwrite = 1'b0;
+  logic [2:0]   cfg_hsize  = 3'b010;
+  logic [2:0]   cfg_hburst = '0;
+  logic [3:0]   cfg_hprot  = 4'b0011;
+  logic [31:0]  cfg_hwdata = '0;
+  logic         cfg_hready;
+  logic         cfg_hreadyout;
+  logic [31:0]  cfg_hrdata;
+  logic         cfg_hresp;
+  logic [33:0]  scan_out;
+
+  assign cfg_hready = cfg_hreadyout;
+
+  initial foreach (rx_data[lane]) rx_data[lane] = '0;
+
+  sie_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_clk4       (rx_clk[4]),
+    .rx_clk5       (rx_clk[5]),
+    .rx_clk6       (rx_clk[6]),
+    .rx_clk7       (rx_clk[7]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .rx_rst_n4     (rx_rst_n[4]),
+    .rx_rst_n5     (rx_rst_n[5]),
+    .rx_rst_n6     (rx_rst_n[6]),
+    .rx_rst_n7     (rx_rst_n[7]),
+    .rx_data0      (rx_data[0]),
+    .rx_data1      (rx_data[1]),
+    .rx_data2      (rx_data[2]),
+    .rx_data3      (rx_data[3]),
+    .rx_data4      (rx_data[4]),
+    .rx_data5      (rx_data[5]),
+    .rx_data6      (rx_data[6]),
+    .rx_data7      (rx_data[7]),
+    .rx_valid0     (rx_valid[0]),
+    .rx_valid1     (rx_valid[1]),
+    .rx_valid2     (rx_valid[2]),
+    .rx_valid3     (rx_valid[3]),
+    .rx_valid4     (rx_valid[4]),
+    .rx_valid5     (rx_valid[5]),
+    .rx_valid6     (rx_valid[6]),
+    .rx_valid7     (rx_valid[7]),
+    .slot_strobe   (slot_strobe),
+    .coef_valid    (coef_valid),
+    .coef_last     (coef_last),
+    .coef_data     (coef_data),
+    .coef_ready    (coef_ready),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .cfg_hsel      (cfg_hsel),
+    .cfg_haddr     (cfg_haddr),
+    .cfg_htrans    (cfg_htrans),
+    .cfg_hwrite    (cfg_hwrite),
+    .cfg_hsize     (cfg_hsize),
+    .cfg_hburst    (cfg_hburst),
+    .cfg_hprot     (cfg_hprot),
+    .cfg_hwdata    (cfg_hwdata),
+    .cfg_hready    (cfg_hready),
+    .cfg_hreadyout (cfg_hreadyout),
+    .cfg_hrdata    (cfg_hrdata),
+    .cfg_hresp     (cfg_hresp),
+    .scan_clk      (scan_clk),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (34'd0),
+    .scan_out      (scan_out)
+  );
+
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+
+  sie_tb_reference model = new();
+
+  string test_name = "workload";
+  int    errors = 0;
+  int    error_limit = 12;
+
+  string waiting_for = "start";
+
+  function automatic void finish_run();
+    errors += model.errors;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $error("%s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR %0t %s", $time, text);
+    if (errors + model.errors >= error_limit) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  endfunction
+
+  // ===========================================================================
+  // AHB-Lite master
+  // ===========================================================================
+
+  // One process carries out every transfer, in the order asked.
+  typedef struct {
+    logic [11:0] address;
+    bit          write;
+    logic [31:0] wdata;
+    logic [2:0]  size;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int           ahb_asked = 0;
+  int           ahb_done = 0;
+  logic [31:0]  ahb_rdata;
+  bit           ahb_error;
+  int           ahb_waits;
+
+  event ahb_asked_event;
+
+  initial begin
+    ahb_request_t request;
+    bit response_seen;
+    forever begin
+      if (ahb_requests.size() == 0) @(ahb_asked_event);
+      @(negedge hclk);
+      request = ahb_requests.pop_front();
+      cfg_hsel = 1'b1;
+      cfg_haddr = request.address;
+      cfg_htrans = 2'b10;
+      cfg_hwrite = request.write;
+      cfg_hsize = request.size;
+      while (!cfg_hreadyout) @(negedge hclk);
+      @(negedge hclk);
+      cfg_hsel = 1'b0;
+      cfg_htrans = 2'b00;
+      cfg_hwrite = 1'b0;
+      cfg_hsize = 3'b010;
+      cfg_hwdata = request.wdata;
+      ahb_waits = 0;
+      response_seen = 0;
+      while (!cfg_hreadyout) begin
+        if (cfg_hresp) response_seen = 1;
+        ahb_waits++;
+        if (ahb_waits > 40) begin
+          fail($sformatf("AHB transfer to %03h never ends", request.address));
+          break;
+        end
+        @(negedge hclk);
+      end
+      ahb_rdata = cfg_hrdata;
+      ahb_error = cfg_hresp;
+      if (ahb_error && !(response_seen && ahb_waits == 1))
+        fail($sformatf("AHB ERROR to %03h is not the two-cycle response", request.address));
+      @(posedge hclk);
+      ahb_done++;
+    end
+  end
+
+  task automatic ahb_transfer(input logic [11:0] address, input bit write,
+                              input logic [31:0] wdata, input logic [2:0] size,
+                              output logic [31:0] rdata, output bit error,
+                              output int waits);
+    ahb_request_t request;
+    int ticket;
+    request.address = address;
+    request.write = write;
+    request.wdata = wdata;
+    request.size = size;
+    ticket = ahb_asked;
+    ahb_asked++;
+    ahb_requests.push_back(request);
+    -> ahb_asked_event;
+    while (ahb_done <= ticket) @(posedge hclk);
+    rdata = ahb_rdata;
+    error = ahb_error;
+    waits = ahb_waits;
+  endtask
+
+  function automatic int wait_limit(logic [11:0] address);
+    return address >= REG_LIVE ? 12 : 0;
+  endfunction
+
+  task automatic ahb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    ahb_transfer(address, 1'b1, value, 3'b010, rdata, error, waits);
+    if (error) fail($sformatf("write of %03h got ERROR", address));
+    if (waits != 0) fail($sformatf("write of %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic ahb_read(input logic [11:0] address, output logic [31:0] value);
+    bit error;
+    int waits;
+    ahb_transfer(address, 1'b0, '0, 3'b010, value, error, waits);
+    if (error) fail($sformatf("read of %03h got ERROR", address));
+    if (waits > wait_limit(address))
+      fail($sformatf("read of %03h took %0d wait states", address, waits));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected,
+                                 input string what);
+    logic [31:0] value;
+    ahb_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value,
+                     expected));
+  endtask
+
+  task automatic expect_error(input logic [11:0] address, input bit write,
+                              input logic [2:0] size);
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    ahb_transfer(address, write, 32'hFFFF_FFFF, size, rdata, error, waits);
+    if (!error)
+      fail($sformatf("%s of %03h with size %0d was not refused", write ? "write" : "read",
+                     address, size));
+  endtask
+
+  // Core-side copies follow a write after the crossing's worst case
+  task automatic configure(input logic [11:0] address, input logic [31:0] value);
+    ahb_write(address, value);
+    fork
+      begin
+        repeat (26) @(posedge hclk);
+        case (address)
+          REG_CTRL:   model.core_ctrl = value;
+          REG_PERIOD: model.core_period = value;
+          REG_SEED:   model.core_seed = value;
+          REG_SCALE:  model.core_scale = value;
+          default: ;
+        endcase
+      end
+    join_none
+  endtask
+
+  task automatic settle_configuration();
+    repeat (28) @(posedge hclk);
+  endtask
+
+  // ===========================================================================
+  // Receive lanes
+  // ===========================================================================
+
+  typedef enum int {RX_OFF, RX_RUN, RX_POISON, RX_POISON_ONCE} rx_mode_t;
+
+  rx_mode_t rx_mode [8];
+  longint   align [8];
+  bit [7:0] live_known = '0;
+
+  initial foreach (rx_mode[lane]) begin
+    rx_mode[lane] = RX_OFF;
+    align[lane] = 0;
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : rx_driver
+    always @(negedge rx_clk[lane]) begin
+      case (rx_mode[lane])
+        RX_RUN: begin
+          rx_data[lane] = model.next_sample(lane, model.sent[lane] - align[lane]);
+          rx_valid[lane] = 1'b1;
+          try_commit();
+        end
+        RX_POISON, RX_POISON_ONCE: begin
+          rx_data[lane] = {8{16'h8000}};
+          rx_valid[lane] = 1'b1;
+          if (rx_mode[lane] == RX_POISON_ONCE) rx_mode[lane] = RX_OFF;
+        end
+        default: begin
+          rx_valid[lane] = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Slot sample that a lane presents next
+  function automatic longint slot_position(int lane);
+    return model.sent[lane] - model.chip0[lane];
+  endfunction
+
+  task automatic wait_samples(input int lane, input longint count);
+    while (model.sent[lane] < count) @(negedge rx_clk[lane]);
+  endtask
+
+  // ===========================================================================
+  // Coefficient stream
+  // ===========================================================================
+
+  typedef enum int {READY_ALWAYS, READY_DUTY} ready_mode_t;
+
+  ready_mode_t ready_mode = READY_ALWAYS;
+  int          duty_numerator = 1;
+  int          duty_denominator = 1;
+  int          duty_phase = 0;
+  bit          in_core_reset = 1;
+  int          core_reset_age = 0;
+  bit          stream_pending = 0;
+  logic [127:0] pending_data;
+  logic        pending_last;
+
+  logic [127:0] frame_data [BEATS];
+  int          beat_count = 0;
+  longint      frame_start_cycle [$];
+  bit          frame_ready = 0;
+  logic [127:0] received [BEATS];
+  int          received_frames = 0;
+  event        frame_arrived;
+  event        frame_checked;
+
+  always @(negedge core_clk) begin
+    bit ready;
+    if (ready_mode == READY_ALWAYS) begin
+      ready = 1'b1;
+    end else begin
+      duty_phase += duty_numerator;
+      ready = 1'b0;
+      if (duty_phase >= duty_denominator) begin
+        duty_phase -= duty_denominator;
+        ready = 1'b1;
+      end
+    end
+    coef_ready = ready;
+
+    if (in_core_reset) begin
+      core_reset_age++;
+      if (core_reset_age > 3 && coef_valid)
+        fail("coef_valid high while the core is in reset");
+      stream_pending = 0;
+      beat_count = 0;
+    end else begin
+      if (stream_pending && (!coef_valid || coef_data !== pending_data
+                             || coef_last !== pending_last))
+        fail("stream beat changed before it moved");
+      stream_pending = coef_valid && !ready;
+      pending_data = coef_data;
+      pending_last = coef_last;
+      if (coef_valid && ready) begin
+        if (beat_count == 0) frame_start_cycle.push_back(cycle());
+        frame_data[beat_count] = coef_data;
+        if (coef_last !== (beat_count == BEATS - 1))
+          fail($sformatf("coef_last is %0b on beat %0d", coef_last, beat_count));
+        beat_count++;
+        if (coef_last || beat_count == BEATS) begin
+          if (frame_ready) fail("a frame arrived before the previous one was checked");
+          received = frame_data;
+          frame_ready = 1;
+          beat_count = 0;
+          -> frame_arrived;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Frame check
+  // ===========================================================================
+
+  bit          loose_frames = 0;
+  bit          overtake_seen = 0;
+  int          next_period = 0;
+  int          model_frame_count = 0;
+  logic [127:0] model_frames [0:8191];
+
+  // Entries that a short frames file leaves unread keep this value
+  localparam logic [127:0] UNREAD = {4{32'hDEAD_0BAD}};
+
+  task automatic load_case(input string name);
+    model.load({"tests/cases/", name, ".params.hex"});
+    model_frame_count = 0;
+    if (model.case_frames > 0) begin
+      for (int index = 0; index < $size(model_frames); index++) model_frames[index] = UNREAD;
+      $readmemh({"tests/cases/", name, ".frames.hex"}, model_frames);
+      model_frame_count = model.case_frames;
+      if (model_frames[0] === UNREAD || model_frames[BEATS * model_frame_count - 1] === UNREAD)
+        fail($sformatf("expected frames of %s are missing", name));
+    end
+  endtask
+
+  function automatic bit lane_checked(sie_tb_snapshot snapshot, int beat);
+    return snapshot.known[(beat >> 3) & 7];
+  endfunction
+
+  function automatic string beat_text(int beat);
+    return $sformatf("stream %0d lane %0d tx %0d", beat >> 6, (beat >> 3) & 7,
+                     8 * ((beat >> 1) & 3) + 4 * (beat & 1));
+  endfunction
+
+  bit dump_frames = 0;
+  bit trace_slots = 0;
+
+  task automatic check_exact(input sie_tb_snapshot snapshot);
+    int mismatches, disagreements;
+    logic [127:0] expected;
+    mismatches = 0;
+    disagreements = 0;
+    if (dump_frames) begin
+      for (int beat = 0; beat < BEATS; beat++)
+        $display("BEAT %0d %0d %032h %032h", snapshot.period, beat, received[beat],
+                 snapshot.beat(beat));
+    end
+    for (int beat = 0; beat < BEATS; beat++) begin
+      expected = snapshot.beat(beat);
+      if (snapshot.period < model_frame_count) begin
+        if (model_frames[BEATS * snapshot.period + beat] !== expected) begin
+          if (disagreements < 4)
+            fail($sformatf("reference and model differ, frame %0d %s: %032h / %032h",
+                           snapshot.period, beat_text(beat), expected,
+                           model_frames[BEATS * snapshot.period + beat]));
+          disagreements++;
+        end
+      end
+      if (!lane_checked(snapshot, beat)) continue;
+      if (received[beat] !== expected) begin
+        if (mismatches < 4)
+          fail($sformatf("frame %0d %s: got %032h expected %032h", snapshot.period,
+                         beat_text(beat), received[beat], expected));
+        mismatches++;
+      end
+    end
+    if (mismatches > 0)
+      $display("frame %0d: %0d of %0d beats differ", snapshot.period, mismatches, BEATS);
+  endtask
+
+  task automatic check_loose(input int oldest);
+    sie_tb_snapshot live;
+    sie_tb_snapshot first;
+    int mismatches;
+    bit found;
+    mismatches = 0;
+    live = model.live();
+    first = model.snapshot_of(oldest);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      found = 0;
+      foreach (model.history[index]) begin
+        if (model.history[index].period < oldest) continue;
+        if (!lane_checked(model.history[index], beat)) begin
+          found = 1;
+          break;
+        end
+        if (received[beat] === model.history[index].beat(beat)) begin
+          found = 1;
+          if (first != null && received[beat] !== first.beat(beat)) overtake_seen = 1;
+          break;
+        end
+      end
+      if (!found && received[beat] === live.beat(beat)) begin
+        found = 1;
+        if (first != null && received[beat] !== first.beat(beat)) overtake_seen = 1;
+      end
+      if (!found) begin
+        if (mismatches < 4)
+          fail($sformatf("frame from period %0d on, %s: %032h is no solved value", oldest,
+                         beat_text(beat), received[beat]));
+        mismatches++;
+      end
+    end
+  endtask
+
+  initial begin
+    sie_tb_snapshot snapshot;
+    logic [31:0] value;
+    int waited;
+    forever begin
+      if (!frame_ready) @(frame_arrived);
+      @(negedge core_clk);
+      if (!frame_ready) continue;
+      received_frames++;
+      if (loose_frames) begin
+        waited = 0;
+        while (model.periods <= next_period && waited < 40) begin
+          @(window_committed);
+          waited++;
+        end
+        check_loose(next_period);
+        $display("%0t: frame from period %0d on checked against later values", $time,
+                 next_period);
+        next_period++;
+        model.trim(next_period - 1);
+      end else begin
+        waited = 0;
+        snapshot = model.snapshot_of(next_period);
+        while (snapshot == null && waited < 40) begin
+          @(window_committed);
+          waited++;
+          snapshot = model.snapshot_of(next_period);
+        end
+        if (snapshot == null) begin
+          fail($sformatf("frame %0d arrived but the reference completed no such period",
+                         next_period));
+        end else begin
+          check_exact(snapshot);
+          $display("%0t: frame %0d checked, lanes %02h known, %02h stale", $time,
+                   next_period, snapshot.known, snapshot.stale);
+          ahb_read(REG_STALE, value);
+          if (value[7:0] !== snapshot.stale)
+            fail($sformatf("STALE reads %02h after frame %0d, expected %02h", value[7:0],
+                           next_period, snapshot.stale));
+        end
+        next_period++;
+        model.trim(next_period);
+      end
+      frame_ready = 0;
+      -> frame_checked;
+    end
+  end
+
+  task automatic wait_frames(input int count);
+    waiting_for = $sformatf("frame %0d", count - 1);
+    while (received_frames < count || frame_ready) @(frame_checked);
+    waiting_for = "";
+    repeat (4) @(negedge hclk);
+  endtask
+
+  // ===========================================================================
+  // Window commit
+  // ===========================================================================
+
+  bit commit_enable = 0;
+  bit require_alignment = 0;
+
+  event window_committed;
+
+  function automatic void try_commit();
+    int window;
+    bit ready;
+    if (!commit_enable || !model.slot_open || model.taking == 0) return;
+    if (model.errors > 0) fail("reference reported an error");
+    window = model.committed + 1;
+    ready = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!model.taking[lane]) continue;
+      if (model.sent[lane] < model.chip0[lane] + 256 * (window + 1) + 64) ready = 0;
+    end
+    if (ready) begin
+      model.keep(window);
+      model.committed = window;
+      -> window_committed;
+    end
+  endfunction
+
+  // ===========================================================================
+  // Slot restart
+  // ===========================================================================
+
+  int slots_issued = 0;
+
+  longint sent_at_strobe [8];
+
+  task automatic pulse_strobe(input int high_cycles);
+    @(negedge core_clk);
+    slot_strobe = 1'b1;
+    foreach (sent_at_strobe[lane]) sent_at_strobe[lane] = model.sent[lane];
+    repeat (high_cycles) @(negedge core_clk);
+    slot_strobe = 1'b0;
+  endtask
+
+  // Close the open slot: windows that every lane ended well before the strobe
+  // are kept, the one in progress is discarded.
+  task automatic close_slot(input bit near_boundary);
+    longint position, lowest, highest;
+    int window;
+    if (!model.slot_open) return;
+    lowest = 64'h7FFF_FFFF_FFFF;
+    highest = -1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!model.taking[lane]) continue;
+      position = slot_position(lane);
+      if (position < lowest) lowest = position;
+      if (position > highest) highest = position;
+    end
+    if (highest < 0) begin
+      model.slot_open = 0;
+      return;
+    end
+    if (!near_boundary) begin
+      if (lowest / 256 != highest / 256 || lowest % 256 < 16 || highest % 256 > 240)
+        fail($sformatf("bench placed a strobe at slot samples %0d to %0d", lowest, highest));
+      window = int'(lowest / 256) - 1;
+    end else begin
+      window = int'(lowest / 256) - 1;
+      if (lowest % 256 < 3) window--;
+    end
+    for (int keep = model.committed + 1; keep <= window; keep++) begin
+      model.keep(keep);
+      model.committed = keep;
+    end
+    if (trace_slots)
+      $display("%0t: restart %0d at slot samples %0d to %0d, windows 1 to %0d kept, next %0d/%0d",
+               $time, slots_issued, lowest, highest, window, model.sweep, model.group);
+    model.slot_open = 0;
+  endtask
+
+  // Restart every lane: strobe, reference bookkeeping and chip 0 of each lane
+  task automatic restart(input bit near_boundary, input int high_cycles = 1,
+                         input int pulses = 1);
+    bit [7:0] joining;
+    commit_enable = 0;
+    for (int pulse = 0; pulse < pulses; pulse++) begin
+      pulse_strobe(high_cycles);
+      slots_issued++;
+    end
+    close_slot(near_boundary);
+    joining = live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (model.taking[lane] && !joining[lane]) model.lane_leaves(lane);
+    end
+    model.taking = joining;
+    model.set_chips(pn_seed(model.core_seed));
+    for (int lane = 0; lane < 8; lane++) begin
+      model.chip0[lane] = sent_at_strobe[lane] + 1;
+      align[lane] = model.chip0[lane];
+    end
+    model.committed = 0;
+    model.slot_open = 1;
+    repeat (12) @(negedge core_clk);
+    read_chip0();
+    commit_enable = 1;
+    expect_taking();
+    if (trace_slots) begin
+      logic [31:0] discards, sweeps;
+      ahb_read(REG_DISCARDS, discards);
+      ahb_read(REG_SWEEPS, sweeps);
+      $display("%0t: DISCARDS %0d SWEEPS %0d", $time, discards, sweeps);
+    end
+  endtask
+
+  task automatic expect_taking();
+    logic [31:0] value;
+    ahb_read(REG_LIVE, value);
+    if (value[15:8] !== model.taking)
+      fail($sformatf("LIVE shows lanes %02h taking part, expected %02h", value[15:8],
+                     model.taking));
+  endtask
+
+  task automatic read_chip0();
+    logic [31:0] value;
+    longint estimate;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!model.taking[lane]) continue;
+      estimate = model.chip0[lane];
+      ahb_read(REG_CHIP0 + 4 * lane, value);
+      if (longint'(value) < estimate - 4 || longint'(value) > estimate + 4)
+        fail($sformatf("CHIP0_%0d reads %0d, near %0d expected", lane, value, estimate));
+      model.chip0[lane] = value;
+      align[lane] = value;
+      if (require_alignment && model.sent[lane] - value >= 250)
+        fail($sformatf("chip 0 of lane %0d known only at slot sample %0d", lane,
+                       model.sent[lane] - value));
+    end
+  endtask
+
+  // First restart after a reset, before any sample: chip 0 is sample 0
+  task automatic cold_restart();
+    logic [31:0] value;
+    bit [7:0] joining;
+    pulse_strobe(1);
+    slots_issued++;
+    joining = live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
+    model.taking = joining;
+    model.set_chips(pn_seed(model.core_seed));
+    repeat (24) @(negedge core_clk);
+    for (int lane = 0; lane < 8; lane++) begin
+      model.chip0[lane] = 0;
+      align[lane] = 0;
+      if (live_known[lane]) rx_mode[lane] = RX_RUN;
+    end
+    model.committed = 0;
+    model.slot_open = 1;
+    commit_enable = 1;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!joining[lane]) continue;
+      ahb_read(REG_CHIP0 + 4 * lane, value);
+      if (value !== 0) fail($sformatf("CHIP0_%0d reads %0d after a cold start", lane, value));
+    end
+    expect_taking();
+  endtask
+
+  // Wait until every lane taking part is in one window, away from its ends,
+  // and the schedule is away from a period start and the first final group.
+  task automatic wait_strobe_point(input int offset = 128);
+    bit ok;
+    longint position, reference_window;
+    int next_position, safe;
+    forever begin
+      @(negedge rx_clk[0]);
+      if (!model.slot_open || model.taking == 0) continue;
+      ok = 1;
+      reference_window = -1;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!model.taking[lane]) continue;
+        position = slot_position(lane);
+        if (reference_window < 0) reference_window = position / 256;
+        if (position / 256 != reference_window || position % 256 < offset - 40
+            || position % 256 > offset + 40 || position < 256)
+          ok = 0;
+      end
+      if (!ok) continue;
+      next_position = model.position_in_period() + int'(reference_window) - 1
+                      - model.committed;
+      safe = next_position % (GROUPS * model.sweeps);
+      if (safe == 0 || safe == GROUPS * model.sweeps - 1) continue;
+      break;
+    end
+  endtask
+
+  // Wait for the schedule to reach a position within a period, mid-window
+  task automatic wait_period_position(input int period, input int position);
+    waiting_for = $sformatf("period %0d position %0d", period, position);
+    while (model.periods < period
+           || (model.periods == period && model.position_in_period() < position))
+      @(window_committed);
+    if (model.periods > period)
+      fail($sformatf("bench missed period %0d position %0d", period, position));
+    wait_samples(0, model.sent[0] + 100);
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  task automatic wait_live(input bit [7:0] lanes);
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    forever begin
+      ahb_read(REG_LIVE, value);
+      if ((value[7:0] & lanes) == lanes) break;
+      tries++;
+      if (tries > 40) begin
+        fail($sformatf("lanes %02h not live, LIVE reads %08h", lanes, value));
+        break;
+      end
+    end
+    live_known |= lanes;
+  endtask
+
+  task automatic core_reset_pulse(input int length);
+    commit_enable = 0;
+    model.slot_open = 0;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    in_core_reset = 1;
+    core_reset_age = 0;
+    foreach (rx_mode[lane]) rx_mode[lane] = RX_POISON;
+    live_known = '0;
+    repeat (length) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    model.core_reset();
+    foreach (rx_mode[lane]) begin
+      rx_mode[lane] = RX_POISON_ONCE;
+      model.sent[lane] = 0;
+      align[lane] = 0;
+    end
+    in_core_reset = 0;
+    next_period = 0;
+    received_frames = 0;
+    frame_ready = 0;
+    frame_start_cycle.delete();
+  endtask
+
+  task automatic rx_reset_pulse(input int lane);
+    if (model.taking[lane]) model.lane_leaves(lane);
+    live_known[lane] = 0;
+    @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b0;
+    rx_mode[lane] = RX_POISON;
+    repeat (4) @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b1;
+    rx_mode[lane] = RX_POISON_ONCE;
+    model.sent[lane] = 0;
+    align[lane] = 0;
+  endtask
+
+  task automatic hreset_pulse();
+    logic [31:0] rdata;
+    bit error;
+    int waits;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    fork
+      begin
+        ahb_transfer(REG_SEED, 1'b1, 32'h0000_1234, 3'b010, rdata, error, waits);
+      end
+      begin
+        repeat (4) begin
+          @(negedge hclk);
+          if (!cfg_hreadyout || cfg_hresp) fail("AHB port not idle while in reset");
+        end
+      end
+    join
+    hresetn = 1'b1;
+  endtask
+
+  // Full bring-up from every reset
+  task automatic power_on(input string name);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    in_core_reset = 1;
+    core_reset_age = 0;
+    foreach (rx_mode[lane]) rx_mode[lane] = RX_POISON;
+    repeat (8) @(negedge hclk);
+    @(negedge rx_clk[0]);
+    rx_rst_n = '1;
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    model.core_reset();
+    foreach (rx_mode[lane]) begin
+      rx_mode[lane] = RX_OFF;
+      model.sent[lane] = 0;
+    end
+    in_core_reset = 0;
+    next_period = 0;
+    received_frames = 0;
+    frame_ready = 0;
+    live_known = '0;
+    model.core_ctrl = CTRL_RESET;
+    model.core_period = PERIOD_RESET;
+    model.core_seed = SEED_RESET;
+    model.core_scale = SCALE_RESET;
+    load_case(name);
+    repeat (4) @(negedge hclk);
+  endtask
+
+  task automatic write_case_configuration();
+    configure(REG_SEED, model.case_seed);
+    configure(REG_PERIOD, model.case_period);
+    configure(REG_SCALE, model.case_scale);
+    configure(REG_CTRL, model.case_ctrl);
+    settle_configuration();
+  endtask
+
+  task automatic start_case();
+    expect_register(REG_ID, ID_VALUE, "identifier");
+    write_case_configuration();
+    wait_live(8'hFF);
+    cold_restart();
+  endtask
+
+  // ===========================================================================
+  // Status helpers
+  // ===========================================================================
+
+  task automatic expect_status(input logic [31:0] expected, input string what);
+    expect_register(REG_STATUS, expected, what);
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output longint value);
+    logic [31:0] word;
+    ahb_read(address, word);
+    value = word;
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  `include "sie_tb_runs.svh"
+
+  // ===========================================================================
+  // Watchdog and dispatch
+  // ===========================================================================
+
+  real watchdog_us = 0.0;
+
+  initial begin
+    forever begin
+      #1000;
+      if (watchdog_us > 0.0 && $realtime > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog expired after %0.0f us, waiting for %s", watchdog_us,
+                       waiting_for));
+        finish_run();
+      end
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    dump_frames = $test$plusargs("dump_frames");
+    trace_slots = $test$plusargs("trace_slots");
+    $timeformat(-9, 1, " ns", 12);
+    $display("sie_tb: test %s, S = %0d, core clock %0.3f ns", test_name, STREAMS,
+             core_period_ns);
+    #1;
+    case (test_name)
+      "workload":  run_workload();
+      "directed":  run_directed();
+      "strobes":   run_strobes();
+      "rx_resets": run_rx_resets();
+      "resets":    run_resets();
+      "config":    run_config();
+      "stream":    run_stream();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,409 @@
+// =============================================================================
+// sie_tb_runs.svh
+// Test sequences of the top-level testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Shared steps
+  // ===========================================================================
+
+  function automatic real sweep_cycles_nominal();
+    return GROUPS * 256.0 * RX_PERIOD_NS / core_period_ns;
+  endfunction
+
+  task automatic set_duty(input real duty);
+    ready_mode = READY_DUTY;
+    duty_denominator = 100000;
+    duty_numerator = $rtoi(duty * 100000.0 + 0.5);
+    duty_phase = 0;
+    $display("%0t: coef_ready duty %0.2f%%", $time, 100.0 * duty);
+  endtask
+
+  task automatic expect_quiet_status(input bit [7:0] gaps, input string what);
+    logic [31:0] value;
+    ahb_read(REG_STATUS, value);
+    if (value[7:0] !== 8'h00) fail($sformatf("%s: overflow flags %02h", what, value[7:0]));
+    if (value[15:8] !== gaps)
+      fail($sformatf("%s: gap flags %02h, expected %02h", what, value[15:8], gaps));
+    if (value[16] !== 1'b0) fail($sformatf("%s: overtake set", what));
+  endtask
+
+  // A transfer in the first hclk cycle after hresetn rises may meet the port
+  // still in reset, so it is either taken whole or not at all.
+  task automatic first_write_after_hreset(input logic [11:0] address,
+                                          input logic [31:0] value,
+                                          input logic [31:0] reset_value);
+    logic [31:0] readback;
+    ahb_write(address, value);
+    ahb_read(address, readback);
+    if (readback == reset_value && value != reset_value) begin
+      $display("NOTE: the write in the first hclk cycle after hresetn was not taken");
+    end else if (readback != value) begin
+      fail($sformatf("register %03h reads %08h after a write in the first cycle after hresetn",
+                     address, readback));
+    end
+  endtask
+
+  task automatic expect_no_overwrite(input string what);
+    expect_register(REG_OVERWRITE, 32'd0, what);
+  endtask
+
+  // Cycle at which SWEEPS next changes, to about one read
+  task automatic sweep_edge(output longint edge_cycle, output longint count);
+    logic [31:0] first, value;
+    ahb_read(REG_SWEEPS, first);
+    forever begin
+      ahb_read(REG_SWEEPS, value);
+      if (value != first) break;
+    end
+    edge_cycle = cycle();
+    count = value;
+  endtask
+
+  // Stepped slot strobe: a restart whose window 1 may or may not be kept
+  task automatic strobe_near_window_end(input int step);
+    wait_samples(0, model.chip0[0] + 510);
+    repeat (step) @(negedge core_clk);
+    restart(1);
+  endtask
+
+  // Restart from the middle of window 2, so that window 1 is kept
+  task automatic strobe_in_window_two(input int pulses = 1, input int high_cycles = 1);
+    wait_samples(0, model.chip0[0] + 640);
+    restart(0, high_cycles, pulses);
+  endtask
+
+  // ===========================================================================
+  // workload: sustained traffic at M = 2 over 1,000 windows (DR-14), every
+  // frame checked, sweep time measured
+  // ===========================================================================
+
+  task automatic run_workload();
+    longint first_edge, last_edge, first_count, last_count;
+    real frame_sweeps, register_sweeps;
+    int period_windows, frames, sweeps;
+    watchdog_us = 700.0;
+    power_on("traffic");
+    sweeps = period_sweeps(model.case_period);
+    period_windows = GROUPS * sweeps;
+    frames = (1000 + period_windows) / period_windows;
+    start_case();
+    wait_frames(2);
+    sweep_edge(first_edge, first_count);
+    if (first_count < model.sweeps_done - 1 || first_count > model.sweeps_done + 1)
+      fail($sformatf("SWEEPS reads %0d, reference has %0d", first_count, model.sweeps_done));
+    wait_frames(frames);
+    sweep_edge(last_edge, last_count);
+    frame_sweeps = real'(frame_start_cycle[frames - 1] - frame_start_cycle[1])
+                   / real'((frames - 2) * sweeps);
+    register_sweeps = real'(last_edge - first_edge) / real'(last_count - first_count);
+    $display("%0d windows kept, sweep time %0.2f cycles from frame starts, %0.2f from SWEEPS",
+             model.kept, frame_sweeps, register_sweeps);
+    if (model.kept <= 1000) fail($sformatf("only %0d windows kept", model.kept));
+    if (register_sweeps < 0.995 * frame_sweeps || register_sweeps > 1.005 * frame_sweeps)
+      fail("SWEEPS does not advance once a sweep");
+    $display("FIGURE sweep_cycles %0d", $rtoi(frame_sweeps + 0.5));
+    expect_no_overwrite("workload");
+    expect_quiet_status(8'h00, "workload");
+    expect_register(REG_SLOTS, 32'd1, "slot count");
+    expect_register(REG_DISCARDS, 32'd0, "discards without a strobe");
+    expect_register(REG_FRAMES, frames, "frame count");
+  endtask
+
+  // ===========================================================================
+  // directed: model cases from reset (DR-1, DR-3, DR-8, DR-9, DR-15, DR-16)
+  // ===========================================================================
+
+  task automatic run_directed();
+    string names [3];
+    names = '{"full_scale", "pilot_mu7", "tx5_tx9"};
+    watchdog_us = 80.0;
+    require_alignment = 1;
+    foreach (names[index]) begin
+      power_on(names[index]);
+      start_case();
+      wait_frames(model.case_frames);
+      expect_no_overwrite(names[index]);
+      expect_quiet_status(8'h00, names[index]);
+    end
+  endtask
+
+  // ===========================================================================
+  // strobes: strobe stepped around a window end and the other strobe cases
+  // (DR-5). Every kept window is window 1 of its slot, so the outcome of a
+  // strobe at the edge decides only when a period ends, not its values.
+  // ===========================================================================
+
+  task automatic run_strobes();
+    longint discards_before, discards_after;
+    watchdog_us = 60.0;
+    require_alignment = 1;
+    power_on("strobes");
+    start_case();
+
+    // Stepped around the end of window 1
+    for (int step = 0; step < 17; step++) strobe_near_window_end(step);
+
+    // During a guard window nothing is discarded
+    read_counter(REG_DISCARDS, discards_before);
+    wait_samples(0, model.chip0[0] + 120);
+    restart(0);
+    read_counter(REG_DISCARDS, discards_after);
+    if (discards_after != discards_before)
+      fail($sformatf("a guard-window strobe discarded %0d", discards_after - discards_before));
+
+    // Mid-window: the window is discarded
+    read_counter(REG_DISCARDS, discards_before);
+    strobe_in_window_two();
+    read_counter(REG_DISCARDS, discards_after);
+    if (discards_after - discards_before < 1 || discards_after - discards_before > 2)
+      fail($sformatf("a mid-window strobe discarded %0d windows",
+                     discards_after - discards_before));
+
+    // Two strobes in a row, then a level held high
+    strobe_in_window_two(2, 1);
+    strobe_in_window_two(1, 6);
+
+    // Fill the period. The design may have kept one window fewer at the
+    // stepped strobes, so restarts go on until its frame arrives.
+    while (received_frames < 1) begin
+      strobe_in_window_two();
+      if (model.periods > 1) begin
+        fail("no frame after two periods of kept windows");
+        break;
+      end
+    end
+    wait_frames(1);
+    expect_register(REG_SLOTS, slots_issued, "slot count");
+    expect_no_overwrite("strobes");
+    expect_quiet_status(8'h00, "strobes");
+  endtask
+
+  // ===========================================================================
+  // rx_resets: one lane's reset in each cycle of a pointer update (DR-4),
+  // a gap in rx_valid and a reset during a dump
+  // ===========================================================================
+
+  task automatic rx_reset_and_resume(input int lane);
+    rx_reset_pulse(lane);
+    wait_live(8'(1 << lane));
+    rx_mode[lane] = RX_RUN;
+  endtask
+
+  task automatic run_rx_resets();
+    logic [31:0] value;
+    watchdog_us = 90.0;
+    power_on("traffic");
+    start_case();
+    wait_frames(1);
+
+    // Lane 5 reset at each write pointer value
+    wait_period_position(1, 2);
+    for (int phase = 0; phase < 8; phase++) begin
+      while (model.sent[5] % 8 != phase) @(negedge rx_clk[5]);
+      rx_reset_and_resume(5);
+      wait_samples(5, 8);
+    end
+    wait_strobe_point();
+    restart(0);
+
+    // Lane 2 pauses for 37 samples
+    wait_period_position(1, 9);
+    @(negedge rx_clk[2]);
+    rx_mode[2] = RX_OFF;
+    repeat (37) @(negedge rx_clk[2]);
+    rx_mode[2] = RX_RUN;
+    wait_samples(2, model.sent[2] + 20);
+    expect_quiet_status(8'h04, "after a gap on lane 2");
+    ahb_write(REG_STATUS, 32'h0000_0400);
+    expect_quiet_status(8'h04, "gap flag written while the lane holds it");
+    wait_frames(2);
+
+    // Lane 2 reset while it dumps, then its gap flag clears
+    wait_period_position(2, 3);
+    wait_samples(2, model.sent[2] + 256 - slot_position(2) % 256 + 30);
+    rx_reset_and_resume(2);
+    ahb_write(REG_STATUS, 32'h0000_0400);
+    expect_quiet_status(8'h00, "gap flag after the lane's reset");
+    wait_strobe_point();
+    restart(0);
+    wait_frames(4);
+    expect_no_overwrite("rx_resets");
+  endtask
+
+  // ===========================================================================
+  // resets: each reset alone in mid-traffic and all together, AHB responses
+  // ===========================================================================
+
+  task automatic expect_counters_cleared();
+    expect_register(REG_SWEEPS, 32'd0, "SWEEPS after a core reset");
+    expect_register(REG_FRAMES, 32'd0, "FRAMES after a core reset");
+    expect_register(REG_SLOTS, 32'd0, "SLOTS after a core reset");
+    expect_register(REG_DISCARDS, 32'd0, "DISCARDS after a core reset");
+    expect_register(REG_OVERWRITE, 32'd0, "OVERWRITE after a core reset");
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int unsigned other_scale;
+    watchdog_us = 110.0;
+    power_on("traffic");
+    start_case();
+
+    // Refused transfers change nothing
+    expect_error(12'h014, 1'b0, 3'b010);
+    expect_error(12'h006, 1'b0, 3'b010);
+    expect_error(REG_SEED, 1'b1, 3'b001);
+    expect_error(12'h060, 1'b1, 3'b010);
+    expect_error(12'hFFC, 1'b0, 3'b010);
+    expect_register(REG_SEED, model.case_seed, "SEED after refused writes");
+    ahb_write(REG_CTRL, 32'hFFFF_FF01);
+    expect_register(REG_CTRL, 32'h0000_FF01, "CTRL unlisted bits");
+    ahb_write(REG_OVERWRITE, 32'h1);
+    expect_no_overwrite("OVERWRITE cleared by a write");
+    wait_frames(1);
+
+    // hresetn alone, with a write attempted during it and a transfer in the
+    // first cycle after it
+    wait_period_position(1, 3);
+    hreset_pulse();
+    first_write_after_hreset(REG_CTRL, model.case_ctrl, CTRL_RESET);
+    configure(REG_CTRL, model.case_ctrl);
+    expect_register(REG_SEED, SEED_RESET, "SEED after hresetn");
+    expect_register(REG_PERIOD, PERIOD_RESET, "PERIOD after hresetn");
+    expect_register(REG_SCALE, SCALE_RESET, "SCALE after hresetn");
+    expect_register(REG_STATUS, 32'd0, "STATUS after hresetn");
+    configure(REG_SEED, model.case_seed);
+    configure(REG_PERIOD, model.case_period);
+    configure(REG_SCALE, model.case_scale);
+    wait_frames(2);
+    expect_register(REG_FRAMES, 32'd2, "FRAMES kept through hresetn");
+
+    // core_rst_n alone, just after a SCALE write; the registers are sent again
+    wait_period_position(2, 4);
+    other_scale = (2 << 24) | (8 << 16) | 5;
+    configure(REG_SCALE, other_scale);
+    repeat (2) @(negedge hclk);
+    core_reset_pulse(16);
+    expect_register(REG_SLOTS, 32'd0, "SLOTS read in the first cycle after a core reset");
+    expect_register(REG_ID, ID_VALUE, "identifier after a core reset");
+    wait_live(8'hFF);
+    expect_counters_cleared();
+    expect_register(REG_SCALE, other_scale, "SCALE kept through a core reset");
+    settle_configuration();
+    cold_restart();
+    wait_frames(1);
+
+    // Every reset together, with SEED and PERIOD of 0
+    wait_period_position(1, 5);
+    fork
+      core_reset_pulse(16);
+      hreset_pulse();
+      rx_reset_pulse(0);
+      rx_reset_pulse(1);
+      rx_reset_pulse(2);
+      rx_reset_pulse(3);
+      rx_reset_pulse(4);
+      rx_reset_pulse(5);
+      rx_reset_pulse(6);
+      rx_reset_pulse(7);
+    join
+    first_write_after_hreset(REG_SCALE, model.case_scale, SCALE_RESET);
+    configure(REG_SEED, 32'd0);
+    configure(REG_PERIOD, 32'd0);
+    configure(REG_SCALE, model.case_scale);
+    configure(REG_CTRL, model.case_ctrl);
+    settle_configuration();
+    wait_live(8'hFF);
+    expect_counters_cleared();
+    cold_restart();
+    wait_frames(1);
+    expect_no_overwrite("resets");
+    expect_quiet_status(8'h00, "resets");
+  endtask
+
+  // ===========================================================================
+  // config: configuration written while running
+  // ===========================================================================
+
+  task automatic run_config();
+    longint value;
+    watchdog_us = 100.0;
+    power_on("traffic");
+    expect_register(REG_ID, ID_VALUE, "identifier");
+
+    // A restart without CTRL.run takes no lane
+    configure(REG_SEED, model.case_seed);
+    configure(REG_PERIOD, model.case_period);
+    configure(REG_SCALE, model.case_scale);
+    configure(REG_CTRL, model.case_ctrl & ~32'h1);
+    settle_configuration();
+    wait_live(8'hFF);
+    cold_restart();
+    repeat (1800) @(negedge core_clk);
+    read_counter(REG_SWEEPS, value);
+    if (value != 0) fail("sweeps counted without CTRL.run");
+    configure(REG_CTRL, model.case_ctrl);
+    settle_configuration();
+    restart(0);
+    wait_frames(1);
+
+    // Period 1: SEED and SCALE written early, lane 6 out and back in
+    wait_period_position(1, 2);
+    configure(REG_SEED, 32'h2C61);
+    configure(REG_SCALE, (3 << 24) | (9 << 16) | 5);
+    settle_configuration();
+    configure(REG_CTRL, model.case_ctrl & ~32'h4000);
+    settle_configuration();
+    wait_strobe_point();
+    restart(0);
+    configure(REG_CTRL, model.case_ctrl);
+    settle_configuration();
+    wait_strobe_point();
+    restart(0);
+
+    // Written after the first final group: both wait for period 2
+    wait_period_position(1, 12);
+    configure(REG_SCALE, (1 << 24) | (8 << 16) | 2);
+    configure(REG_PERIOD, 32'd2);
+    wait_frames(2);
+    wait_frames(3);
+    expect_no_overwrite("config");
+    expect_quiet_status(8'h00, "config");
+  endtask
+
+  // ===========================================================================
+  // stream: coef_ready at the duty bound plus and minus 2% and far below it
+  // (DR-2)
+  // ===========================================================================
+
+  task automatic run_stream();
+    logic [31:0] value;
+    real bound;
+    watchdog_us = 90.0;
+    power_on("traffic");
+    bound = 2048.0 / ((period_sweeps(model.case_period) - 1) * sweep_cycles_nominal());
+    set_duty(1.02 * bound);
+    start_case();
+    wait_frames(1);
+    ahb_read(REG_STATUS, value);
+    if (value[16]) fail("overtake set with ready above the duty bound");
+
+    loose_frames = 1;
+    overtake_seen = 0;
+    set_duty(0.98 * bound);
+    wait_frames(2);
+    ahb_read(REG_STATUS, value);
+    $display("at 98%% of the bound: new values seen %0b, overtake %0b", overtake_seen,
+             value[16]);
+    if (overtake_seen && !value[16]) fail("a beat carried a new value without overtake");
+    ahb_write(REG_STATUS, 32'h0001_0000);
+
+    overtake_seen = 0;
+    set_duty(0.20);
+    wait_frames(3);
+    ahb_read(REG_STATUS, value);
+    if (!overtake_seen) fail("no beat was overtaken at 10% ready");
+    if (!value[16]) fail("overtake not set after an overtaken frame");
+    expect_no_overwrite("stream");
+  endtask
