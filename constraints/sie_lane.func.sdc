@@ -31,11 +31,6 @@ set_case_analysis 0 [get_ports scan_mode]
 # Shift enable is low, so scan inputs of the flops and clock gates are idle
 set_case_analysis 0 [get_ports scan_en]
 
-# The receive clock mux is built of gates with a consensus term, through which
-# the timer also traces core_clk while rx_clk is selected. Stop core_clk at the
-# clock pins of the receive domain's registers.
-set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [all_registers -clock rx_clk -clock_pins]
-
 # -----------------------------------------------------------------------------
 # Ports: drivers and loads
 # -----------------------------------------------------------------------------

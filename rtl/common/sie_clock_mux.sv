@@ -10,6 +10,21 @@ module sie_clock_mux (
   output logic clk
 );
 
-  assign clk = select ? clk1 : clk0;
+  // Built from kit cells so that synthesis adds no consensus term. Case
+  // analysis on select then blocks the idle clock at its AND input.
+  logic select_n;
+
+  INVx1_ASAP7_75t_L u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_mux (
+    .A1 (clk1),
+    .A2 (select),
+    .B1 (clk0),
+    .B2 (select_n),
+    .Y  (clk)
+  );
 
 endmodule

@@ -23,7 +23,21 @@ module sie_reset_sync (
     end
   end
 
-  // Shift mode bypass
-  assign rst_n = scan_mode ? arst_n : stage2;
+  // Shift mode bypass, built from kit cells so that synthesis adds no
+  // consensus term and case analysis on scan_mode blocks the raw reset
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (arst_n),
+    .A2 (scan_mode),
+    .B1 (stage2),
+    .B2 (scan_mode_n),
+    .Y  (rst_n)
+  );
 
 endmodule
