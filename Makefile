@@ -32,9 +32,9 @@ FLOW_COMMON := flow/common.tcl flow/kit.mk tools/tools.mk
 LANE_SDC    := constraints/sie_common.sdc constraints/sie_lane.func.sdc constraints/sie_lane.shift.sdc
 TOP_SDC     := constraints/sie_common.sdc constraints/sie_top.func.sdc constraints/sie_top.shift.sdc
 
-LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc \
+LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc SDC_SHIFT=constraints/sie_lane.shift.sdc \
             BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
-TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) SDC_FUNC=constraints/sie_top.func.sdc \
+TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) SDC_FUNC=constraints/sie_top.func.sdc SDC_SHIFT=constraints/sie_top.shift.sdc \
             BLOCK_LEFS=$(LANE)/views/sie_lane.lef BLOCK_LIBS_SS=$(LANE)/views/sie_lane_SS.lib \
             BLOCK_LIBS_TT=$(LANE)/views/sie_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/sie_lane_FF.lib
 
@@ -93,7 +93,8 @@ $(TOP)/.outline.inputs: flow/outline.py flow/settings.py flow/sie_top.tcl $(LANE
 define stage
 $(1)/$(3).odb: $(1)/.$(3).inputs
 	$$(call run,$(2),$$(PNR_RUN) $(4),$(1)/$(3).log)
-$(1)/.$(3).inputs: $(4) $(5) $$(FLOW_COMMON) flow/$(notdir $(1)).tcl constraints/sie_common.sdc constraints/$(notdir $(1)).func.sdc
+$(1)/.$(3).inputs: $(4) $(5) $$(FLOW_COMMON) flow/$(notdir $(1)).tcl constraints/sie_common.sdc constraints/$(notdir $(1)).func.sdc \
+                   constraints/$(notdir $(1)).shift.sdc
 endef
 
 LANE_STAGE_ENV := $(LANE_ENV) NETLIST=$(LANE)/1_synth.v OUTLINE=$(LANE)/outline.tcl
@@ -105,6 +106,16 @@ $(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),4_pdn,flow/power_grid.tcl,flow/sie
 $(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),5_global_place,flow/global_place.tcl,$(LANE)/4_pdn.odb))
 $(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),6_scan_stitch,flow/scan_stitch.tcl,$(LANE)/5_global_place.odb))
 $(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),7_place,flow/place.tcl,$(LANE)/6_scan_stitch.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),8_cts,flow/clock_tree.tcl,flow/scan_reorder.tcl $(LANE)/7_place.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),9_route,flow/route.tcl,$(LANE)/8_cts.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),10_eco,flow/eco.tcl,$(LANE)/9_route.odb))
+$(eval $(call stage,$(LANE),$(LANE_STAGE_ENV),final,flow/final.tcl,$(LANE)/10_eco.odb))
+
+# The final layout streamed with the cells' own layout
+$(LANE)/final.gds: $(LANE)/.final_gds.inputs
+	$(call run,DEF=$(LANE)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS)" CELL_GDS="$(CELL_GDS)" \
+		LAYER_MAP=$(KLAYOUT_TECH) GDS=$@,klayout -zz -r flow/stream.py,$(LANE)/final_gds.log)
+$(LANE)/.final_gds.inputs: flow/stream.py flow/kit.mk $(LANE)/final.odb
 
 TOP_VIEWS := $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib
 
@@ -118,12 +129,15 @@ $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),7_place,flow/place.tcl,$(TOP)/6_scan
 # -----------------------------------------------------------------------------
 # Lane views for the top
 # -----------------------------------------------------------------------------
-# The abstract comes from the placed lane until the lane is routed. Each corner
-# is written in a session of its own, and every top stage reads them.
+# The views come from the final lane. LANE_VIEW_STAGE=7_place gives views of
+# the placed lane, with which the top can start before the lane is routed.
+# Each corner is written in a session of its own, and every top stage reads them.
+LANE_VIEW_STAGE ?= final
+
 define views
 $(LANE)/views/sie_lane_$(1).lib: $(LANE)/.views_$(1).inputs
-	$$(call run,$$(LANE_ENV) CORNER=$(1) FREE_PORTS=1 ABSTRACT_STAGE=7_place,$$(PNR_RUN) flow/abstract.tcl,$(LANE)/views_$(1).log)
-$(LANE)/.views_$(1).inputs: flow/abstract.tcl flow/sie_lane.tcl $(LANE)/7_place.odb $$(LANE_SDC) $$(FLOW_COMMON)
+	$$(call run,$$(LANE_ENV) CORNER=$(1) FREE_PORTS=1 ABSTRACT_STAGE=$$(LANE_VIEW_STAGE),$$(PNR_RUN) flow/abstract.tcl,$(LANE)/views_$(1).log)
+$(LANE)/.views_$(1).inputs: flow/abstract.tcl flow/sie_lane.tcl $(LANE)/$$(LANE_VIEW_STAGE).odb $$(LANE_SDC) $$(FLOW_COMMON)
 endef
 $(foreach corner,SS TT FF,$(eval $(call views,$(corner))))
 
@@ -181,8 +195,12 @@ $(LANE)/%.png: $(LANE)/%.odb flow/picture.py
 $(TOP)/%.png: $(TOP)/%.odb flow/picture.py
 	$(call run,DEF=$(TOP)/$*.def LEFS="$(PICTURE_LEFS) $(LANE)/views/sie_lane.lef" PNG=$@ WIDTH=900,klayout -zz -r flow/picture.py,$(TOP)/picture_$*.log)
 
+# The routed lane, drawn from its final DEF
+$(LANE)/final_layout.png: $(LANE)/final.odb flow/layout_picture.py
+	$(call run,DEF=$(LANE)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS)" LAYER_MAP=$(KLAYOUT_TECH) PNG=$@ WIDTH=400,klayout -zz -r flow/layout_picture.py,$(LANE)/picture_final.log)
+
 .PHONY: pictures
-pictures: $(LANE)/7_place.png $(TOP)/7_place.png
+pictures: $(LANE)/7_place.png $(LANE)/final_layout.png $(TOP)/7_place.png
 
 # -----------------------------------------------------------------------------
 # Equivalence of the stitched lane with the RTL
@@ -195,23 +213,48 @@ $(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # -----------------------------------------------------------------------------
-.PHONY: early early-lane early-top
+.PHONY: early early-lane early-top signoff-lane
 early: early-lane early-top
 early-lane: $(LANE)/7_place.odb
 	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
 early-top: $(TOP)/7_place.odb
 	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
 
+# Full sign-off of the lane on its final layout
+signoff-lane: lane-final
+	signoff run signoff/sie_lane.toml -j $(THREADS) --out $(BUILD)/signoff/sie_lane
+
+# -----------------------------------------------------------------------------
+# Stage reports of the lane at the slow and fast corners
+# -----------------------------------------------------------------------------
+REPORT_STAGES := 8_cts 9_route 10_eco final
+
+define report
+$(LANE)/reports/$(1)_$(2).log: $(LANE)/.report_$(1)_$(2).inputs
+	@mkdir -p $(LANE)/reports
+	$$(call run,$$(LANE_ENV) CORNER=$(2) REPORT_STAGE=$(1),$$(PNR_RUN) flow/report.tcl,$$@)
+$(LANE)/.report_$(1)_$(2).inputs: flow/report.tcl flow/sie_lane.tcl $(LANE)/$(1).odb $$(LANE_SDC) $$(FLOW_COMMON)
+endef
+$(foreach stage,$(REPORT_STAGES),$(foreach corner,SS FF,$(eval $(call report,$(stage),$(corner)))))
+
+LANE_REPORTS := $(foreach stage,$(REPORT_STAGES),$(foreach corner,SS FF,$(LANE)/reports/$(stage)_$(corner).log))
+
 # -----------------------------------------------------------------------------
 # Targets by level and stage
 # -----------------------------------------------------------------------------
 STAGES := synth floorplan scan pdn global_place scan_stitch place
+LANE_LATE_STAGES := cts route eco
 
-.PHONY: all lane top equiv ci-flow ci $(addprefix lane-,$(STAGES)) $(addprefix top-,$(STAGES))
+.PHONY: all lane top equiv ci-flow ci lane-final lane-views lane-reports \
+        $(addprefix lane-,$(STAGES) $(LANE_LATE_STAGES)) $(addprefix top-,$(STAGES))
 all: lane top pictures
-lane: $(LANE)/7_place.odb $(LANE)/check_7_place.pass $(LANE)/views/sie_lane.lef \
-      $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+lane: lane-final lane-views $(LANE)/check_7_place.pass
 top: $(TOP)/7_place.odb $(TOP)/check_7_place.pass
+
+lane-final:   $(LANE)/final.odb $(LANE)/final.gds
+lane-views:   $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib \
+              $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+lane-reports: $(LANE_REPORTS)
 
 lane-synth:        $(LANE)/1_synth.v
 lane-floorplan:    $(LANE)/2_floorplan.odb
@@ -220,6 +263,9 @@ lane-pdn:          $(LANE)/4_pdn.odb
 lane-global_place: $(LANE)/5_global_place.odb
 lane-scan_stitch:  $(LANE)/6_scan_stitch.odb
 lane-place:        $(LANE)/7_place.odb
+lane-cts:          $(LANE)/8_cts.odb
+lane-route:        $(LANE)/9_route.odb
+lane-eco:          $(LANE)/10_eco.odb
 top-synth:         $(TOP)/1_synth.v
 top-floorplan:     $(TOP)/2_floorplan.odb
 top-scan:          $(TOP)/3_scan.odb
@@ -234,3 +280,6 @@ equiv: $(LANE)/equiv.pass
 # checks and its proof, and the early sign-off of both levels
 ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
 ci: ci-flow equiv early
+
+# Own simulation checks
+include tb/checks.mk

@@ -12,27 +12,81 @@ set_thread_count $::env(THREADS)
 # -----------------------------------------------------------------------------
 # Views
 # -----------------------------------------------------------------------------
-proc read_views {} {
+# A view is written with the one corner named in CORNER. The repair stages pass
+# their corners, which are then timed together in one session. With modes as
+# well, each mode and corner is a scene of its own that picks its libraries.
+proc read_views {{corners {}} {scenes 0}} {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] { read_lef $lef }
-    set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-    foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)] { read_liberty $lib }
+    if {![llength $corners]} {
+        set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+    }
+    if {[llength $corners] == 1 || $scenes} {
+        foreach corner $corners {
+            foreach lib [corner_libs $corner] { read_liberty $lib }
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    }
 }
 
-proc read_constraints {} {
-    set ::free_ports [expr {[info exists ::env(FREE_PORTS)] && $::env(FREE_PORTS)}]
-    set sdc $::env(SDC_FUNC)
-    with_output_to_variable messages { read_sdc $sdc }
+proc corner_libs {corner} {
+    concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)
+}
+
+proc read_constraint_file {sdc {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    with_output_to_variable messages { read_sdc {*}$options $sdc }
     puts $messages
     check_constraints_matched $messages $sdc
+}
+
+# Functional constraints alone, or each mode's under its own name
+proc read_constraints {{modes {}}} {
+    set ::free_ports [expr {[info exists ::env(FREE_PORTS)] && $::env(FREE_PORTS)}]
+    if {![llength $modes]} {
+        read_constraint_file $::env(SDC_FUNC)
+    }
+    foreach mode $modes {
+        read_constraint_file $::env(SDC_[string toupper $mode]) $mode
+    }
     source $::env(RC_SCRIPT)
     set_dont_use $::env(DONT_USE)
 }
 
-proc load_stage {name} {
-    read_views
+# The scenes stand before their constraints are read, so that the port budgets
+# find the tree's arrival in each of them
+proc define_scenes {modes corners} {
+    foreach mode $modes {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
+        }
+    }
+}
+
+# Behind the tree every mode's clocks are propagated. Commands that name no
+# scene then act in the first mode.
+proc load_stage {name {corners {}} {modes {}}} {
+    read_views $corners [llength $modes]
     read_db [file join $::results $name.odb]
-    read_constraints
+    if {[llength $modes]} { define_scenes $modes $corners }
+    read_constraints $modes
+    foreach mode [lreverse $modes] {
+        set_mode $mode
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} { set_propagated_clock [all_clocks] }
+    }
+}
+
+# Parasitics of a routed layout go to the timer through a SPEF of the stage
+proc extract_routed {name} {
+    set spef [file join $::results $name.spef]
+    extract_parasitics -ext_model_file $::env(RC_RULES)
+    write_spef $spef
+    read_spef $spef
 }
 
 proc save_stage {name} {
@@ -104,4 +158,101 @@ proc check_macros {} {
         }
         lappend boxes $name $box
     }
+}
+
+# -----------------------------------------------------------------------------
+# Stage figures
+# -----------------------------------------------------------------------------
+proc cell_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set names [$inst getName] 1 }
+    return $names
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}
+}
+
+# Cells that count into the logic: no taps, fill or decaps
+proc logic_cell {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} { return 0 }
+    expr {![string match {TAPCELL*} [$master getName]] && ![string match {DECAP*} [$master getName]]
+          && ![string match {FILLER*} [$master getName]]}
+}
+
+# The cells that each stage's hold repair added are listed beside the stage,
+# so that later stages can still count them
+set repair_stages {8_cts 9_route 10_eco}
+
+proc record_hold_buffers {stage before} {
+    set added {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $before [$inst getName]] && [logic_cell $inst]} { lappend added [$inst getName] }
+    }
+    set channel [open [file join $::results hold_buffers_$stage.txt] w]
+    foreach name $added { puts $channel $name }
+    close $channel
+    puts "hold repair added [llength $added] cells"
+}
+
+proc hold_buffer_names {stage} {
+    set names {}
+    set last [lsearch $::repair_stages $stage]
+    foreach earlier [lrange $::repair_stages 0 [expr {$last < 0 ? "end" : $last}]] {
+        set file [file join $::results hold_buffers_$earlier.txt]
+        if {![file exists $file]} continue
+        set channel [open $file]
+        lappend names {*}[split [string trim [read $channel]] \n]
+        close $channel
+    }
+    lsort -unique $names
+}
+
+proc report_stage_figures {stage {timed 1}} {
+    set block [ord::get_db_block]
+    set cells 0
+    set area 0.0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        if {![logic_cell $inst]} continue
+        incr cells
+        set area [expr {$area + [cell_area $inst]}]
+        if {[string match {*_SL} [[$inst getMaster] getName]]} { incr slvt }
+    }
+
+    set hold_count 0
+    set hold_area 0.0
+    foreach name [hold_buffer_names $stage] {
+        set inst [$block findInst $name]
+        if {$name eq "" || $inst eq "NULL"} continue
+        incr hold_count
+        set hold_area [expr {$hold_area + [cell_area $inst]}]
+    }
+
+    set core [$block getCoreArea]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+    set placed 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isFiller] || [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+        set placed [expr {$placed + [cell_area $inst]}]
+    }
+
+    set ::stage_figures [dict create hold_share [expr {$hold_area / $area}] slvt_share [expr {double($slvt) / $cells}]]
+    puts [format "figure cells             %d" $cells]
+    puts [format "figure cell_area_um2     %.1f" $area]
+    puts [format "figure utilization_pct   %.1f" [expr {100.0 * $placed / $core_area}]]
+    puts [format "figure hold_cells        %d" $hold_count]
+    puts [format "figure hold_area_um2     %.1f" $hold_area]
+    puts [format "figure hold_area_pct     %.2f" [expr {100.0 * $hold_area / $area}]]
+    puts [format "figure slvt_pct          %.2f" [expr {100.0 * $slvt / $cells}]]
+    if {!$timed} return
+    puts [format "figure setup_wns_ps      %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    puts [format "figure hold_wns_ps       %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_tns -max -digits 1
+    report_tns -min -digits 1
 }

@@ -9,9 +9,13 @@ Implementation runs
 
 Each run that decided something has a record of its own. The runs are listed
 in the following table, in the order they were made. WNS and TNS are setup
-figures at the slow corner after placement, with ideal clocks. Hold, routing
-overflow and DRC are not measured before the clock tree and routing, and the
-area is the cell area that the placer reports, macros included.
+figures at the slow corner of the stage reached: with ideal clocks after
+placement, with the clock tree after it, and from the sign-off run's
+extraction after routing. Hold is the worst of both modes and all corners
+that the stage times. Overflow is that of global placement up to placement
+and that of global routing (in tracks) after it, and DRC counts the router's
+violations. The area is the cell area that the placer reports, macros
+included.
 
 .. table:: Runs
 
@@ -27,4 +31,9 @@ area is the cell area that the placer reports, macros included.
    lane_first_placement   lane, placement        -17.2 ps    -17.2 ps     not run   0.099      n/a   6,573 um2
    top_first_placement    top, placement         -329.3 ps   -36,058 ps   not run   0.100      n/a   137,301 um2
    top_first_placement    top, placement         -232.2 ps   -35,418 ps   not run   0.099      n/a   137,301 um2
+   lane_clock_tree        lane, clock tree       +61.2 ps    0 ps         -40.8 ps  n/a        n/a   7,083 um2
+   lane_clock_tree        lane, clock tree       +60.2 ps    0 ps         +9.1 ps   n/a        n/a   6,739 um2
+   lane_first_signoff     lane, GDS              +67.5 ps    0 ps         -17.9 ps  0          0     6,750 um2
+   lane_first_signoff     lane, GDS              +67.7 ps    0 ps         +4.9 ps   0          0     6,770 um2
+   lane_first_signoff     lane, GDS              +67.7 ps    0 ps         +8.9 ps   0          0     6,799 um2
    =====================  =====================  ==========  ===========  ========  =========  ====  ============
