@@ -279,7 +279,35 @@ equiv: $(LANE)/equiv.pass
 # Continuous integration: the lane through global placement and stitching, its
 # checks and its proof, and the early sign-off of both levels
 ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
-ci: ci-flow equiv early
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+# Sign-off of the sources of each level: lock, design description, testbench
+# and mutants
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: function-lane function-top
+function-lane:
+	signoff run signoff/sie_lane.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_lane.function
+function-top:
+	signoff run signoff/sie_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_top.function
+
+# Each target runs even when an earlier one failed, and the last line counts
+# them
+CI_TARGETS := function-lane function-top ci-flow equiv early scan-shift-lane scan-shift-top xprop \
+              scan-shift-bad xprop-bad
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+		echo "== $$target"; \
+		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Own simulation checks
 include tb/checks.mk

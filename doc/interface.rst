@@ -17,40 +17,40 @@ register with no logic after it.
 
 .. table:: Ports of sie_top
 
-   ==================  =====  ======  ========  ==========================================
-   Port                Dir    Width   Clock     Function
-   ==================  =====  ======  ========  ==========================================
-   core_clk            in     1       .         core clock, 1.125 GHz (888 ps)
-   core_rst_n          in     1       async     core reset, active low
-   rx_clk{k}           in     1       .         receive clock of lane k, 491.52 MHz
-   rx_rst_n{k}         in     1       async     receive reset of lane k, active low
-   rx_data{k}          in     128     rx_clk{k} four antennas of 16-bit I/Q (table 2)
-   rx_valid{k}         in     1       rx_clk{k} rx_data{k} holds a sample
-   slot_strobe         in     1       core_clk  slot start from the timing unit
-   coef_valid          out    1       core_clk  stream beat valid
-   coef_last           out    1       core_clk  last beat of a frame
-   coef_data           out    128     core_clk  four coefficients (table 5)
-   coef_ready          in     1       core_clk  canceller accepts a beat
-   hclk                in     1       .         configuration clock, 250 MHz
-   hresetn             in     1       async     configuration reset, active low
-   cfg_hsel            in     1       hclk      AHB-Lite select
-   cfg_haddr           in     12      hclk      byte address
-   cfg_htrans          in     2       hclk      transfer type
-   cfg_hwrite          in     1       hclk      write
-   cfg_hsize           in     3       hclk      size, only 3'b010 is valid
-   cfg_hburst          in     3       hclk      burst, not used
-   cfg_hprot           in     4       hclk      protection, not used
-   cfg_hwdata          in     32      hclk      write data
-   cfg_hready          in     1       hclk      previous transfer ended
-   cfg_hreadyout       out    1       hclk      this slave is ready
-   cfg_hrdata          out    32      hclk      read data
-   cfg_hresp           out    1       hclk      1 = ERROR
-   scan_clk            in     1       .         shift clock, 100 MHz
-   scan_mode           in     1       static    test mode
-   scan_en             in     1       scan_clk  shift enable
-   scan_in             in     34      scan_clk  chain inputs
-   scan_out            out    34      scan_clk  chain outputs
-   ==================  =====  ======  ========  ==========================================
+   ==================  =====  ======  ==========  ==========================================
+   Port                Dir    Width   Clock       Function
+   ==================  =====  ======  ==========  ==========================================
+   core_clk            in     1       .           core clock, 1.125 GHz (888 ps)
+   core_rst_n          in     1       async       core reset, active low
+   rx_clk{k}           in     1       .           receive clock of lane k, 491.52 MHz
+   rx_rst_n{k}         in     1       async       receive reset of lane k, active low
+   rx_data{k}          in     128     rx_clk{k}   four antennas of 16-bit I/Q (table 2)
+   rx_valid{k}         in     1       rx_clk{k}   rx_data{k} holds a sample
+   slot_strobe         in     1       core_clk    slot start from the timing unit
+   coef_valid          out    1       core_clk    stream beat valid
+   coef_last           out    1       core_clk    last beat of a frame
+   coef_data           out    128     core_clk    four coefficients (table 5)
+   coef_ready          in     1       core_clk    canceller accepts a beat
+   hclk                in     1       .           configuration clock, 250 MHz
+   hresetn             in     1       async       configuration reset, active low
+   cfg_hsel            in     1       hclk        AHB-Lite select
+   cfg_haddr           in     12      hclk        byte address
+   cfg_htrans          in     2       hclk        transfer type
+   cfg_hwrite          in     1       hclk        write
+   cfg_hsize           in     3       hclk        size, only 3'b010 is valid
+   cfg_hburst          in     3       hclk        burst, not used
+   cfg_hprot           in     4       hclk        protection, not used
+   cfg_hwdata          in     32      hclk        write data
+   cfg_hready          in     1       hclk        previous transfer ended
+   cfg_hreadyout       out    1       hclk        this slave is ready
+   cfg_hrdata          out    32      hclk        read data
+   cfg_hresp           out    1       hclk        1 = ERROR
+   scan_clk            in     1       .           shift clock, 100 MHz
+   scan_mode           in     1       static      test mode
+   scan_en             in     1       scan_clk    shift enable
+   scan_in             in     34      scan_clk    chain inputs
+   scan_out            out    34      scan_clk    chain outputs
+   ==================  =====  ======  ==========  ==========================================
 
 Antenna ``a`` of a receive bus uses the bit fields below. A value of
 -32,768 is taken as -32,767 at the input register.

@@ -61,14 +61,18 @@ Stream s of a lane is antenna a = s[4:3] at tap d = s[2:0]. For a window of
 the slot that starts at sample 256j, its bin k (0 to 31) holds, separately
 for I and Q,
 
+::
+
    B[k] = sum over i = 0 to 255 with (i - d) mod 32 = k of  r_a(256j + i) PN(256j + i - d)
 
-where r_a is antenna a's clamped input. Eight samples meet in each bin, so
-|B| < 2^18 and a bin is 19 bits. The transform gives
+where r_a is antenna a's clamped input. Eight samples meet in each bin, so a
+bin stays below 2^18 in magnitude and needs 19 bits. The transform gives
+
+::
 
    C[t] = sum over k of W_t(k) B[k],  t = 0 to 31
 
-with |C| < 2^23, 24 bits. C[t] is the window's estimate of the coupling of
+which stays below 2^23 in magnitude, 24 bits. C[t] is the window's estimate of the coupling of
 transmit chain t into antenna a at tap d, scaled by 256.
 
 2.3 Windows, groups and sweeps
@@ -103,6 +107,8 @@ later updates add C. M updates of 24 bits fit in 32 bits for M up to 128.
 
 Each final accumulator A of a lane whose bank took part in the whole period
 is scaled and smoothed, separately for I and Q:
+
+::
 
    x = sat16( (A x gain + R) >>> shift ),  R = 2^(shift-1) for shift > 0, else 0
 

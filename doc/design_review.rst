@@ -1,0 +1,69 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings of the plan and their status
+.. ============================================================================
+
+==============================
+Meaux-SIE design review table
+==============================
+
+1 Findings of the plan
+======================
+
+The plan was reviewed against the statement of work before design work
+began. Each finding below has a failing case, a severity, the fix taken into
+the specification and the test or run that covers it. The testbench runs are
+named by their plusargs.
+
+.. table:: Findings DR-1 to DR-17
+
+   =====  ========  ==========================================  ============================================  ==========================================
+   No.    Severity  Failing case                                Fix                                           Covered by
+   =====  ========  ==========================================  ============================================  ==========================================
+   DR-1   high      update B reads word of A before A's write,  word bypass: the later update takes the       run workload (four tx of a word on
+                    writes back stale slot 0                    in-flight write word, whatever the slot       consecutive updates, every coefficient);
+                                                                                                              bank unit test at spacings 2, 4, 6
+   DR-2   high      solver starved during dump bursts, frame    M from 2, a coefficient word every three      run workload (OVERWRITE = 0); run
+                    overtaken                                   cycles, duty bound 2,048 / ((M-1) x sweep)    stream (bound x 1.02, x 0.98, 20%)
+   DR-3   high      bins rewritten before the transform reads   two bin sets used in turn                     run directed (tx 5, then tx 9)
+   DR-4   high      one-sided FIFO reset corrupts pointers      reset taken into the other side, receive      run rx_resets (all 8 write pointers)
+                                                                side released last
+   DR-5   high      strobe at a window end splits the lanes     one verdict per window index                  run strobes (17 strobes a cycle apart)
+   DR-6   high      lane outline too small for 62%              outline from scan area x 1.12 / 0.62          lane sign-off record: 59.2% after the
+                                                                                                              tree and repair, 59.7% final
+   DR-7   high      top IR share unreachable with point feeds   bumps over pad footprints, wide straps        not run yet (power grid at sign-off)
+   DR-8   medium    -32,768 descrambled overflows a 19-bit bin  clamp to -32,767 at the input register        run directed (full scale)
+   DR-9   medium    smoothing starts from an unset store        first period of a lane writes c = x           run directed (mu = 7, dirty store)
+   DR-10  medium    one macro offset cannot hold at both        schedule per corner                           not run yet (clock tree)
+                    corners
+   DR-11  medium    shift clock bypasses the balanced tree      scan_clk enters the core root mux             lane sign-off, shift hold +8.9 ps at FF;
+                                                                                                              top not run yet
+   DR-12  medium    synchronous reset of every register         only control registers reset                  synthesis cell count; four-state check
+   DR-13  medium    solver reads a word with a pending write    solver reads only an idle bank                bank unit test and assertion
+   DR-14  medium    a cycle count drifts against the windows    descriptors paced by the lanes' window        run workload (1,021 windows)
+                                                                toggles
+   DR-15  medium    store read-modify-write loses half a word   solver gathers two bank words                 run workload (all eight tx of a word)
+   DR-16  medium    integer smoothing dead band                 rounded shift, first period loads x           run directed; scale unit test
+   DR-17  medium    short last group wraps stream indices       descriptor carries the stream count           every frame at S = 5 (group 6 holds
+                                                                                                              streams 30, 31); lane unit test
+   =====  ========  ==========================================  ============================================  ==========================================
+
+2 Second reading of the plan
+============================
+
+A second reading of the plan and the statement of work found three more
+cases. They are kept here with their status.
+
+.. table:: Cases of the second reading
+
+   =====  ========  ==========================================  ============================================  ==========================================
+   No.    Severity  Failing case                                Status                                        Covered by
+   =====  ========  ==========================================  ============================================  ==========================================
+   SR-1   medium    chip 0 resolved one sample apart in two     open: chip 0 is still the first pop after     listed in the specification, section 9
+                    slots adds one path to two taps             the restart
+   SR-2   high      a lane in reset stops every lane's pacing   fixed: pacing and verdicts count only the     run rx_resets (reset during a dump,
+                    and leaves partial sums in its bank         lanes taking part, its bank is left out       STALE)
+   SR-3   medium    top registers at 430 ps leave no time for   fixed in the plan: stream output registers    not run yet (clock tree)
+                    the 400 ps stream output budget             drive the pins directly and are clocked
+                                                                early (specification, section 8.3)
+   =====  ========  ==========================================  ============================================  ==========================================
