@@ -217,7 +217,7 @@ $(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
 early: early-lane early-top
 early-lane: $(LANE)/7_place.odb
 	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
-early-top: $(TOP)/7_place.odb
+early-top: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
 	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
 
 # Full sign-off of the lane on its final layout
