@@ -99,6 +99,32 @@ module sie_top
     .hclk_rst_sync_n (hrst_n)
   );
 
+  // The synchronized core reset has one register for each region, placed
+  // among its loads, so no reset net crosses the die in one cycle. Each is
+  // cleared at once by the synchronizer and released one edge after it, so
+  // every region leaves reset at the same edge.
+  logic [LANES-1:0] lane_rst_n;
+  logic             config_rst_n;
+  logic             code_rst_n;
+  logic             solver_rst_n;
+  logic             stream_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_rst_n   <= '0;
+      config_rst_n <= 1'b0;
+      code_rst_n   <= 1'b0;
+      solver_rst_n <= 1'b0;
+      stream_rst_n <= 1'b0;
+    end else begin
+      lane_rst_n   <= '1;
+      config_rst_n <= 1'b1;
+      code_rst_n   <= 1'b1;
+      solver_rst_n <= 1'b1;
+      stream_rst_n <= 1'b1;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Receive buses by lane
   // ---------------------------------------------------------------------------
@@ -134,6 +160,8 @@ module sie_top
   logic [2:0]                   cfg_mu;
   logic                         overwrite_clear;
 
+  logic [LANES-1:0]             port_overflow;
+  logic [LANES-1:0]             port_gap;
   logic [LANES-1:0]             lane_overflow;
   logic [LANES-1:0]             lane_gap;
   logic [LANES-1:0]             lane_window;
@@ -148,11 +176,31 @@ module sie_top
   logic [31:0]                  slots;
   logic [31:0]                  discards;
 
+  // Lane flags, registered twice on their way to the configuration port and
+  // reset beside it
+  logic [LANES-1:0] passing_overflow;
+  logic [LANES-1:0] passing_gap;
+
+  always_ff @(posedge clk) begin
+    passing_overflow <= port_overflow;
+    passing_gap      <= port_gap;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!config_rst_n) begin
+      lane_overflow <= '0;
+      lane_gap      <= '0;
+    end else begin
+      lane_overflow <= passing_overflow;
+      lane_gap      <= passing_gap;
+    end
+  end
+
   top_config u_config (
     .hclk            (hclk_tree),
     .hrst_n          (hrst_n),
     .core_clk        (clk),
-    .core_rst_n      (rst_n),
+    .core_rst_n      (config_rst_n),
     .hsel            (cfg_hsel),
     .haddr           (cfg_haddr),
     .htrans          (cfg_htrans),
@@ -206,7 +254,7 @@ module sie_top
 
   top_code_gen u_code_gen (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (code_rst_n),
     .slot_strobe        (slot_strobe),
     .cfg_run            (cfg_run),
     .cfg_lane_enable    (cfg_lane_enable),
@@ -238,14 +286,15 @@ module sie_top
   // Lanes, their boundary registers and banks
   // ---------------------------------------------------------------------------
 
-  logic [LANES-1:0]                    bank_idle;
+  logic [LANES-1:0]                    bank_hit;
+  logic [LANES-1:0]                    bank_miss;
   logic [LANES-1:0]                    bank_final_stream;
   logic [LANES-1:0][RAM_DATA_W-1:0]    bank_held;
   logic [LANES-1:0]                    bank_update_valid;
   logic [LANES-1:0]                    bank_update_first;
   logic [LANES-1:0][DUMP_ADDR_W-1:0]   bank_update_addr;
   logic [LANES-1:0]                    bank_read;
-  logic [RAM_ADDR_W-1:0]               bank_word;
+  logic [LANES-1:0][RAM_ADDR_W-1:0]    bank_word;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic                      core_reset;
@@ -309,7 +358,7 @@ module sie_top
 
     top_lane_port u_port (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (lane_rst_n[lane]),
       .desc_toggle        (desc_toggle),
       .desc_pn            (desc_pn),
       .desc_stream        (desc_stream),
@@ -339,15 +388,15 @@ module sie_top
       .stat_window        (stat_window),
       .stat_live          (stat_live),
       .chip0              (chip0[32*lane +: 32]),
-      .overflow           (lane_overflow[lane]),
-      .gap                (lane_gap[lane]),
+      .overflow           (port_overflow[lane]),
+      .gap                (port_gap[lane]),
       .window             (lane_window[lane]),
       .live               (lane_live[lane])
     );
 
     top_bank_rmw u_bank (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (lane_rst_n[lane]),
       .scan_en      (scan_en),
       .dump_valid   (dump_valid),
       .dump_addr    (dump_addr),
@@ -356,8 +405,9 @@ module sie_top
       .dump_last    (dump_last),
       .dump_ready   (dump_ready),
       .solver_read  (bank_read[lane]),
-      .solver_word  (bank_word),
-      .idle         (bank_idle[lane]),
+      .solver_word  (bank_word[lane]),
+      .solver_hit   (bank_hit[lane]),
+      .solver_miss  (bank_miss[lane]),
       .held_word    (bank_held[lane]),
       .final_stream (bank_final_stream[lane]),
       .update_valid (bank_update_valid[lane]),
@@ -390,7 +440,7 @@ module sie_top
 
   top_solver u_solver (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (solver_rst_n),
     .scan_en           (scan_en),
     .final_kept        (final_kept),
     .final_group       (final_group),
@@ -399,14 +449,15 @@ module sie_top
     .cfg_gain          (cfg_gain),
     .cfg_shift         (cfg_shift),
     .cfg_mu            (cfg_mu),
-    .bank_idle         (bank_idle),
-    .bank_final_stream (bank_final_stream),
+    .bank_read         (bank_read),
+    .bank_word         (bank_word),
+    .bank_hit          (bank_hit),
+    .bank_miss         (bank_miss),
     .bank_held         (bank_held),
+    .bank_final_stream (bank_final_stream),
     .bank_update_valid (bank_update_valid),
     .bank_update_first (bank_update_first),
     .bank_update_addr  (bank_update_addr),
-    .bank_read         (bank_read),
-    .bank_word         (bank_word),
     .store_ce          (store_ce),
     .store_we          (store_we),
     .store_macro       (store_macro),
@@ -438,7 +489,7 @@ module sie_top
 
   top_coef_stream u_stream (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stream_rst_n),
     .scan_en         (scan_en),
     .frame_due       (frame_due),
     .write_event     (write_event),

@@ -21,7 +21,8 @@ module top_bank_rmw
   // Solver read port
   input  logic                   solver_read,
   input  logic [RAM_ADDR_W-1:0]  solver_word,
-  output logic                   idle,
+  output logic                   solver_hit,
+  output logic                   solver_miss,
   output logic [RAM_DATA_W-1:0]  held_word,
 
   // Progress seen by the solver
@@ -31,7 +32,12 @@ module top_bank_rmw
   output logic [DUMP_ADDR_W-1:0] update_addr
 );
 
-  localparam int SLOT_W = 2 * ACC_W;
+  localparam int SLOT_W  = 2 * ACC_W;
+
+  // Each operand select has a copy for every 16 bits of the operand, so that
+  // the adder loop does not wait for one select to fan out to 64 bits.
+  localparam int SLICES  = 4;
+  localparam int SLICE_W = SLOT_W / SLICES;
 
   // ---------------------------------------------------------------------------
   // E0: update capture
@@ -89,9 +95,11 @@ module top_bank_rmw
 
   logic                  rd_valid;
   logic                  rd_hit;
-  logic [SLOTS-1:0]      use_held;
-  logic [SLOTS-1:0]      use_read;
+  logic [SLOTS-1:0]      use_held [SLICES];
+  logic [SLOTS-1:0]      use_read [SLICES];
+  logic                  idle;
   logic                  solver_done;
+  logic                  solver_refused;
   logic                  wr_valid;
   logic                  wr_phase;
   logic [RAM_ADDR_W-1:0] wr_word;
@@ -107,13 +115,22 @@ module top_bank_rmw
   // word, which by then carries the pending sum (word bypass).
   assign hit = wr_valid & (cap_word == wr_word);
 
+  // A solver read is answered two edges later, with the word in the held
+  // register on a hit. A read that finds the bank busy is refused and asked
+  // for again by the solver, so the answer always comes at the same edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_valid    <= 1'b0;
-      solver_done <= 1'b0;
+      rd_valid       <= 1'b0;
+      solver_done    <= 1'b0;
+      solver_refused <= 1'b0;
+      solver_hit     <= 1'b0;
+      solver_miss    <= 1'b0;
     end else begin
-      rd_valid    <= cap_valid;
-      solver_done <= solver_grant;
+      rd_valid       <= cap_valid;
+      solver_done    <= solver_grant;
+      solver_refused <= solver_read & ~idle;
+      solver_hit     <= solver_done;
+      solver_miss    <= solver_refused;
     end
   end
 
@@ -121,9 +138,11 @@ module top_bank_rmw
   // registered one-hot selects.
   always_ff @(posedge clk) begin
     rd_hit <= hit;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      use_held[slot] <= hit & ~cap_first & (cap_slot == 2'(slot));
-      use_read[slot] <= ~hit & ~cap_first & (cap_slot == 2'(slot));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        use_held[slice][slot] <= hit & ~cap_first & (cap_slot == 2'(slot));
+        use_read[slice][slot] <= ~hit & ~cap_first & (cap_slot == 2'(slot));
+      end
     end
   end
 
@@ -142,10 +161,12 @@ module top_bank_rmw
   assign merge_now = wr_valid & ~wr_phase;
   always_comb begin
     operand = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      operand = operand
-              | ({SLOT_W{use_held[slot]}} & held[slot*SLOT_W +: SLOT_W])
-              | ({SLOT_W{use_read[slot]}} & rdata[slot*SLOT_W +: SLOT_W]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        operand[slice*SLICE_W +: SLICE_W] = operand[slice*SLICE_W +: SLICE_W]
+          | ({SLICE_W{use_held[slice][slot]}} & held[slot*SLOT_W + slice*SLICE_W +: SLICE_W])
+          | ({SLICE_W{use_read[slice][slot]}} & rdata[slot*SLOT_W + slice*SLICE_W +: SLICE_W]);
+      end
     end
   end
   assign addend_i  = {{(ACC_W-WHT_W){cap_data[DUMP_DATA_W-1]}}, cap_data[DUMP_DATA_W-1:WHT_W]};
@@ -246,6 +267,16 @@ module top_bank_rmw
   // Checks
   // ---------------------------------------------------------------------------
 
+  // The checks start after the first reset, since a random start state can
+  // break them before it.
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // Track the write that each sum owes from the macro pins alone, and check
   // every read against it.
   logic                   owed_valid;
@@ -263,11 +294,11 @@ module top_bank_rmw
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && ram_ce && !write_now && owed_valid && ram_addr == owed_word) begin
+    if (checking && rst_n && ram_ce && !write_now && owed_valid && ram_addr == owed_word) begin
       assert (cap_valid && hit)
         else $error("bank read of word %0d meets its pending write without the bypass", ram_addr);
     end
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(cap_valid && write_now))
         else $error("bank update read and write in one cycle");
     end

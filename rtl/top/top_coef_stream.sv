@@ -38,6 +38,8 @@ module top_coef_stream
   localparam int BEAT_W    = RAM_DATA_W / 2;
   localparam int HOLDOFF   = 16;
   localparam int HOLDOFF_W = $clog2(HOLDOFF);
+  localparam int SLICES    = 8;
+  localparam int SLICE_W   = RAM_DATA_W / SLICES;
 
   // ---------------------------------------------------------------------------
   // Frame control
@@ -47,15 +49,18 @@ module top_coef_stream
   logic        active;
   logic        start;
   logic        last_moved;
+  logic [31:0] frame_count;
   logic [10:0] read_index;
 
   assign start = due & ~active;
 
+  // The frame count is copied for the configuration port, which is far away.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      due    <= 1'b0;
-      active <= 1'b0;
-      frames <= '0;
+      due         <= 1'b0;
+      active      <= 1'b0;
+      frame_count <= '0;
+      frames      <= '0;
     end else begin
       if (frame_due) begin
         due <= 1'b1;
@@ -66,8 +71,9 @@ module top_coef_stream
         active <= 1'b1;
       end else if (last_moved) begin
         active <= 1'b0;
-        frames <= frames + 1'b1;
+        frame_count <= frame_count + 1'b1;
       end
+      frames <= frame_count;
     end
   end
 
@@ -83,7 +89,7 @@ module top_coef_stream
   logic                  read_half;
   logic                  in_flight;
   logic                  in_flight_last;
-  logic [1:0]            in_flight_macro;
+  logic [1:0]            in_flight_macro [SLICES];
   logic [1:0]            occupied;
 
   assign occupied     = 2'(buffer_valid[0]) + 2'(buffer_valid[1]) + 2'(in_flight);
@@ -105,9 +111,13 @@ module top_coef_stream
     end
   end
 
+  // The macro select has a copy for each slice of the word, so that no one
+  // net drives the whole 256-bit multiplexer.
   always_ff @(posedge clk) begin
-    in_flight_last  <= (read_index == 11'(WORDS - 1));
-    in_flight_macro <= stream_macro;
+    in_flight_last <= (read_index == 11'(WORDS - 1));
+    for (int slice = 0; slice < SLICES; slice++) begin
+      in_flight_macro[slice] <= stream_macro;
+    end
   end
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_buffer
@@ -122,7 +132,9 @@ module top_coef_stream
     );
 
     always_ff @(posedge buffer_clk) begin
-      value <= store_rdata[in_flight_macro];
+      for (int slice = 0; slice < SLICES; slice++) begin
+        value[slice*SLICE_W +: SLICE_W] <= store_rdata[in_flight_macro[slice]][slice*SLICE_W +: SLICE_W];
+      end
     end
 
     assign buffer[slot] = value;

@@ -84,20 +84,22 @@ module top_lane_port
   // Status capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow <= 1'b0;
-      gap      <= 1'b0;
-      window   <= 1'b0;
-      live     <= 1'b0;
+      window <= 1'b0;
+      live   <= 1'b0;
     end else begin
-      overflow <= stat_overflow;
-      gap      <= stat_gap;
-      window   <= stat_window;
-      live     <= stat_live;
+      window <= stat_window;
+      live   <= stat_live;
     end
   end
 
+  // Status bound for the configuration port has no reset here, because its
+  // loads are far from this lane's reset register. The lane clears these
+  // outputs well within the minimum core reset, and the flags are registered
+  // again under reset beside the port.
   always_ff @(posedge clk) begin
-    chip0 <= stat_chip0;
+    overflow <= stat_overflow;
+    gap      <= stat_gap;
+    chip0    <= stat_chip0;
   end
 
 endmodule

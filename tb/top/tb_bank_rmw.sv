@@ -21,7 +21,8 @@ module tb_bank_rmw;
   logic                   dump_ready;
   logic                   solver_read = 1'b0;
   logic [RAM_ADDR_W-1:0]  solver_word = '0;
-  logic                   idle;
+  logic                   solver_hit;
+  logic                   solver_miss;
   logic [RAM_DATA_W-1:0]  held_word;
   logic                   final_stream;
   logic                   update_valid;
@@ -42,7 +43,8 @@ module tb_bank_rmw;
     .dump_ready   (dump_ready),
     .solver_read  (solver_read),
     .solver_word  (solver_word),
-    .idle         (idle),
+    .solver_hit   (solver_hit),
+    .solver_miss  (solver_miss),
     .held_word    (held_word),
     .final_stream (final_stream),
     .update_valid (update_valid),
@@ -60,7 +62,7 @@ module tb_bank_rmw;
   int                    moves;
   int                    bypasses;
   int                    solver_reads;
-  int                    solver_waits;
+  int                    solver_misses;
   int                    finals_expected;
   int                    finals_seen;
 
@@ -130,25 +132,40 @@ module tb_bank_rmw;
     dump_valid = 1'b0;
   endtask
 
-  // A solver read is checked against the model as it stood at the read. The
-  // request and the checks are on falling edges, clear of the updates.
+  // A solver read is held for one cycle and answered two edges later, by a
+  // hit with the word as the model stood at the read, or by a miss while an
+  // update is in flight, after which it is asked for again. The request and
+  // the checks are on falling edges, clear of the updates.
   task automatic solver_check(input int word);
     logic [RAM_DATA_W-1:0] expected;
-    @(negedge clk);
-    solver_read = 1'b1;
-    solver_word = RAM_ADDR_W'(word);
-    while (!idle) begin
-      solver_waits++;
+    bit                    answered;
+    answered = 0;
+    while (!answered) begin
       @(negedge clk);
-    end
-    expected = model[word];
-    @(negedge clk);
-    solver_read = 1'b0;
-    @(negedge clk);
-    solver_reads++;
-    if (held_word !== expected) begin
-      $error("solver read of word %0d: %h, expected %h", word, held_word, expected);
-      errors++;
+      solver_read = 1'b1;
+      solver_word = RAM_ADDR_W'(word);
+      expected = model[word];
+      @(negedge clk);
+      solver_read = 1'b0;
+      if (solver_hit || solver_miss) begin
+        $error("solver read answered after one edge");
+        errors++;
+      end
+      @(negedge clk);
+      if (solver_hit === solver_miss) begin
+        $error("solver read of word %0d: hit %b, miss %b", word, solver_hit, solver_miss);
+        errors++;
+        answered = 1;
+      end else if (solver_miss) begin
+        solver_misses++;
+      end else begin
+        answered = 1;
+        solver_reads++;
+        if (held_word !== expected) begin
+          $error("solver read of word %0d: %h, expected %h", word, held_word, expected);
+          errors++;
+        end
+      end
     end
   endtask
 
@@ -177,7 +194,7 @@ module tb_bank_rmw;
     moves = 0;
     bypasses = 0;
     solver_reads = 0;
-    solver_waits = 0;
+    solver_misses = 0;
     finals_expected = 0;
     finals_seen = 0;
     ready_before = 1'b0;
@@ -210,7 +227,7 @@ module tb_bank_rmw;
     solver_check(6 * 8 + 2);
 
     // Random traffic on a few words with random gaps, and solver reads asked
-    // for in the middle of it, which must wait until no update is in flight
+    // for in the middle of it, which miss while an update is in flight
     fork
       begin
         for (int n = 0; n < 4000; n++) begin
@@ -228,8 +245,8 @@ module tb_bank_rmw;
       end
     join
     settle();
-    if (solver_waits == 0) begin
-      $error("no solver read had to wait for an update");
+    if (solver_misses == 0) begin
+      $error("no solver read missed an update in flight");
       errors++;
     end
 
@@ -253,8 +270,8 @@ module tb_bank_rmw;
       errors++;
     end
 
-    $display("tb_bank_rmw: %0d updates, %0d bypasses, %0d solver reads (%0d cycles waited), %0d final streams",
-             moves, bypasses, solver_reads, solver_waits, finals_seen);
+    $display("tb_bank_rmw: %0d updates, %0d bypasses, %0d solver reads (%0d missed), %0d final streams",
+             moves, bypasses, solver_reads, solver_misses, finals_seen);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -9,18 +9,24 @@ module tb_coef_scale;
 
   import sie_pkg::*;
 
-  localparam int LATENCY = 5;
+  // Cycles from the accumulator to the old coefficient and to the result
+  localparam int COEFFICIENT_LATENCY = 4;
+  localparam int LATENCY             = 9;
 
   logic                     clk = 1'b0;
   logic [COEF_W-1:0]        gain;
   logic [4:0]               shift;
   logic [2:0]               mu;
   logic signed [ACC_W-1:0]  accumulator;
+  logic signed [ACC_W+1:0]  triple;
   logic signed [COEF_W-1:0] coefficient;
   logic                     direct;
   logic signed [COEF_W-1:0] result;
 
   always #0.5 clk = ~clk;
+
+  // The solver hands each unit three times its accumulator as well
+  assign triple = 3 * (ACC_W+2)'(accumulator);
 
   top_coef_scale dut (
     .clk         (clk),
@@ -28,6 +34,7 @@ module tb_coef_scale;
     .shift       (shift),
     .mu          (mu),
     .accumulator (accumulator),
+    .triple      (triple),
     .coefficient (coefficient),
     .direct      (direct),
     .result      (result)
@@ -69,14 +76,14 @@ module tb_coef_scale;
   int checks;
 
   // Apply an accumulator, the old coefficient four cycles later, and read
-  // the new coefficient a cycle after that.
+  // the new coefficient five cycles after that.
   task automatic run_one(input longint value, input longint old, input bit load, output longint got);
     @(negedge clk);
     accumulator = ACC_W'(value);
-    repeat (LATENCY - 1) @(negedge clk);
+    repeat (COEFFICIENT_LATENCY) @(negedge clk);
     coefficient = COEF_W'(old);
     direct      = load;
-    @(negedge clk);
+    repeat (LATENCY - COEFFICIENT_LATENCY) @(negedge clk);
     got = longint'(result);
   endtask
 
@@ -126,9 +133,9 @@ module tb_coef_scale;
       if (cycle < count) begin
         accumulator = ACC_W'(values[cycle]);
       end
-      if (cycle >= LATENCY - 1 && cycle - (LATENCY - 1) < count) begin
-        coefficient = COEF_W'(olds[cycle-(LATENCY-1)]);
-        direct      = loads[cycle-(LATENCY-1)];
+      if (cycle >= COEFFICIENT_LATENCY && cycle - COEFFICIENT_LATENCY < count) begin
+        coefficient = COEF_W'(olds[cycle-COEFFICIENT_LATENCY]);
+        direct      = loads[cycle-COEFFICIENT_LATENCY];
       end
     end
   endtask
