@@ -210,7 +210,12 @@ reaches its word within 4 cycles of arrival.
 
 The solver reads a bank word only at an edge where the bank has no update in
 flight (none registered in the four cycles before) and none is being read, so
-it never delays an update or reads a word with a pending write (DR-13). All
+it never delays an update or reads a word with a pending write (DR-13). The
+bank decides this itself. Each read request crosses one register stage at
+its bank pair on the way out and one on the way back, and the bank answers
+exactly five edges after the request, with the word or with a refusal when
+an update was in flight. The solver then drops the reads queued behind a
+refused one and asks again, so the idle decision never leaves the bank. All
 lanes dump together, so every bank is busy for 64 x S + 3 cycles of a window
 and the solver has the rest, 263 cycles at S = 5.
 
@@ -228,8 +233,9 @@ word once (DR-15). A lane that leaves the live state during the period loses
 the streams that it had not finished dumping, and is marked stale and not
 loaded for that period.
 
-The solver writes one coefficient word every three cycles with six scale
-units, which is 8/3 accumulators a cycle on average. The plan asks for
+Each scale unit is a pipeline of nine stages, and the coefficient store's
+port is registered. The solver writes one coefficient word every three
+cycles with six scale units, which is 8/3 accumulators a cycle on average. The plan asks for
 ceil(S/2), three at S = 5; the lower rate still finishes every group before
 the next period's first update of that group at M = 2, with about one
 window to spare on the last group, and OVERWRITE stays 0 in the workload run
@@ -335,9 +341,11 @@ popped (DR-4). The configuration crossing is held the same way between
                                              configuration until the reset values arrive
    ==============  ========================  =============================================
 
-A reset ends two cycles of its own clock after its pin rises, when its
-synchronizer releases, and the logic behind each port takes transfers from
-the first cycle after that. The receive side of a lane releases last, after
+A reset ends when its synchronizer and the registers that distribute it
+release: two ``hclk`` edges after ``hresetn`` rises, and three ``core_clk``
+edges after ``core_rst_n`` rises, since the synchronized core reset passes
+one register per region of the die. The logic behind each port takes
+transfers from the first cycle after that. The receive side of a lane releases last, after
 the core side has released (about five ``rx_clk`` cycles after
 ``rx_rst_n{k}`` rises). A transfer offered earlier is not taken.
 
