@@ -34,7 +34,7 @@ TOP_SDC     := constraints/sie_common.sdc constraints/sie_top.func.sdc constrain
 
 LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc SDC_SHIFT=constraints/sie_lane.shift.sdc \
             BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
-TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) SDC_FUNC=constraints/sie_top.func.sdc SDC_SHIFT=constraints/sie_top.shift.sdc \
+TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) DONT_USE="$(DONT_USE_TOP)" SDC_FUNC=constraints/sie_top.func.sdc SDC_SHIFT=constraints/sie_top.shift.sdc \
             BLOCK_LEFS=$(LANE)/views/sie_lane.lef BLOCK_LIBS_SS=$(LANE)/views/sie_lane_SS.lib \
             BLOCK_LIBS_TT=$(LANE)/views/sie_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/sie_lane_FF.lib
 

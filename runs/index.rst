@@ -19,21 +19,22 @@ included.
 
 .. table:: Runs
 
-   =====================  =====================  ==========  ===========  ========  =========  ====  ============
-   Record                 Level, stage reached   WNS         TNS          Hold      Overflow   DRC   Area
-   =====================  =====================  ==========  ===========  ========  =========  ====  ============
-   lane_first_placement   lane, placement        -17.0 ps    -18.6 ps     not run   0.099      n/a   6,001 um2
-   lane_first_placement   lane, placement        -1.6 ps     -1.6 ps      not run   0.099      n/a   6,001 um2
-   chain_ends             top, placement         -586.4 ps   -60,660 ps   not run   0.099      n/a   128,131 um2
-   chain_ends             top, placement         -834.3 ps   -85,419 ps   not run   0.099      n/a   not kept
-   top_channels           top, placement         -309.2 ps   -33,586 ps   not run   0.099      n/a   not kept
-   top_channels           top, placement         -381.8 ps   -66,772 ps   not run   0.099      n/a   136,064 um2
-   lane_first_placement   lane, placement        -17.2 ps    -17.2 ps     not run   0.099      n/a   6,573 um2
-   top_first_placement    top, placement         -329.3 ps   -36,058 ps   not run   0.100      n/a   137,301 um2
-   top_first_placement    top, placement         -232.2 ps   -35,418 ps   not run   0.099      n/a   137,301 um2
-   lane_clock_tree        lane, clock tree       +61.2 ps    0 ps         -40.8 ps  n/a        n/a   7,083 um2
-   lane_clock_tree        lane, clock tree       +60.2 ps    0 ps         +9.1 ps   n/a        n/a   6,739 um2
-   lane_first_signoff     lane, GDS              +67.5 ps    0 ps         -17.9 ps  0          0     6,750 um2
-   lane_first_signoff     lane, GDS              +67.7 ps    0 ps         +4.9 ps   0          0     6,770 um2
-   lane_first_signoff     lane, GDS              +67.7 ps    0 ps         +8.9 ps   0          0     6,799 um2
-   =====================  =====================  ==========  ===========  ========  =========  ====  ============
+   =======================  =====================  ==========  ===========  ========  =========  ====  ============
+   Record                   Level, stage reached   WNS         TNS          Hold      Overflow   DRC   Area
+   =======================  =====================  ==========  ===========  ========  =========  ====  ============
+   lane_first_placement     lane, placement        -17.0 ps    -18.6 ps     not run   0.099      n/a   6,001 um2
+   lane_first_placement     lane, placement        -1.6 ps     -1.6 ps      not run   0.099      n/a   6,001 um2
+   chain_ends               top, placement         -586.4 ps   -60,660 ps   not run   0.099      n/a   128,131 um2
+   chain_ends               top, placement         -834.3 ps   -85,419 ps   not run   0.099      n/a   not kept
+   top_channels             top, placement         -309.2 ps   -33,586 ps   not run   0.099      n/a   not kept
+   top_channels             top, placement         -381.8 ps   -66,772 ps   not run   0.099      n/a   136,064 um2
+   lane_first_placement     lane, placement        -17.2 ps    -17.2 ps     not run   0.099      n/a   6,573 um2
+   top_first_placement      top, placement         -329.3 ps   -36,058 ps   not run   0.100      n/a   137,301 um2
+   top_first_placement      top, placement         -232.2 ps   -35,418 ps   not run   0.099      n/a   137,301 um2
+   lane_clock_tree          lane, clock tree       +61.2 ps    0 ps         -40.8 ps  n/a        n/a   7,083 um2
+   lane_clock_tree          lane, clock tree       +60.2 ps    0 ps         +9.1 ps   n/a        n/a   6,739 um2
+   lane_first_signoff       lane, GDS              +67.5 ps    0 ps         -17.9 ps  0          0     6,750 um2
+   lane_first_signoff       lane, GDS              +67.7 ps    0 ps         +4.9 ps   0          0     6,770 um2
+   lane_first_signoff       lane, GDS              +67.7 ps    0 ps         +8.9 ps   0          0     6,799 um2
+   top_pipelined_placement  top, placement         -12.2 ps    -21.0 ps     not run   n/a        n/a   138,964 um2
+   =======================  =====================  ==========  ===========  ========  =========  ====  ============
