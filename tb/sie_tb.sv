@@ -81,6 +81,8 @@ module sie_tb;
   logic [31:0]  cfg_hrdata;
   logic         cfg_hresp;
   logic [33:0]  scan_out;
+  logic         scan_mode  = 1'b0;
+  logic         scan_en    = 1'b0;
 
   assign cfg_hready = cfg_hreadyout;
 
@@ -141,8 +143,8 @@ module sie_tb;
     .cfg_hrdata    (cfg_hrdata),
     .cfg_hresp     (cfg_hresp),
     .scan_clk      (scan_clk),
-    .scan_mode     (1'b0),
-    .scan_en       (1'b0),
+    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .scan_in       (34'd0),
     .scan_out      (scan_out)
   );
@@ -183,13 +185,27 @@ module sie_tb;
   // AHB-Lite master
   // ===========================================================================
 
-  // One process carries out every transfer, in the order asked.
+  // Rising hclk edges since hresetn rose
+  int hclk_edges = 0;
+
+  always @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) hclk_edges <= 0;
+    else if (hclk_edges < 1000) hclk_edges <= hclk_edges + 1;
+  end
+
+  // One process carries out every transfer, in the order asked. A transfer
+  // starts at the third hclk edge after hresetn rises at the earliest, where
+  // the port leaves reset. A probe (at_edge 0 while hresetn is low, 1 or 2
+  // after it rises) is offered earlier on purpose and must not be taken.
   typedef struct {
     logic [11:0] address;
     bit          write;
     logic [31:0] wdata;
     logic [2:0]  size;
+    int          at_edge;
   } ahb_request_t;
+
+  bit ahb_hold = 0;
 
   ahb_request_t ahb_requests [$];
   int           ahb_asked = 0;
@@ -207,6 +223,13 @@ module sie_tb;
       if (ahb_requests.size() == 0) @(ahb_asked_event);
       @(negedge hclk);
       request = ahb_requests.pop_front();
+      if (request.at_edge < 0) begin
+        while (!hresetn || hclk_edges < 2 || ahb_hold) @(negedge hclk);
+      end else if (request.at_edge > 0) begin
+        while (!hresetn || hclk_edges < request.at_edge - 1) @(negedge hclk);
+        if (hclk_edges != request.at_edge - 1)
+          fail($sformatf("bench missed hclk edge %0d for a probe", request.at_edge));
+      end
       cfg_hsel = 1'b1;
       cfg_haddr = request.address;
       cfg_htrans = 2'b10;
@@ -242,13 +265,14 @@ module sie_tb;
   task automatic ahb_transfer(input logic [11:0] address, input bit write,
                               input logic [31:0] wdata, input logic [2:0] size,
                               output logic [31:0] rdata, output bit error,
-                              output int waits);
+                              output int waits, input int at_edge = -1);
     ahb_request_t request;
     int ticket;
     request.address = address;
     request.write = write;
     request.wdata = wdata;
     request.size = size;
+    request.at_edge = at_edge;
     ticket = ahb_asked;
     ahb_asked++;
     ahb_requests.push_back(request);
@@ -330,17 +354,22 @@ module sie_tb;
 
   rx_mode_t rx_mode [8];
   longint   align [8];
+  int       pause_left [8];
   bit [7:0] live_known = '0;
 
   initial foreach (rx_mode[lane]) begin
     rx_mode[lane] = RX_OFF;
     align[lane] = 0;
+    pause_left[lane] = 0;
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : rx_driver
     always @(negedge rx_clk[lane]) begin
       case (rx_mode[lane])
-        RX_RUN: begin
+        RX_RUN: if (pause_left[lane] > 0) begin
+          rx_valid[lane] = 1'b0;
+          pause_left[lane]--;
+        end else begin
           rx_data[lane] = model.next_sample(lane, model.sent[lane] - align[lane]);
           rx_valid[lane] = 1'b1;
           try_commit();
@@ -378,6 +407,8 @@ module sie_tb;
   int          duty_phase = 0;
   bit          in_core_reset = 1;
   int          core_reset_age = 0;
+  int          reset_judge_age = 16;
+  bit          shift_still = 0;
   bit          stream_pending = 0;
   logic [127:0] pending_data;
   logic        pending_last;
@@ -403,33 +434,37 @@ module sie_tb;
         ready = 1'b1;
       end
     end
-    coef_ready = ready;
 
-    if (in_core_reset) begin
-      core_reset_age++;
-      if (core_reset_age > 3 && coef_valid)
-        fail("coef_valid high while the core is in reset");
-      stream_pending = 0;
-      beat_count = 0;
-    end else begin
-      if (stream_pending && (!coef_valid || coef_data !== pending_data
-                             || coef_last !== pending_last))
-        fail("stream beat changed before it moved");
-      stream_pending = coef_valid && !ready;
-      pending_data = coef_data;
-      pending_last = coef_last;
-      if (coef_valid && ready) begin
-        if (beat_count == 0) frame_start_cycle.push_back(cycle());
-        frame_data[beat_count] = coef_data;
-        if (coef_last !== (beat_count == BEATS - 1))
-          fail($sformatf("coef_last is %0b on beat %0d", coef_last, beat_count));
-        beat_count++;
-        if (coef_last || beat_count == BEATS) begin
-          if (frame_ready) fail("a frame arrived before the previous one was checked");
-          received = frame_data;
-          frame_ready = 1;
-          beat_count = 0;
-          -> frame_arrived;
+    // In shift mode with scan_clk still no beat can move, and the shift
+    // test drives coef_ready itself
+    if (!shift_still) begin
+      coef_ready = ready;
+      if (in_core_reset) begin
+        core_reset_age++;
+        if (core_reset_age >= reset_judge_age && coef_valid)
+          fail("coef_valid high while the core is in reset");
+        stream_pending = 0;
+        beat_count = 0;
+      end else begin
+        if (stream_pending && (!coef_valid || coef_data !== pending_data
+                               || coef_last !== pending_last))
+          fail("stream beat changed before it moved");
+        stream_pending = coef_valid && !ready;
+        pending_data = coef_data;
+        pending_last = coef_last;
+        if (coef_valid && ready) begin
+          if (beat_count == 0) frame_start_cycle.push_back(cycle());
+          frame_data[beat_count] = coef_data;
+          if (coef_last !== (beat_count == BEATS - 1))
+            fail($sformatf("coef_last is %0b on beat %0d", coef_last, beat_count));
+          beat_count++;
+          if (coef_last || beat_count == BEATS) begin
+            if (frame_ready) fail("a frame arrived before the previous one was checked");
+            received = frame_data;
+            frame_ready = 1;
+            beat_count = 0;
+            -> frame_arrived;
+          end
         end
       end
     end
@@ -440,6 +475,7 @@ module sie_tb;
   // ===========================================================================
 
   bit          loose_frames = 0;
+  bit          unchecked_frames = 0;
   bit          overtake_seen = 0;
   int          next_period = 0;
   int          model_frame_count = 0;
@@ -549,7 +585,11 @@ module sie_tb;
       @(negedge core_clk);
       if (!frame_ready) continue;
       received_frames++;
-      if (loose_frames) begin
+      if (unchecked_frames) begin
+        $display("%0t: frame %0d taken without a value check", $time, next_period);
+        next_period++;
+        model.trim(model.periods);
+      end else if (loose_frames) begin
         waited = 0;
         while (model.periods <= next_period && waited < 40) begin
           @(window_committed);
@@ -761,7 +801,7 @@ module sie_tb;
 
   // Wait until every lane taking part is in one window, away from its ends,
   // and the schedule is away from a period start and the first final group.
-  task automatic wait_strobe_point(input int offset = 128);
+  task automatic wait_strobe_point(input int offset = 128, input int spread = 40);
     bit ok;
     longint position, reference_window;
     int next_position, safe;
@@ -774,8 +814,8 @@ module sie_tb;
         if (!model.taking[lane]) continue;
         position = slot_position(lane);
         if (reference_window < 0) reference_window = position / 256;
-        if (position / 256 != reference_window || position % 256 < offset - 40
-            || position % 256 > offset + 40 || position < 256)
+        if (position / 256 != reference_window || position % 256 < offset - spread
+            || position % 256 > offset + spread || position < 256)
           ok = 0;
       end
       if (!ok) continue;
@@ -825,6 +865,7 @@ module sie_tb;
     core_rst_n = 1'b0;
     in_core_reset = 1;
     core_reset_age = 0;
+    reset_judge_age = 4;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_POISON;
     live_known = '0;
     repeat (length) @(negedge core_clk);
@@ -842,28 +883,33 @@ module sie_tb;
     frame_start_cycle.delete();
   endtask
 
-  task automatic rx_reset_pulse(input int lane);
+  task automatic rx_reset_pulse(input int lane, input int length = 4);
     if (model.taking[lane]) model.lane_leaves(lane);
     live_known[lane] = 0;
     @(negedge rx_clk[lane]);
     rx_rst_n[lane] = 1'b0;
     rx_mode[lane] = RX_POISON;
-    repeat (4) @(negedge rx_clk[lane]);
+    repeat (length) @(negedge rx_clk[lane]);
     rx_rst_n[lane] = 1'b1;
     rx_mode[lane] = RX_POISON_ONCE;
     model.sent[lane] = 0;
     align[lane] = 0;
   endtask
 
-  task automatic hreset_pulse();
+  // A write is offered during the reset, and optionally a probe write at
+  // hclk edge 1 or 2 after the release, while the synchronizer still holds
+  // the port in reset. Neither may be taken.
+  task automatic hreset_pulse(input int probe_edge = 0, input logic [11:0] probe_address = '0,
+                              input logic [31:0] probe_value = '0);
     logic [31:0] rdata;
     bit error;
     int waits;
     @(negedge hclk);
+    while (ahb_done != ahb_asked) @(negedge hclk);
     hresetn = 1'b0;
     fork
       begin
-        ahb_transfer(REG_SEED, 1'b1, 32'h0000_1234, 3'b010, rdata, error, waits);
+        ahb_transfer(REG_SEED, 1'b1, 32'h0000_1234, 3'b010, rdata, error, waits, 0);
       end
       begin
         repeat (4) begin
@@ -872,7 +918,24 @@ module sie_tb;
         end
       end
     join
-    hresetn = 1'b1;
+
+    // Released in the high phase, so that edge 1 is the next rising edge
+    fork
+      begin
+        if (probe_edge > 0) begin
+          ahb_transfer(probe_address, 1'b1, probe_value, 3'b010, rdata, error, waits,
+                       probe_edge);
+          if (error || waits != 0)
+            fail($sformatf("write at hclk edge %0d after hresetn was not answered OKAY at once",
+                           probe_edge));
+        end
+      end
+      begin
+        @(posedge hclk);
+        #1;
+        hresetn = 1'b1;
+      end
+    join
   endtask
 
   // Full bring-up from every reset
@@ -882,6 +945,10 @@ module sie_tb;
     rx_rst_n = '0;
     in_core_reset = 1;
     core_reset_age = 0;
+
+    // From an unknown start state coef_valid is judged only once the reset
+    // has been held for its minimum length, when it has reached every register
+    reset_judge_age = 16;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_POISON;
     repeat (8) @(negedge hclk);
     @(negedge rx_clk[0]);

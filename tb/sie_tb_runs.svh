@@ -28,20 +28,12 @@
     if (value[16] !== 1'b0) fail($sformatf("%s: overtake set", what));
   endtask
 
-  // A transfer in the first hclk cycle after hresetn rises may meet the port
-  // still in reset, so it is either taken whole or not at all.
-  task automatic first_write_after_hreset(input logic [11:0] address,
-                                          input logic [31:0] value,
-                                          input logic [31:0] reset_value);
-    logic [31:0] readback;
-    ahb_write(address, value);
-    ahb_read(address, readback);
-    if (readback == reset_value && value != reset_value) begin
-      $display("NOTE: the write in the first hclk cycle after hresetn was not taken");
-    end else if (readback != value) begin
-      fail($sformatf("register %03h reads %08h after a write in the first cycle after hresetn",
-                     address, readback));
+  // Lanes stop for a number of samples, each at its own clock
+  task automatic pause_lanes(input bit [7:0] lanes, input int samples);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) pause_left[lane] = samples;
     end
+    while (pause_left.sum() != 0) @(negedge rx_clk[0]);
   endtask
 
   task automatic expect_no_overwrite(input string what);
@@ -180,9 +172,14 @@
   endtask
 
   // ===========================================================================
-  // rx_resets: one lane's reset in each cycle of a pointer update (DR-4),
-  // a gap in rx_valid and a reset during a dump
+  // rx_resets: every lane's reset in each cycle of a pointer update (DR-4),
+  // gaps in rx_valid, a reset during a dump, and each lane's reset against
+  // LIVE and an early restart
   // ===========================================================================
+
+  // A restart this long after rx_rst_n rises meets the receive side still
+  // in reset, which releases about five rx_clk cycles after the pin.
+  localparam real EARLY_RESTART_NS = 7.0;
 
   task automatic rx_reset_and_resume(input int lane);
     rx_reset_pulse(lane);
@@ -190,44 +187,90 @@
     rx_mode[lane] = RX_RUN;
   endtask
 
+  task automatic rx_reset_at(input int lane, input int phase);
+    while (model.sent[lane] % 8 != phase) @(negedge rx_clk[lane]);
+    rx_reset_pulse(lane);
+  endtask
+
+  task automatic wait_next_position(input int position);
+    wait_period_position(model.periods + (model.position_in_period() >= position), position);
+  endtask
+
   task automatic run_rx_resets();
     logic [31:0] value;
-    watchdog_us = 90.0;
+    watchdog_us = 150.0;
     power_on("traffic");
     start_case();
     wait_frames(1);
 
-    // Lane 5 reset at each write pointer value
+    // Every lane reset at each write pointer value, then a restart
     wait_period_position(1, 2);
     for (int phase = 0; phase < 8; phase++) begin
-      while (model.sent[5] % 8 != phase) @(negedge rx_clk[5]);
-      rx_reset_and_resume(5);
-      wait_samples(5, 8);
+      fork
+        rx_reset_at(0, phase);
+        rx_reset_at(1, phase);
+        rx_reset_at(2, phase);
+        rx_reset_at(3, phase);
+        rx_reset_at(4, phase);
+        rx_reset_at(5, phase);
+        rx_reset_at(6, phase);
+        rx_reset_at(7, phase);
+      join
+      wait_live(8'hFF);
+      foreach (rx_mode[lane]) rx_mode[lane] = RX_RUN;
+      for (int lane = 0; lane < 8; lane++) wait_samples(lane, 8);
     end
-    wait_strobe_point();
     restart(0);
 
-    // Lane 2 pauses for 37 samples
+    // Even lanes pause for 37 samples, then odd lanes, which aligns them again
     wait_period_position(1, 9);
-    @(negedge rx_clk[2]);
-    rx_mode[2] = RX_OFF;
-    repeat (37) @(negedge rx_clk[2]);
-    rx_mode[2] = RX_RUN;
-    wait_samples(2, model.sent[2] + 20);
-    expect_quiet_status(8'h04, "after a gap on lane 2");
-    ahb_write(REG_STATUS, 32'h0000_0400);
-    expect_quiet_status(8'h04, "gap flag written while the lane holds it");
-    wait_frames(2);
+    pause_lanes(8'h55, 37);
+    repeat (64) @(negedge rx_clk[0]);
+    pause_lanes(8'hAA, 37);
+    wait_samples(0, model.sent[0] + 20);
+    expect_quiet_status(8'hFF, "after a gap on every lane");
+    ahb_write(REG_STATUS, 32'h0000_FF00);
+    expect_quiet_status(8'hFF, "gap flags written while the lanes hold them");
 
     // Lane 2 reset while it dumps, then its gap flag clears
-    wait_period_position(2, 3);
+    wait_next_position(3);
     wait_samples(2, model.sent[2] + 256 - slot_position(2) % 256 + 30);
     rx_reset_and_resume(2);
     ahb_write(REG_STATUS, 32'h0000_0400);
-    expect_quiet_status(8'h00, "gap flag after the lane's reset");
+    expect_quiet_status(8'hFB, "gap flag after the lane's reset");
     wait_strobe_point();
     restart(0);
-    wait_frames(4);
+    wait_frames(received_frames + 2);
+
+    // Each lane's receive reset, held while LIVE is read, and a restart
+    // right after its release, which finds its receive side still in reset.
+    // The reset comes early in a window, before the lane has finished
+    // dumping any stream of the window before, and the restarts keep the
+    // schedule in one period.
+    for (int lane = 0; lane < 8; lane++) begin
+      wait_strobe_point(24, 4);
+      fork
+        rx_reset_pulse(lane, 48);
+        begin
+          #20;
+          ahb_read(REG_LIVE, value);
+          if (value[lane] !== 1'b0 || value[8 + lane] !== 1'b0)
+            fail($sformatf("LIVE reads %04h while the receive reset of lane %0d is held",
+                           value[15:0], lane));
+        end
+      join
+      #(EARLY_RESTART_NS);
+      restart(0);
+      wait_live(8'(1 << lane));
+      rx_mode[lane] = RX_RUN;
+    end
+
+    // Lane 7 joins at the next restart, and every gap flag is clear
+    wait_strobe_point();
+    restart(0);
+    ahb_write(REG_STATUS, 32'h0000_FF00);
+    expect_quiet_status(8'h00, "gap flags after every lane's reset");
+    wait_frames(received_frames + 2);
     expect_no_overwrite("rx_resets");
   endtask
 
@@ -263,11 +306,11 @@
     expect_no_overwrite("OVERWRITE cleared by a write");
     wait_frames(1);
 
-    // hresetn alone, with a write attempted during it and a transfer in the
-    // first cycle after it
+    // hresetn alone, with a write attempted during it and one at hclk edge 1
+    // after it, both refused, and a read in the first cycle after it ends
     wait_period_position(1, 3);
-    hreset_pulse();
-    first_write_after_hreset(REG_CTRL, model.case_ctrl, CTRL_RESET);
+    hreset_pulse(1, REG_CTRL, model.case_ctrl);
+    expect_register(REG_CTRL, CTRL_RESET, "CTRL written at hclk edge 1 after hresetn");
     configure(REG_CTRL, model.case_ctrl);
     expect_register(REG_SEED, SEED_RESET, "SEED after hresetn");
     expect_register(REG_PERIOD, PERIOD_RESET, "PERIOD after hresetn");
@@ -298,7 +341,7 @@
     wait_period_position(1, 5);
     fork
       core_reset_pulse(16);
-      hreset_pulse();
+      hreset_pulse(2, REG_SCALE, model.case_scale);
       rx_reset_pulse(0);
       rx_reset_pulse(1);
       rx_reset_pulse(2);
@@ -308,7 +351,7 @@
       rx_reset_pulse(6);
       rx_reset_pulse(7);
     join
-    first_write_after_hreset(REG_SCALE, model.case_scale, SCALE_RESET);
+    expect_register(REG_SCALE, SCALE_RESET, "SCALE written at hclk edge 2 after hresetn");
     configure(REG_SEED, 32'd0);
     configure(REG_PERIOD, 32'd0);
     configure(REG_SCALE, model.case_scale);
@@ -374,13 +417,101 @@
 
   // ===========================================================================
   // stream: coef_ready at the duty bound plus and minus 2% and far below it
-  // (DR-2)
+  // (DR-2), shift mode with a frame on the port, and the solver overrun
   // ===========================================================================
+
+  // With scan_clk still, shift mode must pass none of the other clocks to a
+  // register. Every output is held while a frame streams at full ready and
+  // core_clk, the receive clocks and hclk run on.
+  task automatic shift_mode_still();
+    logic [197:0] outputs;
+    while (!coef_valid) @(negedge core_clk);
+    ready_mode = READY_ALWAYS;
+    foreach (rx_mode[lane]) rx_mode[lane] = RX_OFF;
+    ahb_hold = 1;
+    repeat (4) @(negedge hclk);
+    while (ahb_done != ahb_asked) @(negedge hclk);
+    repeat (2) @(negedge core_clk);
+
+    // Entered in the high phase of core_clk, so that no mux makes a rising edge
+    @(posedge core_clk);
+    #0.1;
+    shift_still = 1;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    coef_ready = 1'b1;
+    outputs = {coef_valid, coef_last, coef_data, cfg_hreadyout, cfg_hresp, cfg_hrdata, scan_out};
+    repeat (40) begin
+      @(negedge core_clk);
+      if ({coef_valid, coef_last, coef_data, cfg_hreadyout, cfg_hresp, cfg_hrdata, scan_out}
+          !== outputs) begin
+        fail("an output changed in shift mode with scan_clk still");
+        break;
+      end
+    end
+
+    // Left in the low phase of core_clk, after a cycle without ready. A
+    // receive clock or hclk that is high then gives its domain one early
+    // edge, with no sample or transfer on offer.
+    @(negedge core_clk);
+    coef_ready = 1'b0;
+    @(negedge core_clk);
+    #0.1;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    shift_still = 0;
+    ahb_hold = 0;
+    foreach (rx_mode[lane]) rx_mode[lane] = RX_RUN;
+  endtask
+
+  // With the core clock OVERRUN_SLOWDOWN slower, banks are busy for a larger
+  // share of each window and the solver falls behind on the last groups.
+  // OVERWRITE must then count without ever falling, and a write clears it,
+  // also one in the first cycle after an hclk reset, while the crossing is
+  // not yet up. Frames are taken without a value check.
+  localparam real OVERRUN_SLOWDOWN = 1.12;
+
+  task automatic overrun();
+    longint previous, value;
+    int first_period;
+    unchecked_frames = 1;
+    ready_mode = READY_ALWAYS;
+    core_period_ns = core_period_ns * OVERRUN_SLOWDOWN;
+    $display("%0t: core clock period %0.3f ns", $time, core_period_ns);
+    first_period = model.periods;
+    previous = 0;
+    while (model.periods < first_period + 3 && previous < 600) begin
+      read_counter(REG_OVERWRITE, value);
+      if (value < previous)
+        fail($sformatf("OVERWRITE fell from %0d to %0d", previous, value));
+      previous = value;
+    end
+    $display("%0t: OVERWRITE %0d", $time, previous);
+    if (previous == 0) fail("no accumulator overwritten with the core clock slowed");
+
+    // Traffic stops at a restart without CTRL.run
+    configure(REG_CTRL, model.case_ctrl & ~32'h1);
+    settle_configuration();
+    wait_strobe_point();
+    restart(0);
+    repeat (1200) @(negedge core_clk);
+    read_counter(REG_OVERWRITE, previous);
+    read_counter(REG_OVERWRITE, value);
+    if (value != previous || value == 0)
+      fail($sformatf("OVERWRITE reads %0d, then %0d with no lane taking part", previous, value));
+
+    // A write at hclk edge 1 after hresetn is refused, one at edge 3 clears
+    hreset_pulse(1, REG_OVERWRITE, 32'h0);
+    expect_register(REG_OVERWRITE, 32'(value), "OVERWRITE written at hclk edge 1 after hresetn");
+    hreset_pulse();
+    ahb_write(REG_OVERWRITE, 32'h0);
+    expect_no_overwrite("OVERWRITE written in the first cycle after hresetn");
+  endtask
 
   task automatic run_stream();
     logic [31:0] value;
     real bound;
-    watchdog_us = 90.0;
+    watchdog_us = 150.0;
     power_on("traffic");
     bound = 2048.0 / ((period_sweeps(model.case_period) - 1) * sweep_cycles_nominal());
     set_duty(1.02 * bound);
@@ -403,7 +534,10 @@
     set_duty(0.20);
     wait_frames(3);
     ahb_read(REG_STATUS, value);
-    if (!overtake_seen) fail("no beat was overtaken at 10% ready");
+    if (!overtake_seen) fail("no beat was overtaken at 20% ready");
     if (!value[16]) fail("overtake not set after an overtaken frame");
     expect_no_overwrite("stream");
+
+    shift_mode_still();
+    overrun();
   endtask
