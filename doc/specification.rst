@@ -119,8 +119,10 @@ gain is unsigned, ``>>>`` is an arithmetic shift and sat16 clamps to -32,768
 to 32,767. A lane is not loaded after a core reset or after a period from
 which its bank was left out, and the first period that it completes then
 writes c = x and loads it. With constant x, c settles within 2^(mu-1) LSB of
-x. Coefficients of a lane left out of a period are not rewritten, and STALE
-names that lane for the frame that follows.
+x. Coefficients of a lane left out of a whole period are not rewritten, and
+STALE names that lane for the frame that follows. A lane that leaves in the
+middle of a period keeps the coefficients of the streams already solved
+for it, and is named in STALE as well.
 
 3 Units and pipeline
 ====================
@@ -423,5 +425,11 @@ budget stays referenced to the core_clk port.
 Chip 0 of a slot is the first sample that a lane pops after the restart, so
 it is uncertain by one sample across the receive crossing. A slot in which it
 falls one sample late adds a path to the neighbouring tap in that slot's
-sweeps. This is not corrected in the present design and is listed as an open
+sweeps.
+
+The lanes' windows are paced together, but no bound is set on how far one
+lane's samples may lag another's after gaps in ``rx_valid``. A lag of a few
+hundred samples lets a window end while the previous one is still dumping,
+and the estimates are then wrong without a flag. The front end must keep
+the lanes' streams within a few samples of each other. This is not corrected in the present design and is listed as an open
 item; ``stat_chip0`` shows where chip 0 fell.
