@@ -59,11 +59,12 @@ cases. They are kept here with their status.
    =====  ========  ==========================================  ============================================  ==========================================
    No.    Severity  Failing case                                Status                                        Covered by
    =====  ========  ==========================================  ============================================  ==========================================
-   SR-1   medium    chip 0 resolved one sample apart in two     open: chip 0 is still the first pop after     listed in the specification, section 9
-                    slots adds one path to two taps             the restart
+   SR-1   medium    chip 0 resolved one sample apart in two     open: chip 0 is still the first pop after     no directed test yet; listed in the
+                    slots adds one path to two taps             the restart                                   specification, section 9, and as open
    SR-2   high      a lane in reset stops every lane's pacing   fixed: pacing and verdicts count only the     run rx_resets (reset during a dump,
                     and leaves partial sums in its bank         lanes taking part, its bank is left out       STALE)
-   SR-3   medium    top registers at 430 ps leave no time for   fixed in the plan: stream output registers    not run yet (clock tree)
-                    the 400 ps stream output budget             drive the pins directly and are clocked
-                                                                early (specification, section 8.3)
+   SR-3   medium    top registers at 430 ps leave no time for   partly built: the stream's output registers   not run yet (clock tree)
+                    the 400 ps stream output budget             drive the pins directly; their early clock
+                                                                (specification, section 8.3) waits for the
+                                                                top's clock tree
    =====  ========  ==========================================  ============================================  ==========================================
