@@ -63,7 +63,11 @@ set rx_inputs [get_ports {rx_data* rx_valid}]
 set rx_side   [at_mean_arrival rx_clk]
 
 set_input_delay {*}$rx_side -max $rx_delay $rx_inputs
-set_input_delay {*}$rx_side -min 0         $rx_inputs
+
+# The bus can change at the rx_clk edge of the lane's pin, which is the top's
+# port edge behind one mux, so hold counts from the pin and is met inside the
+# lane rather than by buffers on 1,032 top nets
+set_input_delay -clock rx_clk -min 0 $rx_inputs
 
 # -----------------------------------------------------------------------------
 # Asynchronous inputs

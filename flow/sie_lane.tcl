@@ -7,7 +7,7 @@
 # Floorplan
 # -----------------------------------------------------------------------------
 set utilization      0.62
-set growth           1.12
+set growth           1.10
 set core_height      200.0
 set core_margin      0.54
 set place_density    0.66
