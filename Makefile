@@ -119,12 +119,23 @@ $(LANE)/.final_gds.inputs: flow/stream.py flow/kit.mk $(LANE)/final.odb
 
 TOP_VIEWS := $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib
 
+# The top takes the lane's own GDS, and the memories stay empty
+$(TOP)/final.gds: $(TOP)/.final_gds.inputs
+	$(call run,DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef" \
+		CELL_GDS="$(CELL_GDS) $(LANE)/final.gds" EMPTY_CELLS="fakeram7_256x256" \
+		LAYER_MAP=$(KLAYOUT_TECH) GDS=$@,klayout -zz -r flow/stream.py,$(TOP)/final_gds.log)
+$(TOP)/.final_gds.inputs: flow/stream.py flow/kit.mk $(TOP)/final.odb $(LANE)/final.gds
+
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),2_floorplan,flow/floorplan.tcl,flow/sie_top.tcl $(TOP_SDC) $(TOP)/1_synth.v $(TOP)/outline.tcl $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),3_scan,flow/scan_swap.tcl,$(TOP)/2_floorplan.odb $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),4_pdn,flow/power_grid.tcl,flow/sie_top.grid.tcl $(TOP)/3_scan.odb $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),5_global_place,flow/global_place.tcl,$(TOP)/4_pdn.odb $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),6_scan_stitch,flow/scan_stitch.tcl,$(TOP)/5_global_place.odb $(TOP_VIEWS)))
 $(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),7_place,flow/place.tcl,$(TOP)/6_scan_stitch.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),8_cts,flow/clock_tree.tcl,flow/scan_reorder.tcl $(TOP)/7_place.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),9_route,flow/route.tcl,$(TOP)/8_cts.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),10_eco,flow/eco.tcl,$(TOP)/9_route.odb $(TOP_VIEWS)))
+$(eval $(call stage,$(TOP),$(TOP_STAGE_ENV),final,flow/final.tcl,$(TOP)/10_eco.odb $(TOP_VIEWS)))
 
 # -----------------------------------------------------------------------------
 # Lane views for the top
@@ -142,6 +153,51 @@ endef
 $(foreach corner,SS TT FF,$(eval $(call views,$(corner))))
 
 $(LANE)/views/sie_lane.lef: $(LANE)/views/sie_lane_SS.lib
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
+# The top's views are written as the lane's are, one corner a session.
+define top_views
+$(TOP)/views/sie_top_$(1).lib: $(TOP)/.views_$(1).inputs
+	$$(call run,$$(TOP_ENV) CORNER=$(1) FREE_PORTS=1 ABSTRACT_STAGE=final,$$(PNR_RUN) flow/abstract.tcl,$(TOP)/views_$(1).log)
+$(TOP)/.views_$(1).inputs: flow/abstract.tcl flow/sie_top.tcl $(TOP)/final.odb $$(TOP_SDC) $$(FLOW_COMMON) $$(TOP_VIEWS)
+endef
+$(foreach corner,SS TT FF,$(eval $(call top_views,$(corner))))
+$(TOP)/views/sie_top.lef: $(TOP)/views/sie_top_SS.lib
+
+# $(call handoff,DIR,ENV,LEVEL,MODE)
+define handoff
+$(1)/handoff/$(3).$(4).sdc: $(1)/.handoff_$(4).inputs
+	$$(call run,$(2) MODE=$(4),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(4).log)
+$(1)/.handoff_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb constraints/sie_common.sdc constraints/$(3).$(4).sdc $$(FLOW_COMMON)
+endef
+$(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode))))
+$(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode))))
+
+LANE_HANDOFF := $(LANE)/final.gds $(LANE)/final.v $(LANE)/views/sie_lane.lef \
+                $(foreach corner,SS TT FF,$(LANE)/views/sie_lane_$(corner).lib) \
+                $(foreach mode,func shift,$(LANE)/handoff/sie_lane.$(mode).sdc)
+TOP_HANDOFF  := $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/sie_top.lef \
+                $(foreach corner,SS TT FF,$(TOP)/views/sie_top_$(corner).lib) \
+                $(foreach mode,func shift,$(TOP)/handoff/sie_top.$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
+	@for level in $(LANE) $(TOP); do \
+		name=$$(basename $$level); mkdir -p $$level/handoff; \
+		cp $$level/final.gds $$level/final.v $$level/views/$$name.lef $$level/views/$${name}_*.lib $$level/handoff/; \
+	done
+	@ls -l $(LANE)/handoff $(TOP)/handoff
+
+# The committed bump feed points follow from the final top grid
+$(TOP)/sie_top.bumps.toml: $(TOP)/final.def flow/bumps.py
+	python3 flow/bumps.py --def $(TOP)/final.def --pitch 50 --pad 16 --out $@
+
+.PHONY: bumps-current
+bumps-current: $(TOP)/sie_top.bumps.toml
+	@diff -q $< signoff/sie_top.bumps.toml && echo "bump feed points match the final grid"
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -246,10 +302,11 @@ STAGES := synth floorplan scan pdn global_place scan_stitch place
 LANE_LATE_STAGES := cts route eco
 
 .PHONY: all lane top equiv ci-flow ci lane-final lane-views lane-reports \
-        $(addprefix lane-,$(STAGES) $(LANE_LATE_STAGES)) $(addprefix top-,$(STAGES))
+        $(addprefix lane-,$(STAGES) $(LANE_LATE_STAGES)) $(addprefix top-,$(STAGES) $(LANE_LATE_STAGES)) top-final
 all: lane top pictures
 lane: lane-final lane-views $(LANE)/check_7_place.pass
 top: $(TOP)/7_place.odb $(TOP)/check_7_place.pass
+top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 lane-final:   $(LANE)/final.odb $(LANE)/final.gds
 lane-views:   $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib \
@@ -273,6 +330,9 @@ top-pdn:           $(TOP)/4_pdn.odb
 top-global_place:  $(TOP)/5_global_place.odb
 top-scan_stitch:   $(TOP)/6_scan_stitch.odb
 top-place:         $(TOP)/7_place.odb
+top-cts:           $(TOP)/8_cts.odb
+top-route:         $(TOP)/9_route.odb
+top-eco:           $(TOP)/10_eco.odb
 
 equiv: $(LANE)/equiv.pass
 

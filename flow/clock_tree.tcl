@@ -30,6 +30,19 @@ detailed_placement
 # core_clk reaches the registers directly and through the clock gates, rx_clk
 # through the receive clock mux. The tree builder takes its SLVT buffers by
 # name, and they stay barred from every other repair.
+# A level with a clock schedule sets each offset as a latency on its sinks'
+# clock pins, which the tree builder builds as skew and then removes.
+set schedule_options {}
+if {[info exists clock_schedule]} {
+    foreach {pattern offset group} $clock_schedule {
+        set pins [get_pins $pattern]
+        if {![llength $pins]} { error "clock schedule: $pattern matches no pin" }
+        set_clock_latency $offset $pins
+        puts "clock schedule: [llength $pins] $group pins at $offset ps"
+    }
+    set schedule_options -latency_as_skew
+}
+
 unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis \
     -buf_list $clock_buffers \
@@ -38,7 +51,8 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_span \
     -balance_levels \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$schedule_options
 set_dont_use $::env(DONT_USE)
 
 # The port budgets now count from the tree's mean arrival, so the constraints

@@ -106,14 +106,35 @@ proc check_constraints_matched {messages sdc} {
     }
 }
 
-# Inputs without a delay are left out, since asynchronous inputs have none
+# Inputs without a delay are left out, since asynchronous inputs have none.
+# Behind the tree the timer lists an input port that drives nothing (the AHB
+# inputs that the register file ignores) as an unconstrained endpoint once its
+# delay counts from a reference pin; such a port has no path, and is named.
 proc check_endpoints {} {
     with_output_to_variable report { check_setup -verbose }
     puts $report
     foreach check {-unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks} {
         with_output_to_variable report { check_setup -verbose $check }
-        if {[string trim $report] ne ""} { error "check_setup $check:\n$report" }
+        set kept {}
+        foreach line [split $report \n] {
+            set name [string trim $line]
+            if {$name eq "" || [string match {Warning: There are *} $name]} continue
+            if {$check eq "-unconstrained_endpoints" && [unloaded_input $name]} {
+                puts "input without loads, not an endpoint: $name"
+                continue
+            }
+            lappend kept $line
+        }
+        if {[llength $kept]} { error "check_setup $check:\n$report" }
     }
+}
+
+proc unloaded_input {name} {
+    set port [get_ports -quiet $name]
+    if {![llength $port] || [get_property $port direction] ne "input"} { return 0 }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { return 1 }
+    expr {[llength [$net getITerms]] == 0}
 }
 
 # Every supply pin is on its net, and every shape of the grid is joined to it.

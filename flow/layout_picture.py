@@ -10,7 +10,7 @@ import pya
 technology = pya.Technology()
 technology.load(os.environ["LAYER_MAP"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = os.environ["LEFS"].split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in os.environ["LEFS"].split()]
 options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()

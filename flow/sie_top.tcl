@@ -18,6 +18,12 @@ set tier_gap         4.32
 set store_gap        21.6
 set macro_halo       2.0
 
+# Regions in the north tier: name, instances, side and width (um)
+set regions {
+    config    u_config.*    west    40
+    code_gen  u_code_gen.*  centre  40
+}
+
 # Channels between macros are plain (at most max_channel) or hold logic (at least logic_channel)
 set max_channel      8.0
 set logic_channel    20.0
@@ -36,7 +42,7 @@ set lane_pin_group   {rx_clk{lane} rx_rst_n{lane} rx_valid{lane} rx_data{lane}* 
 # The stream pins stand beside the store macros, whose reads feed the stream registers
 set pin_groups {
     east/store_slots {coef_*}
-    west  {hclk hresetn cfg_h* slot_strobe scan_mode scan_en}
+    west/store_slots {hclk hresetn cfg_h* slot_strobe scan_mode scan_en}
     north {core_rst_n}
 }
 set pin_layer_vertical   M5
@@ -49,6 +55,60 @@ set clock_pins           {core_clk scan_clk}
 set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_layer            M7
+
+# Global routing capacity kept back on every signal layer
+set route_adjustment     0.25
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# As in the lane: clock wires estimated as M5, SLVT buffers taken by name
+set clock_wire_layer     M5
+set clock_buffers        {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer    BUFx16f_ASAP7_75t_SL
+set clock_cluster_size   32
+set clock_cluster_span   30
+set clock_gate_cell      ICGx2_ASAP7_75t_L
+
+# Clock schedule of the specification (section 8.3), as offsets at the slow
+# corner from the other registers of core_clk: the bank and store macros and
+# the stream's output registers are clocked early. The tree builder builds
+# each offset as skew; at the fast corner the offsets scale with the cells.
+set clock_schedule {
+    {*.u_macro/clk}                 -80   macros
+    {u_stream.coef_valid*/CLK}      -120  stream
+    {u_stream.coef_last*/CLK}       -120  stream
+    {u_stream.coef_data*/CLK}       -120  stream
+}
+
+# Offsets planned at each corner (ps), against which the arrivals are checked
+set clock_schedule_plan {
+    macros  {SS -80  TT -60 FF -45}
+    stream  {SS -120 TT -90 FF -70}
+}
+
+# -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Corners timed together in the repair stages, and the slack kept in hand (ps)
+set repair_corners       {SS FF}
+set repair_modes         {func shift}
+set setup_margin         5
+set hold_margin          5
+
+# Shares of the specification: hold buffers of the cell area, SLVT of the cells
+set hold_buffer_budget   0.10
+set slvt_budget          0.25
+
+# -----------------------------------------------------------------------------
+# Fill
+# -----------------------------------------------------------------------------
+set fill_cells           {DECAPx10_ASAP7_75t_L  DECAPx6_ASAP7_75t_L  DECAPx4_ASAP7_75t_L
+                          DECAPx2_ASAP7_75t_L   DECAPx1_ASAP7_75t_L  FILLER_ASAP7_75t_L
+                          FILLERxp5_ASAP7_75t_L
+                          DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+                          DECAPx2_ASAP7_75t_SL  DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+                          FILLERxp5_ASAP7_75t_SL}
 
 # -----------------------------------------------------------------------------
 # Power grid

@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/sie_top.limits.toml"
+include = ["signoff/sie_top.limits.toml", "signoff/sie_top.bumps.toml"]
 design  = "designs/sie_top.json"
 
 [files]
@@ -35,6 +35,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# -----------------------------------------------------------------------------
+# Clock domain crossings
+# -----------------------------------------------------------------------------
+# Raw resets are asserted at any time and released through a two-stage
+# synchronizer of their own domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "raw core reset, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "raw AHB reset, released through the hclk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["config_rst_n", "u_clk_rst.u_hclk_reset_sync.stage2"]
+reason = "each side's reset state is taken into the other domain, so that the configuration crossing releases in order"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*"]
+reason = "raw receive reset of a lane, which goes straight to the lane's pin and is released by the lane's own receive reset synchronizer"
+
+# Handshake and flag bits, each into a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_cdc.control_request", "u_config.u_cdc.control_ack", "u_config.u_cdc.status_request", "u_config.u_cdc.status_ack"]
+reason = "request and acknowledge toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.u_cdc.core_live", "u_config.u_cdc.hclk_live"]
+reason = "each side's live state, so that a handshake starts only with both sides out of reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lane_gap", "lane_overflow", "u_stream.overtake_toggle"]
+reason = "sticky receive flags of the lanes and the overtake toggle, read in the status register"
+
+# Words held still while the other side takes them
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_cdc.held_*"]
+reason = "configuration words and the status select, held in hclk from the request until the acknowledge, and taken in core_clk one synchronized request later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.u_cdc.status_data"]
+reason = "status word, held in core_clk until the next request and taken in hclk one synchronized acknowledge later"
 
 # Drivers and loads of every port, and the budgets that the specification
 # leaves to the implementation: idle chain ports in functional mode and the
@@ -70,3 +122,16 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 modes = ["shift"]
+
+# The stream's output registers are clocked early by the clock schedule, so
+# that the 400 ps output budget holds from the core_clk port
+[[timing.offset]]
+name = ["u_stream.coef_valid*", "u_stream.coef_last*", "u_stream.coef_data*"]
+reason = "clock schedule: output registers of the coefficient stream, 120 ps early at SS and 70 ps at FF"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Each memory is taken at 9 mW, and the grid is fed from the bumps only
+[power]
+macro_mw.fakeram7_256x256 = 9.0
