@@ -60,13 +60,19 @@ set_output_delay {*}$core_side -min 0               $core_outputs
 # rx_clk interface: receive bus
 # -----------------------------------------------------------------------------
 set rx_inputs [get_ports {rx_data* rx_valid}]
-set rx_side   [at_mean_arrival rx_clk]
-
-set_input_delay {*}$rx_side -max $rx_delay $rx_inputs
 
 # The bus can change at the rx_clk edge of the lane's pin, which is the top's
-# port edge behind one mux, so hold counts from the pin and is met inside the
-# lane rather than by buffers on 1,032 top nets
+# port edge behind one mux, so both delays count from the pin. Hold is then
+# met inside the lane rather than by buffers on 1,032 top nets. The budget is
+# given from the mean arrival of the receive registers, so that mean is added
+# to the maximum, rounded up to a whole picosecond. A session with several
+# corners names its slow one.
+if {[info exists ::slow_corner]} {
+    set rx_mean [mean_clock_arrival rx_clk $::slow_corner]
+} else {
+    set rx_mean [mean_clock_arrival rx_clk]
+}
+set_input_delay -clock rx_clk -max [expr {ceil($rx_delay + $rx_mean)}] $rx_inputs
 set_input_delay -clock rx_clk -min 0 $rx_inputs
 
 # -----------------------------------------------------------------------------

@@ -21,6 +21,7 @@ proc read_views {{corners {}} {scenes 0}} {
     if {![llength $corners]} {
         set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
     }
+    set ::session_corners $corners
     if {[llength $corners] == 1 || $scenes} {
         foreach corner $corners {
             foreach lib [corner_libs $corner] { read_liberty $lib }
@@ -37,8 +38,14 @@ proc corner_libs {corner} {
     concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_$corner)
 }
 
+# A session with several corners tells the constraints which one is slow, for
+# the mean clock arrivals that they count from
 proc read_constraint_file {sdc {mode ""}} {
     set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    unset -nocomplain ::slow_corner
+    if {[info exists ::session_corners] && [llength $::session_corners] > 1} {
+        set ::slow_corner [expr {$mode eq "" ? "SS" : "${mode}_SS"}]
+    }
     with_output_to_variable messages { read_sdc {*}$options $sdc }
     puts $messages
     check_constraints_matched $messages $sdc
