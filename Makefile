@@ -117,7 +117,7 @@ $(LANE)/final.gds: $(LANE)/.final_gds.inputs
 		LAYER_MAP=$(KLAYOUT_TECH) GDS=$@,klayout -zz -r flow/stream.py,$(LANE)/final_gds.log)
 $(LANE)/.final_gds.inputs: flow/stream.py flow/kit.mk $(LANE)/final.odb
 
-TOP_VIEWS := $(LANE)/views/sie_lane.lef $(LANE)/views/sie_lane_SS.lib
+TOP_VIEWS := $(LANE)/views/sie_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/sie_lane_$(corner).lib)
 
 # The top takes the lane's own GDS, and the memories stay empty
 $(TOP)/final.gds: $(TOP)/.final_gds.inputs

@@ -37,7 +37,11 @@ synchronized, so no phase relation is needed at the pins.
 The port budgets of the specification are counted from the mean clock
 arrival at the block's registers, so the chip's clock tree must deliver
 ``core_clk`` to the pin with the insertion delay that the block's timing
-views state.
+views state. Two budgets are referred to the pins instead. A receive bus may
+change from the rising edge of its ``rx_clk`` at the pin, and the block
+meets hold from that edge. The coefficient stream's outputs are valid
+400 ps before the next ``core_clk`` edge at the pin, which the early clock
+of the stream's output registers provides.
 
 3 Resets
 ========

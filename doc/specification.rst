@@ -384,8 +384,10 @@ most 8 um wide. Macros stand on the manufacturing grid with a 2 um halo.
 8.2 Sizes and margins
 ---------------------
 
-The lane outline is the scan netlist's cell area times 1.12 (clock tree, hold
-and repair) divided by 0.62, the target utilization (DR-6). The die follows
+The lane outline is the scan netlist's cell area times 1.10 (clock tree, hold
+and repair) divided by 0.62, the target utilization (DR-6). The factor was
+measured on the first routed lanes, in which the receive bus's hold repair
+alone takes about 4% of the cell area. The die follows
 from eight lane widths plus channels and the two macro tiers of 84 um each.
 Both are set from the first synthesis and recorded in the run records.
 
@@ -404,14 +406,17 @@ their own corner's figure within 15 ps.
 
 .. table:: Clock schedule
 
-   ====================================  ============  ============  =============================
-   Sinks                                 Offset at SS  Offset at FF  Reason
-   ====================================  ============  ============  =============================
-   clk of the 8 bank macros              80 ps early   45 ps early   macro input hold; read path
-   clk of the 4 store macros             80 ps early   45 ps early   macro input hold
-   coef_valid, coef_last, coef_data      120 ps early  70 ps early   400 ps output budget
+   ====================================  ======  ======  ======  =============================
+   Sinks                                 SS      TT      FF      Reason
+   ====================================  ======  ======  ======  =============================
+   clk of the 8 bank macros              80 ps   60 ps   45 ps   macro input hold; read path
+   clk of the 4 store macros             80 ps   60 ps   45 ps   macro input hold
+   coef_valid, coef_last, coef_data      120 ps  90 ps   70 ps   400 ps output budget
    registers
-   ====================================  ============  ============  =============================
+   ====================================  ======  ======  ======  =============================
+
+Each offset is an early arrival against the mean arrival of the other core_clk
+registers.
 
 The stream's output registers drive the pins with no logic after them. At SS
 a top register at the planned 430 ps arrival, with 5% OCV, would leave about

@@ -29,6 +29,15 @@ gds   = "build/sie_lane/final.gds"
 lib   = { slow = "build/sie_lane/views/sie_lane_SS.lib", typical = "build/sie_lane/views/sie_lane_TT.lib", fast = "build/sie_lane/views/sie_lane_FF.lib" }
 report = "build/signoff/sie_lane/report.json"
 
+# The AHB-Lite slave answers every transfer alike, so burst, protection and
+# the sequential bit of the transfer type are not read, nor are write data bits
+# that fall on reserved register fields
+[[allow]]
+what = "unread_input"
+names = ["cfg_hburst", "cfg_hprot", "cfg_htrans[0]", "cfg_hwdata[21]", "cfg_hwdata[22]", "cfg_hwdata[23]",
+         "cfg_hwdata[27]", "cfg_hwdata[28]", "cfg_hwdata[29]", "cfg_hwdata[30]", "cfg_hwdata[31]"]
+reason = "AHB-Lite inputs that the register file does not need: HBURST, HPROT, HTRANS[0] and write data of reserved fields"
+
 # Scan insertion
 [[inserted]]
 hold = { scan_en = 0 }
