@@ -34,7 +34,7 @@ TOP_SDC     := constraints/sie_common.sdc constraints/sie_top.func.sdc constrain
 
 LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc SDC_SHIFT=constraints/sie_lane.shift.sdc \
             BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
-TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) DONT_USE="$(DONT_USE_TOP)" SDC_FUNC=constraints/sie_top.func.sdc SDC_SHIFT=constraints/sie_top.shift.sdc \
+TOP_ENV  := LEVEL=sie_top RESULTS=$(TOP) SDC_FUNC=constraints/sie_top.func.sdc SDC_SHIFT=constraints/sie_top.shift.sdc \
             BLOCK_LEFS=$(LANE)/views/sie_lane.lef BLOCK_LIBS_SS=$(LANE)/views/sie_lane_SS.lib \
             BLOCK_LIBS_TT=$(LANE)/views/sie_lane_TT.lib BLOCK_LIBS_FF=$(LANE)/views/sie_lane_FF.lib
 
@@ -371,3 +371,29 @@ ci:
 
 # Own simulation checks
 include tb/checks.mk
+
+# Own sign-off checks: flat timing, clock schedule, layout figures
+include flow/checks/signoff.mk
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+# The sign-off command's full run of each level, the lane first, and the
+# project's own checks on the final layouts. Each of the own checks runs even
+# when an earlier one failed.
+SIGNOFF_OWN := signoff-own bumps-current scan-shift-lane scan-shift-top xprop
+SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final
+
+.PHONY: signoff signoff-top
+signoff-top: top-final
+	signoff run signoff/sie_top.toml -j $(THREADS) --out $(BUILD)/signoff/sie_top
+
+signoff:
+	@passed=0; failed=0; \
+	for target in $(SIGNOFF_OWN); do \
+		echo "== $$target"; \
+		if $(MAKE) --no-print-directory $$target $(SIGNOFF_OWN_STAGES); then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

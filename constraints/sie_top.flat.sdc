@@ -1,0 +1,18 @@
+# =============================================================================
+# sie_top.flat.sdc
+# Lane crossings for flat timing of the top
+# =============================================================================
+
+# The top's constraints see each lane through its timing view, which has no
+# path between its two clocks. Timed flat, the lanes' own crossings between
+# rx_clk and core_clk appear, and take the lane's bound: FIFO words, Gray
+# pointers and the two-sided reset settle within one core period.
+set core_period 888
+set lanes       8
+
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+    set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+}

@@ -1,0 +1,135 @@
+# =============================================================================
+# figures.tcl
+# Hold buffers, SLVT, utilization and channels of a layout
+# =============================================================================
+
+source [file join [file dirname [info script]] .. common.tcl]
+
+set layout $::env(LAYOUT)
+read_views
+if {[file extension $layout] eq ".def"} {
+    read_def $layout
+} else {
+    read_db $layout
+}
+
+set failures 0
+proc verdict {ok text} {
+    puts "[expr {$ok ? {pass} : {FAIL}}]  [string trimright $text]"
+    if {!$ok} { incr ::failures }
+}
+
+# -----------------------------------------------------------------------------
+# Cell shares
+# -----------------------------------------------------------------------------
+# The stage figures count the cells that each repair stage listed and that
+# still stand. Without any list the hold share can't be told.
+set lists [glob -nocomplain [file join $results hold_buffers_*.txt]]
+verdict [llength $lists] "[llength $lists] hold-buffer lists in $results"
+
+with_output_to_variable text { report_stage_figures final 0 }
+puts $text
+set figures [dict create]
+foreach {match name value} [regexp -all -inline -line {^figure (\S+)\s+(\S+)$} $text] {
+    dict set figures $name $value
+}
+
+set hold_pct [dict get $figures hold_area_pct]
+verdict [expr {$hold_pct < 100.0 * $hold_buffer_budget}] [format \
+    "hold buffers %.2f%% of the cell area (%d cells, %.1f of %.1f um2), under %.0f%%" \
+    $hold_pct [dict get $figures hold_cells] [dict get $figures hold_area_um2] \
+    [dict get $figures cell_area_um2] [expr {100.0 * $hold_buffer_budget}]]
+
+set slvt_pct [dict get $figures slvt_pct]
+verdict [expr {$slvt_pct <= 100.0 * $slvt_budget}] [format \
+    "SLVT cells %.2f%% of %d cells, at most %.0f%%" $slvt_pct [dict get $figures cells] [expr {100.0 * $slvt_budget}]]
+
+# -----------------------------------------------------------------------------
+# Utilization
+# -----------------------------------------------------------------------------
+# A partition is held to its planned utilization within half a percent, in
+# the figure's own rounding
+set utilization_tolerance 0.5
+if {[info exists utilization]} {
+    set placed_pct [dict get $figures utilization_pct]
+    set low  [expr {100.0 * $utilization - $utilization_tolerance}]
+    set high [expr {100.0 * $utilization + $utilization_tolerance}]
+    verdict [expr {$placed_pct >= $low && $placed_pct <= $high}] \
+        [format "utilization %.1f%%, within %.1f to %.1f%%" $placed_pct $low $high]
+}
+
+# -----------------------------------------------------------------------------
+# Channels between blocks
+# -----------------------------------------------------------------------------
+# Each block faces its nearest neighbour to the east and to the north over a
+# channel as long as their common edge. A channel that holds no logic cell is
+# plain and may be at most max_channel wide.
+if {[info exists max_channel]} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [string map {\\ ""} [$inst getName]] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    set channels {}
+    foreach a $boxes {
+        lassign $a name_a ax0 ay0 ax1 ay1
+        foreach axis {x y} {
+            set nearest {}
+            foreach b $boxes {
+                lassign $b name_b bx0 by0 bx1 by1
+                if {$axis eq "x"} {
+                    if {$bx0 < $ax1 || $by0 >= $ay1 || $ay0 >= $by1} continue
+                    set channel [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+                } else {
+                    if {$by0 < $ay1 || $bx0 >= $ax1 || $ax0 >= $bx1} continue
+                    set channel [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+                }
+                set gap [expr {$axis eq "x" ? $bx0 - $ax1 : $by0 - $ay1}]
+                if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+                    set nearest [list $gap $name_b $channel]
+                }
+            }
+            if {[llength $nearest]} { lappend channels [list $name_a {*}$nearest] }
+        }
+    }
+
+    # Logic cells whose outline reaches into each channel
+    set counts [lrepeat [llength $channels] 0]
+    foreach inst [$block getInsts] {
+        if {![logic_cell $inst]} continue
+        set box [$inst getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set index 0
+        foreach channel $channels {
+            lassign [lindex $channel 3] cx0 cy0 cx1 cy1
+            if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+                lset counts $index [expr {[lindex $counts $index] + 1}]
+            }
+            incr index
+        }
+    }
+
+    set widest_plain 0.0
+    foreach channel $channels count $counts {
+        lassign $channel name_a gap name_b
+        set width [expr {double($gap) / $dbu}]
+        set kind [expr {$count ? "logic ($count cells)" : "plain"}]
+        puts [format "channel %-40s %-40s %7.2f um  %s" $name_a $name_b $width $kind]
+        if {!$count} {
+            set widest_plain [expr {max($widest_plain, $width)}]
+            verdict [expr {$width <= $max_channel}] [format "plain channel %.2f um between %s and %s, at most %.1f um" \
+                $width $name_a $name_b $max_channel]
+        }
+    }
+    puts [format "figure widest_plain_channel_um  %.2f" $widest_plain]
+}
+
+puts "$failures failed"
+exit [expr {$failures ? 1 : 0}]
