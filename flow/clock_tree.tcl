@@ -42,6 +42,14 @@ if {[info exists clock_schedule]} {
     }
     set schedule_options -latency_as_skew
 }
+if {[info exists clock_balance]} {
+    foreach {pattern offset group} $clock_balance {
+        set pins [get_pins $pattern]
+        if {![llength $pins]} { error "clock balance: $pattern matches no pin" }
+        set_clock_latency $offset $pins
+        puts "clock balance: [llength $pins] $group pins at $offset ps"
+    }
+}
 
 unset_dont_use [concat $clock_buffers $clock_root_buffer]
 clock_tree_synthesis \

@@ -62,6 +62,24 @@ proc read_constraints {{modes {}}} {
     }
     source $::env(RC_SCRIPT)
     set_dont_use $::env(DONT_USE)
+    apply_output_hold_margins $modes
+}
+
+# Behind the tree, outputs named in the level's settings keep more hold in
+# hand than their budget, as a more negative minimum output delay
+proc apply_output_hold_margins {modes} {
+    if {![info exists ::output_hold_margins]} return
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    foreach {mode clock pattern margin} $::output_hold_margins {
+        if {[llength $modes]} {
+            if {$mode ni $modes} continue
+            set_mode $mode
+        } elseif {$mode ne "func"} {
+            continue
+        }
+        set_output_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] [get_ports $pattern]
+        puts "output hold margin: $margin ps on $pattern in $mode"
+    }
 }
 
 # The scenes stand before their constraints are read, so that the port budgets

@@ -53,8 +53,4 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 # SLVT cells serve only as clock buffers, which the tree builder takes by name.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# The top's adders span the die, and as FAx1 ripple chains each bit gets a
-# buffer at placement (about 50 ps a bit), so the top maps them without FAx1.
-DONT_USE_TOP := $(DONT_USE) FAx1_ASAP7*
-
 export PLATFORM_DIR LIBS_SS LIBS_TT LIBS_FF MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS RC_SCRIPT RC_RULES TRACKS DONT_USE

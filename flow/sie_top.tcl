@@ -70,15 +70,25 @@ set clock_cluster_size   32
 set clock_cluster_span   30
 set clock_gate_cell      ICGx2_ASAP7_75t_L
 
-# Clock schedule of the specification (section 8.3), as offsets at the slow
-# corner from the other registers of core_clk: the bank and store macros and
-# the stream's output registers are clocked early. The tree builder builds
-# each offset as skew; at the fast corner the offsets scale with the cells.
+# Clock schedule of the specification (section 8.3): the bank and store macros
+# and the stream's output registers are clocked early. The tree builder builds
+# each offset as skew against the top's registers, at the slow corner, and at
+# the fast corner the offsets scale with the cells. Timed flat, the lanes'
+# registers lift the mean arrival, so the offsets given here are 9 ps smaller
+# than the plan's 80 and 120 ps.
 set clock_schedule {
-    {*.u_macro/clk}                 -80   macros
-    {u_stream.coef_valid*/CLK}      -120  stream
-    {u_stream.coef_last*/CLK}       -120  stream
-    {u_stream.coef_data*/CLK}       -120  stream
+    {*.u_macro/clk}                 -72   macros
+    {u_stream.coef_valid*/CLK}      -116  stream
+    {u_stream.coef_last*/CLK}       -116  stream
+    {u_stream.coef_data*/CLK}       -116  stream
+}
+
+# The lanes' timing views give their latest internal arrival, so the tree
+# balances that against the top's registers and the lanes' mean comes early.
+# Their clock pins are set 10 ps later, which keeps the flat mean near the
+# top's registers, from which the stream's output hold counts.
+set clock_balance {
+    {g_lane*.u_lane/core_clk}       10    lanes
 }
 
 # Offsets planned at each corner (ps), against which the arrivals are checked
@@ -95,6 +105,14 @@ set repair_corners       {SS FF}
 set repair_modes         {func shift}
 set setup_margin         5
 set hold_margin          5
+
+# Timed flat, the lanes' registers move the mean arrival that the stream's
+# output hold counts from by about 10 ps, so those outputs are repaired with
+# that much more in hand: mode, clock, ports and margin (ps)
+set output_hold_margins {
+    func   core_clk  coef_*  15
+    shift  scan_clk  coef_*  15
+}
 
 # Shares of the specification: hold buffers of the cell area, SLVT of the cells
 set hold_buffer_budget   0.10
