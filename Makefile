@@ -251,12 +251,15 @@ $(LANE)/%.png: $(LANE)/%.odb flow/picture.py
 $(TOP)/%.png: $(TOP)/%.odb flow/picture.py
 	$(call run,DEF=$(TOP)/$*.def LEFS="$(PICTURE_LEFS) $(LANE)/views/sie_lane.lef" PNG=$@ WIDTH=900,klayout -zz -r flow/picture.py,$(TOP)/picture_$*.log)
 
-# The routed lane, drawn from its final DEF
+# The routed levels, drawn from their final DEF
 $(LANE)/final_layout.png: $(LANE)/final.odb flow/layout_picture.py
 	$(call run,DEF=$(LANE)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS)" LAYER_MAP=$(KLAYOUT_TECH) PNG=$@ WIDTH=400,klayout -zz -r flow/layout_picture.py,$(LANE)/picture_final.log)
 
+$(TOP)/final_layout.png: $(TOP)/final.odb flow/layout_picture.py
+	$(call run,DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef" LAYER_MAP=$(KLAYOUT_TECH) PNG=$@ WIDTH=900,klayout -zz -r flow/layout_picture.py,$(TOP)/picture_final.log)
+
 .PHONY: pictures
-pictures: $(LANE)/7_place.png $(LANE)/final_layout.png $(TOP)/7_place.png
+pictures: $(LANE)/7_place.png $(LANE)/final_layout.png $(TOP)/7_place.png $(TOP)/final_layout.png
 
 # -----------------------------------------------------------------------------
 # Equivalence of the stitched lane with the RTL
@@ -343,9 +346,9 @@ ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
-# Sign-off of the sources of each level: lock, design description, testbench
-# and mutants
-CI_FUNCTION := lock,design,bench,mutants
+# Sign-off of the sources of each level: lock, design description, testbench,
+# mutants and, since the RTL freeze, coverage
+CI_FUNCTION := lock,design,bench,mutants,coverage
 
 .PHONY: function-lane function-top
 function-lane:
@@ -381,7 +384,8 @@ include flow/checks/signoff.mk
 # The sign-off command's full run of each level, the lane first, and the
 # project's own checks on the final layouts. Each of the own checks runs even
 # when an earlier one failed.
-SIGNOFF_OWN := signoff-own bumps-current scan-shift-lane scan-shift-top xprop
+SIGNOFF_OWN := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
+               signoff-own-bad scan-shift-bad xprop-bad
 SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final
 
 .PHONY: signoff signoff-top

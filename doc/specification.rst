@@ -387,7 +387,20 @@ most 8 um wide. Macros stand on the manufacturing grid with a 2 um halo.
 The lane outline is the scan netlist's cell area times 1.10 (clock tree, hold
 and repair) divided by 0.62, the target utilization (DR-6). The factor was
 measured on the first routed lanes, in which the receive bus's hold repair
-alone takes about 4% of the cell area. The die follows
+alone takes about 4% of the cell area. The outlines that follow are given in
+the table below.
+
+.. table:: Outlines at RTL freeze
+
+   ==========  ===================  ===================  ===========================
+   Level       Die (um)             Core (um)            Utilization
+   ==========  ===================  ===================  ===========================
+   sie_lane    57.672 x 201.150     56.592 x 200.070     62.0%
+   sie_top     513.648 x 401.760    509.328 x 397.440    68.4% (macros counted)
+   ==========  ===================  ===================  ===========================
+
+The RTL is frozen at these outlines. A later RTL change needs a reason from
+a report, a review or a failing test, named with the change. The die follows
 from eight lane widths plus channels and the two macro tiers of 84 um each.
 Both are set from the first synthesis and recorded in the run records.
 
