@@ -131,4 +131,23 @@ foreach mode $modes {
 }
 
 source [file join [file dirname [info script]] clock_schedule.tcl]
+
+# -----------------------------------------------------------------------------
+# Stream outputs at the core_clk port
+# -----------------------------------------------------------------------------
+# The canceller takes the stream 400 ps after the core_clk edge at the port,
+# whatever the block's tree, so the outputs are timed once more against the
+# port edge itself. The earlier stream registers serve this budget.
+set_mode func
+set stream_outputs [get_ports {coef_valid coef_last coef_data*}]
+set_output_delay -clock core_clk -max 400 -add_delay $stream_outputs
+set path [lindex [find_timing_paths -scenes func_$corner -path_delay max -to $stream_outputs -sort_by_slack -group_path_count 1] 0]
+if {$path eq ""} {
+    verdict 0 "stream outputs have no timed path to the port budget"
+} else {
+    report_checks -scenes func_$corner -path_delay max -to [get_property $path endpoint] -fields {slew cap fanout} -digits 1
+    set slack [get_property $path slack]
+    verdict [expr {$slack >= 0}] [format "stream outputs 400 ps before the core_clk port edge: slack %.1f ps at %s" \
+        $slack [get_full_name [get_property $path endpoint]]]
+}
 finish
