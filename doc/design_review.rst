@@ -29,16 +29,18 @@ named by their plusargs.
    DR-4   high      one-sided FIFO reset corrupts pointers      reset taken into the other side, receive      run rx_resets (all 8 write pointers)
                                                                 side released last
    DR-5   high      strobe at a window end splits the lanes     one verdict per window index                  run strobes (17 strobes a cycle apart)
-   DR-6   high      lane outline too small for 62%              outline from scan area x 1.12 / 0.62          lane sign-off record: 59.2% after the
-                                                                                                              tree and repair, 59.7% final
-   DR-7   high      top IR share unreachable with point feeds   bumps over pad footprints, wide straps        not run yet (power grid at sign-off)
+   DR-6   high      lane outline too small for 62%              outline from scan area x 1.10 / 0.62, the     lane_signoff_pass: 62.0% final, own check
+                                                                factor measured on the routed lanes           of the final layout (make signoff)
+   DR-7   high      top IR share unreachable with point feeds   bumps over pad footprints, wide straps        top sign-off with 158 bumps of 16 um on a
+                                                                                                              50 um pitch: see top_first_signoff
    DR-8   medium    -32,768 descrambled overflows a 19-bit bin  clamp to -32,767 at the input register        run directed (full scale)
    DR-9   medium    smoothing starts from an unset store        first period of a lane writes c = x           run directed (mu = 7, dirty store)
-   DR-10  medium    one macro offset cannot hold at both        schedule per corner                           not run yet (clock tree)
-                    corners
-   DR-11  medium    shift clock bypasses the balanced tree      scan_clk enters the core root mux             lane sign-off, shift hold +8.9 ps at FF;
-                                                                                                              top not run yet
-   DR-12  medium    synchronous reset of every register         only control registers reset                  synthesis cell count; four-state check
+   DR-10  medium    one macro offset cannot hold at both        schedule per corner                           skew schedule report (make signoff), flat:
+                    corners                                                                                   macros -81.1/-64.3/-55.5 ps at SS/TT/FF
+   DR-11  medium    shift clock bypasses the balanced tree      scan_clk enters the core root mux             sign-off of both levels; flat shift hold
+                                                                                                              +7.5 ps at FF (make signoff)
+   DR-12  medium    synchronous reset of every register         only control registers reset                  synthesis cell counts; four-state check on
+                                                                                                              RTL and final netlists (make signoff)
    DR-13  medium    solver reads a word with a pending write    solver reads only an idle bank                bank unit test and assertion
    DR-14  medium    a cycle count drifts against the windows    descriptors paced by the lanes' window        run workload (1,021 windows)
                                                                 toggles
@@ -63,8 +65,16 @@ cases. They are kept here with their status.
                     slots adds one path to two taps             the restart                                   specification, section 9, and as open
    SR-2   high      a lane in reset stops every lane's pacing   fixed: pacing and verdicts count only the     run rx_resets (reset during a dump,
                     and leaves partial sums in its bank         lanes taking part, its bank is left out       STALE)
-   SR-3   medium    top registers at 430 ps leave no time for   partly built: the stream's output registers   not run yet (clock tree)
-                    the 400 ps stream output budget             drive the pins directly; their early clock
-                                                                (specification, section 8.3) waits for the
-                                                                top's clock tree
+   SR-3   medium    top registers at 430 ps leave no time for   built: the stream's output registers drive    flat timing against the port edge (make
+                    the 400 ps stream output budget             the pins directly and are clocked 116.7 ps    signoff): -213.7 ps at SS, -34.0 ps at TT,
+                                                                early at SS; the budget from the port         passes at FF
+                                                                still misses (open)
    =====  ========  ==========================================  ============================================  ==========================================
+
+SR-3 stays open for the following reason. The locked limits keep the hold
+of the stream outputs from the mean clock arrival of the block's registers,
+about 406 ps after the port edge at SS, while the 400 ps setup budget counts
+from the port edge, which leaves about 42 ps at SS for the outputs to change.
+The hold repair at FF, where the early clock's offset shrinks less than the
+data path's delay, adds buffers that push the SS arrival past that window.
+The sign-off's own budgets, both counted from the mean arrival, pass.

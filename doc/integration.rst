@@ -37,11 +37,11 @@ synchronized, so no phase relation is needed at the pins.
 The port budgets of the specification are counted from the mean clock
 arrival at the block's registers, so the chip's clock tree must deliver
 ``core_clk`` to the pin with the insertion delay that the block's timing
-views state. Two budgets are referred to the pins instead. A receive bus may
-change from the rising edge of its ``rx_clk`` at the pin, and the block
-meets hold from that edge. The coefficient stream's outputs are valid
-400 ps before the next ``core_clk`` edge at the pin, which the early clock
-of the stream's output registers provides.
+views state. A receive bus may change from the rising edge of its ``rx_clk``
+at the pin, and the block meets hold from that edge. The coefficient stream
+meets its 400 ps budget from the mean arrival of the block's core_clk
+registers (about 406 ps after the pin edge at SS), not yet from the pin
+edge, so the canceller's clock must follow the block's insertion delay.
 
 3 Resets
 ========

@@ -449,5 +449,14 @@ The lanes' windows are paced together, but no bound is set on how far one
 lane's samples may lag another's after gaps in ``rx_valid``. A lag of a few
 hundred samples lets a window end while the previous one is still dumping,
 and the estimates are then wrong without a flag. The front end must keep
-the lanes' streams within a few samples of each other. This is not corrected in the present design and is listed as an open
-item; ``stat_chip0`` shows where chip 0 fell.
+the lanes' streams within a few samples of each other. This is not
+corrected in the present design and is listed as an open item.
+``stat_chip0`` shows where chip 0 fell.
+
+The stream's outputs meet the 400 ps budget when it counts from the mean
+clock arrival of the block's registers, but not yet when it counts from the
+core_clk port edge as section 8.3 intends. At SS they arrive 213.7 ps late
+against the port edge, since their hold budget also counts from the mean
+arrival and the hold repair at FF lengthens their paths. The canceller must
+therefore take the stream with the block's clock insertion delay until this
+is closed.
