@@ -74,7 +74,12 @@ cases. They are kept here with their status.
 SR-3 stays open for the following reason. The locked limits keep the hold
 of the stream outputs from the mean clock arrival of the block's registers,
 about 406 ps after the port edge at SS, while the 400 ps setup budget counts
-from the port edge, which leaves about 42 ps at SS for the outputs to change.
-The hold repair at FF, where the early clock's offset shrinks less than the
-data path's delay, adds buffers that push the SS arrival past that window.
-The sign-off's own budgets, both counted from the mean arrival, pass.
+from the port edge, so the outputs must change between about 416 and 458 ps
+after the port edge at SS. Their path from the register to the pin takes
+about 204 ps at SS (the flop's inverted output, two repair buffers on the
+wire and the port buffer), so the registers would have to be clocked about
+150 ps early, and at FF the same offset then needs about as much hold delay
+as the path has. A trial with the offset at 60 ps still missed by 207.9 ps at
+SS. Closing it needs the output registers beside the pins with no buffer
+between. The sign-off's own budgets, both counted from the mean arrival,
+pass.

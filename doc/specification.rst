@@ -456,7 +456,8 @@ corrected in the present design and is listed as an open item.
 The stream's outputs meet the 400 ps budget when it counts from the mean
 clock arrival of the block's registers, but not yet when it counts from the
 core_clk port edge as section 8.3 intends. At SS they arrive 213.7 ps late
-against the port edge, since their hold budget also counts from the mean
-arrival and the hold repair at FF lengthens their paths. The canceller must
+against the port edge. Their hold budget also counts from the mean arrival,
+and their path to the pin (inverted flop output, repair buffers and the port
+buffer, about 204 ps at SS) is too long for an offset that meets both. The canceller must
 therefore take the stream with the block's clock insertion delay until this
 is closed.
