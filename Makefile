@@ -306,7 +306,7 @@ LANE_LATE_STAGES := cts route eco
 
 .PHONY: all lane top equiv ci-flow ci lane-final lane-views lane-reports \
         $(addprefix lane-,$(STAGES) $(LANE_LATE_STAGES)) $(addprefix top-,$(STAGES) $(LANE_LATE_STAGES)) top-final
-all: lane top pictures
+all: lane top-final handoff pictures
 lane: lane-final lane-views $(LANE)/check_7_place.pass
 top: $(TOP)/7_place.odb $(TOP)/check_7_place.pass
 top-final: $(TOP)/final.odb $(TOP)/final.gds

@@ -15,7 +15,8 @@ extraction after routing. Hold is the worst of both modes and all corners
 that the stage times. Overflow is that of global placement up to placement
 and that of global routing (in tracks) after it, and DRC counts the router's
 violations. The area is the cell area that the placer reports, macros
-included.
+included, and for the runs taken to GDS the sign-off's cell area without
+macros.
 
 .. table:: Runs
 
@@ -37,4 +38,7 @@ included.
    lane_first_signoff       lane, GDS              +67.7 ps    0 ps         +4.9 ps   0          0     6,770 um2
    lane_first_signoff       lane, GDS              +67.7 ps    0 ps         +8.9 ps   0          0     6,799 um2
    top_pipelined_placement  top, placement         -12.2 ps    -21.0 ps     not run   n/a        n/a   138,964 um2
+   lane_signoff_pass        lane, GDS              +62.4 ps    0 ps         +7.9 ps   1          0     6,960 um2
+   top_first_signoff        top, clock tree        +15.0 ps    0 ps         +6.4 ps   n/a        n/a   not kept
+   top_first_signoff        top, GDS               +59.2 ps    0 ps         +8.2 ps   134        0     11,576 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
