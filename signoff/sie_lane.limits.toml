@@ -27,3 +27,8 @@ name = "scan_clk"
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.120]
 modes = ["shift"]
+
+# Lane outline at RTL freeze, 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11601
