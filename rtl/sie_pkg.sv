@@ -17,6 +17,11 @@ package sie_pkg;
   localparam int GROUPS          = (LANE_STREAMS + STREAMS - 1) / STREAMS;
   localparam int WINDOW_SAMPLES  = 256;  // 8 code periods
 
+  // Slot and lane lag
+  localparam int SLOT_W          = 20;
+  localparam int SLOT_SAMPLES    = 245760; // 0.5 ms at 491.52 Msps
+  localparam int LAG_CYCLES      = 160;    // 70 samples at 1.125 GHz
+
   // Widths
   localparam int SAMPLE_W        = 16;
   localparam int BIN_W           = 19;

@@ -45,24 +45,23 @@ module lane_rx_capture
 
   assign sample_valid = valid_q;
 
-  // Gap after the first sample
-  logic seen_q;
-  logic gap_q;
+  // Gap: rx_valid falls after a valid sample. The flag flips once per gap, so
+  // that the core side can count each gap through a plain synchronizer.
+  logic valid_seen;
+  logic gap_flip;
 
   always_ff @(posedge rx_clock) begin
     if (rx_hold) begin
-      seen_q <= 1'b0;
-      gap_q  <= 1'b0;
+      valid_seen <= 1'b0;
+      gap_flip   <= 1'b0;
     end else begin
-      if (valid_q) begin
-        seen_q <= 1'b1;
-      end
-      if (seen_q && !valid_q) begin
-        gap_q <= 1'b1;
+      valid_seen <= valid_q;
+      if (valid_seen && !valid_q) begin
+        gap_flip <= ~gap_flip;
       end
     end
   end
 
-  assign gap = gap_q;
+  assign gap = gap_flip;
 
 endmodule

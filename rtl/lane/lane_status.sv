@@ -8,6 +8,7 @@ module lane_status (
   input  logic live,
   input  logic overflow,
   input  logic gap,
+  output logic gap_event,
   output logic stat_overflow,
   output logic stat_gap
 );
@@ -21,10 +22,23 @@ module lane_status (
     .q   ({overflow_core, gap_core})
   );
 
-  // Flags read as clear while either side is in reset
+  // Overflow reads as clear while either side is in reset
   always_ff @(posedge core_clk) begin
     stat_overflow <= live & overflow_core;
-    stat_gap      <= live & gap_core;
+  end
+
+  // Each flip of the receive side's gap flag is one gap. Flips seen while
+  // either side is in reset come from the reset itself and are ignored.
+  logic gap_seen;
+
+  always_ff @(posedge core_clk) begin
+    gap_seen <= gap_core;
+  end
+
+  assign gap_event = live & (gap_core ^ gap_seen);
+
+  always_ff @(posedge core_clk) begin
+    stat_gap <= gap_event;
   end
 
 endmodule

@@ -22,6 +22,9 @@ module lane_window
   input  logic                      code_verdict_keep,
   input  logic                      ctl_enable,
   input  logic                      ctl_restart,
+  input  logic [SLOT_W-1:0]         ctl_slot_length,
+  input  logic                      ctl_leave,
+  input  logic                      gap_event,
 
   // FIFO
   output logic                      read_enable,
@@ -52,7 +55,8 @@ module lane_window
 
   // Status
   output logic                      stat_window,
-  output logic [SAMPLE_COUNT_W-1:0] stat_chip0
+  output logic [SAMPLE_COUNT_W-1:0] stat_chip0,
+  output logic                      stat_realign
 );
 
   // Input registers
@@ -67,6 +71,8 @@ module lane_window
   logic                verdict_keep_q;
   logic                enable_q;
   logic                restart_q;
+  logic                leave_q;
+  logic [SLOT_W-1:0]   slot_length_q;
 
   always_ff @(posedge core_clk) begin
     toggle_q        <= code_toggle;
@@ -80,6 +86,8 @@ module lane_window
     verdict_keep_q  <= code_verdict_keep;
     enable_q        <= ctl_enable;
     restart_q       <= ctl_restart;
+    leave_q         <= ctl_leave;
+    slot_length_q   <= ctl_slot_length;
   end
 
   // New descriptor
@@ -115,29 +123,115 @@ module lane_window
     end
   end
 
-  // Slot participation
-  logic       taking_part;
-  logic       chip0_pending;
-  logic [7:0] position;
-  logic       window_start;
-  logic       window_end;
+  // ---------------------------------------------------------------------------
+  // Chip 0 of the slot
+  // ---------------------------------------------------------------------------
 
-  assign read_enable  = ~restart_q;
-  assign window_start = pop & taking_part & (position == 8'd0);
+  // The slot position is the index, from chip 0, of the next sample to be
+  // popped. A restart within one sample of the expected chip 0 keeps it, since
+  // the restart crosses from the core clock and lands on either side of it.
+  logic [SLOT_W-1:0] slot_last;
+  logic [SLOT_W-1:0] slot_position;
+  logic              aligned;
+  logic              joining;
+  logic              leaving;
+  logic              chip0_next;
+  logic              chip0_passed;
+  logic              chip0_ahead;
+  logic              keep_chip0;
+  logic              realign;
+
+  always_ff @(posedge core_clk) begin
+    slot_last <= slot_length_q - 1'b1;
+  end
+
+  assign joining      = live & enable_q;
+  assign leaving      = gap_event | leave_q;
+  assign chip0_next   = slot_position == '0;
+  assign chip0_passed = slot_position == SLOT_W'(1);
+  assign chip0_ahead  = slot_position == slot_last;
+  assign keep_chip0   = aligned & (chip0_next | chip0_passed | chip0_ahead);
+  assign realign      = restart_q & joining & aligned & ~keep_chip0 & ~leaving;
+
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      slot_position <= '0;
+    end else if (restart_q && !keep_chip0) begin
+      slot_position <= '0;
+    end else if (pop) begin
+      slot_position <= (slot_position >= slot_last) ? '0 : slot_position + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot participation
+  // ---------------------------------------------------------------------------
+
+  // A gap or a lag takes the lane out at once, and it joins again at the next
+  // restart with a new chip 0. The guard window starts one edge after the
+  // restart is registered, whatever the samples, and takes its descriptor
+  // then; its PN register is loaded at chip 0. When chip 0 was popped just
+  // before the restart, the count starts one sample in; when chip 0 is one
+  // sample ahead, the next sample is skipped. No sample is popped in the two
+  // cycles of the restart, so chip 0 never comes before the guard's PN.
+  logic            taking_part;
+  logic            skip;
+  logic            late_start;
+  logic            in_guard;
+  logic            guard_start;
+  logic [PN_W-1:0] guard_pn;
+  logic [7:0]      position;
+  logic            chip0_pop;
+  logic            window_start;
+  logic            window_end;
+
+  assign read_enable  = ~restart_q & ~guard_start;
+  assign chip0_pop    = pop & taking_part & ~skip & in_guard & (position == {7'd0, late_start});
+  assign window_start = pop & taking_part & ~skip & ~in_guard & (position == 8'd0);
   assign window_end   = pop & taking_part & (position == 8'(WINDOW_SAMPLES - 1));
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
-      taking_part   <= 1'b0;
-      chip0_pending <= 1'b0;
-      position      <= '0;
+      taking_part <= 1'b0;
+      aligned     <= 1'b0;
+      skip        <= 1'b0;
+      late_start  <= 1'b0;
+      in_guard    <= 1'b0;
+      position    <= '0;
+    end else if (leaving) begin
+      taking_part <= 1'b0;
+      aligned     <= 1'b0;
     end else if (restart_q) begin
-      taking_part   <= live & enable_q;
-      chip0_pending <= live & enable_q;
-      position      <= '0;
+      taking_part <= joining;
+      aligned     <= joining;
+      skip        <= keep_chip0 & chip0_ahead;
+      late_start  <= keep_chip0 & chip0_passed;
+      in_guard    <= 1'b1;
+      position    <= (keep_chip0 & chip0_passed) ? 8'd1 : 8'd0;
     end else if (pop && taking_part) begin
-      chip0_pending <= 1'b0;
-      position      <= position + 1'b1;
+      if (skip) begin
+        skip <= 1'b0;
+      end else begin
+        position <= position + 1'b1;
+      end
+      if (chip0_pop) begin
+        late_start <= 1'b0;
+        in_guard   <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_hold) begin
+      guard_start <= 1'b0;
+    end else begin
+      guard_start <= restart_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (guard_start) begin
+      guard_pn <= next_pn;
     end
   end
 
@@ -146,7 +240,7 @@ module lane_window
       next_valid <= 1'b0;
     end else if (new_descriptor) begin
       next_valid <= 1'b1;
-    end else if (restart_q || window_start) begin
+    end else if (restart_q || guard_start || window_start) begin
       next_valid <= 1'b0;
     end
   end
@@ -212,9 +306,13 @@ module lane_window
   assign done_first  = window_first;
   assign done_last   = window_last;
 
-  // PN load at a window's first sample
-  assign pn_load  = window_start & next_valid;
-  assign pn_state = next_pn;
+  // PN load at a window's first sample and at chip 0, one step on when the
+  // count starts one sample in
+  logic [PN_W-1:0] chip0_pn;
+
+  assign chip0_pn = late_start ? {guard_pn[PN_W-2:0], guard_pn[PN_W-1] ^ guard_pn[PN_W-2]} : guard_pn;
+  assign pn_load  = chip0_pop | (window_start & next_valid);
+  assign pn_state = chip0_pop ? chip0_pn : next_pn;
 
   // Tags of the sample now in the FIFO output register
   logic popped_q;
@@ -237,6 +335,7 @@ module lane_window
 
   // Status
   logic [SAMPLE_COUNT_W-1:0] sample_count;
+  logic [SAMPLE_COUNT_W-1:0] previous_count;
 
   always_ff @(posedge core_clk) begin
     if (core_hold) begin
@@ -247,16 +346,26 @@ module lane_window
   end
 
   always_ff @(posedge core_clk) begin
+    if (pop) begin
+      previous_count <= sample_count;
+    end
+  end
+
+  // The guard window is flipped a fixed two edges after the restart, so that
+  // the top sees every lane's guard window together
+  always_ff @(posedge core_clk) begin
     if (core_hold) begin
-      stat_window <= 1'b0;
-      stat_chip0  <= '0;
+      stat_window  <= 1'b0;
+      stat_chip0   <= '0;
+      stat_realign <= 1'b0;
     end else begin
-      if (window_start) begin
+      if ((guard_start && taking_part) || window_start) begin
         stat_window <= ~stat_window;
       end
-      if (pop && taking_part && chip0_pending) begin
-        stat_chip0 <= sample_count;
+      if (chip0_pop) begin
+        stat_chip0 <= late_start ? previous_count : sample_count;
       end
+      stat_realign <= realign;
     end
   end
 

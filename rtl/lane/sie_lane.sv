@@ -23,6 +23,8 @@ module sie_lane
   input  logic                      code_verdict_keep,
   input  logic                      ctl_enable,
   input  logic                      ctl_restart,
+  input  logic [SLOT_W-1:0]         ctl_slot_length,
+  input  logic                      ctl_leave,
   output logic                      dump_valid,
   input  logic                      dump_ready,
   output logic [DUMP_ADDR_W-1:0]    dump_addr,
@@ -32,6 +34,7 @@ module sie_lane
   output logic [SAMPLE_COUNT_W-1:0] stat_chip0,
   output logic                      stat_overflow,
   output logic                      stat_gap,
+  output logic                      stat_realign,
   output logic                      stat_window,
   output logic                      stat_live,
   input  logic                      scan_mode,
@@ -72,6 +75,7 @@ module sie_lane
   logic [RX_W-1:0] captured;
   logic            captured_valid;
   logic            gap;
+  logic            gap_event;
   logic            overflow;
   logic            read_enable;
   logic            pop;
@@ -106,6 +110,7 @@ module sie_lane
     .live          (live),
     .overflow      (overflow),
     .gap           (gap),
+    .gap_event     (gap_event),
     .stat_overflow (stat_overflow),
     .stat_gap      (stat_gap)
   );
@@ -144,6 +149,9 @@ module sie_lane
     .code_verdict_keep  (code_verdict_keep),
     .ctl_enable         (ctl_enable),
     .ctl_restart        (ctl_restart),
+    .ctl_slot_length    (ctl_slot_length),
+    .ctl_leave          (ctl_leave),
+    .gap_event          (gap_event),
     .read_enable        (read_enable),
     .pop                (pop),
     .pn_load            (pn_load),
@@ -164,7 +172,8 @@ module sie_lane
     .done_first         (done_first),
     .done_last          (done_last),
     .stat_window        (stat_window),
-    .stat_chip0         (stat_chip0)
+    .stat_chip0         (stat_chip0),
+    .stat_realign       (stat_realign)
   );
 
   // Chips and descrambling

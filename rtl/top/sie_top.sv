@@ -158,10 +158,14 @@ module sie_top
   logic [COEF_W-1:0]            cfg_gain;
   logic [4:0]                   cfg_shift;
   logic [2:0]                   cfg_mu;
+  logic [SLOT_W-1:0]            cfg_slot_length;
   logic                         overwrite_clear;
 
   logic [LANES-1:0]             port_overflow;
   logic [LANES-1:0]             port_gap;
+  logic [LANES-1:0]             port_realign;
+  logic [LANES-1:0]             lane_leave;
+  logic [LANES-1:0]             lane_lag;
   logic [LANES-1:0]             lane_overflow;
   logic [LANES-1:0]             lane_gap;
   logic [LANES-1:0]             lane_window;
@@ -175,24 +179,31 @@ module sie_top
   logic [31:0]                  frames;
   logic [31:0]                  slots;
   logic [31:0]                  discards;
+  logic [31:0]                  realigns;
+  logic [31:0]                  lags;
 
   // Lane flags, registered twice on their way to the configuration port and
-  // reset beside it
+  // reset beside it. Gaps and lags flip a toggle each, which the port counts
+  // through its synchronizer.
   logic [LANES-1:0] passing_overflow;
   logic [LANES-1:0] passing_gap;
+  logic [LANES-1:0] passing_lag;
 
   always_ff @(posedge clk) begin
     passing_overflow <= port_overflow;
     passing_gap      <= port_gap;
+    passing_lag      <= lane_leave;
   end
 
   always_ff @(posedge clk) begin
     if (!config_rst_n) begin
       lane_overflow <= '0;
       lane_gap      <= '0;
+      lane_lag      <= '0;
     end else begin
       lane_overflow <= passing_overflow;
-      lane_gap      <= passing_gap;
+      lane_gap      <= lane_gap ^ passing_gap;
+      lane_lag      <= lane_lag ^ passing_lag;
     end
   end
 
@@ -218,10 +229,12 @@ module sie_top
     .cfg_gain        (cfg_gain),
     .cfg_shift       (cfg_shift),
     .cfg_mu          (cfg_mu),
+    .cfg_slot_length (cfg_slot_length),
     .overwrite_clear (overwrite_clear),
     .lane_overflow   (lane_overflow),
     .lane_gap        (lane_gap),
     .overtake_toggle (overtake_toggle),
+    .lane_lag        (lane_lag),
     .lanes_live      (lane_live),
     .lanes_part      (taking_part),
     .lanes_stale     (lanes_stale),
@@ -230,6 +243,8 @@ module sie_top
     .frames          (frames),
     .slots           (slots),
     .discards        (discards),
+    .realigns        (realigns),
+    .lags            (lags),
     .chip0           (chip0)
   );
 
@@ -262,7 +277,10 @@ module sie_top
     .cfg_seed           (cfg_seed),
     .live               (lane_live),
     .window             (lane_window),
+    .gap                (port_gap),
+    .realign            (port_realign),
     .enable             (lane_enable),
+    .leave              (lane_leave),
     .restart            (restart),
     .desc_toggle        (desc_toggle),
     .desc_pn            (desc_pn),
@@ -279,7 +297,9 @@ module sie_top
     .final_mask         (final_mask),
     .sweeps             (sweeps),
     .slots              (slots),
-    .discards           (discards)
+    .discards           (discards),
+    .realigns           (realigns),
+    .lags               (lags)
   );
 
   // ---------------------------------------------------------------------------
@@ -309,6 +329,8 @@ module sie_top
     logic                      code_verdict_keep;
     logic                      ctl_enable;
     logic                      ctl_restart;
+    logic [SLOT_W-1:0]         ctl_slot_length;
+    logic                      ctl_leave;
     logic                      dump_valid;
     logic                      dump_ready;
     logic [DUMP_ADDR_W-1:0]    dump_addr;
@@ -318,6 +340,7 @@ module sie_top
     logic [SAMPLE_COUNT_W-1:0] stat_chip0;
     logic                      stat_overflow;
     logic                      stat_gap;
+    logic                      stat_realign;
     logic                      stat_window;
     logic                      stat_live;
 
@@ -339,6 +362,8 @@ module sie_top
       .code_verdict_keep  (code_verdict_keep),
       .ctl_enable         (ctl_enable),
       .ctl_restart        (ctl_restart),
+      .ctl_slot_length    (ctl_slot_length),
+      .ctl_leave          (ctl_leave),
       .dump_valid         (dump_valid),
       .dump_ready         (dump_ready),
       .dump_addr          (dump_addr),
@@ -348,6 +373,7 @@ module sie_top
       .stat_chip0         (stat_chip0),
       .stat_overflow      (stat_overflow),
       .stat_gap           (stat_gap),
+      .stat_realign       (stat_realign),
       .stat_window        (stat_window),
       .stat_live          (stat_live),
       .scan_mode          (scan_mode),
@@ -370,6 +396,8 @@ module sie_top
       .desc_verdict_keep  (desc_verdict_keep),
       .restart            (restart),
       .enable             (lane_enable[lane]),
+      .slot_length        (cfg_slot_length),
+      .leave              (lane_leave[lane]),
       .core_reset         (core_reset),
       .code_toggle        (code_toggle),
       .code_pn            (code_pn),
@@ -382,14 +410,18 @@ module sie_top
       .code_verdict_keep  (code_verdict_keep),
       .ctl_enable         (ctl_enable),
       .ctl_restart        (ctl_restart),
+      .ctl_slot_length    (ctl_slot_length),
+      .ctl_leave          (ctl_leave),
       .stat_chip0         (stat_chip0),
       .stat_overflow      (stat_overflow),
       .stat_gap           (stat_gap),
+      .stat_realign       (stat_realign),
       .stat_window        (stat_window),
       .stat_live          (stat_live),
       .chip0              (chip0[32*lane +: 32]),
       .overflow           (port_overflow[lane]),
       .gap                (port_gap[lane]),
+      .realign            (port_realign[lane]),
       .window             (lane_window[lane]),
       .live               (lane_live[lane])
     );

@@ -31,15 +31,17 @@ module top_ahb_regs (
   output logic [15:0] gain,
   output logic [4:0]  shift,
   output logic [2:0]  mu,
+  output logic [19:0] slot_length,
 
   // STATUS sources, synchronized
   input  logic [7:0]  overflow_set,
   input  logic [7:0]  gap_set,
   input  logic        overtake_set,
+  input  logic [7:0]  lag_set,
 
   // Core-side registers through the crossing
   output logic        status_read,
-  output logic [3:0]  status_select,
+  output logic [4:0]  status_select,
   output logic        overwrite_write,
   input  logic        status_done,
   input  logic        status_valid,
@@ -54,10 +56,11 @@ module top_ahb_regs (
   localparam logic [4:0] WORD_PERIOD    = 5'd2;
   localparam logic [4:0] WORD_SEED      = 5'd3;
   localparam logic [4:0] WORD_SCALE     = 5'd4;
+  localparam logic [4:0] WORD_SLOTLEN   = 5'd5;
   localparam logic [4:0] WORD_STATUS    = 5'd8;
   localparam logic [4:0] WORD_LIVE      = 5'd9;
   localparam logic [4:0] WORD_OVERWRITE = 5'd11;
-  localparam logic [4:0] WORD_CHIP0_7   = 5'd23;
+  localparam logic [4:0] WORD_LAGS      = 5'd25;
 
   // ---------------------------------------------------------------------------
   // Address phase
@@ -75,16 +78,16 @@ module top_ahb_regs (
   // Nothing is taken while the port is in reset.
   assign taken        = hrst_n & hsel & hready & htrans[1];
   assign word         = haddr[6:2];
-  assign word_local   = (word <= WORD_SCALE) | (word == WORD_STATUS);
-  assign word_core    = (word >= WORD_LIVE) & (word <= WORD_CHIP0_7);
+  assign word_local   = (word <= WORD_SLOTLEN) | (word == WORD_STATUS);
+  assign word_core    = (word >= WORD_LIVE) & (word <= WORD_LAGS);
   assign legal        = (hsize == 3'b010) & (haddr[1:0] == 2'b00) & (haddr[11:7] == 5'd0) & (word_local | word_core);
   assign access_error = taken & ~legal;
   assign access       = taken & legal;
   assign read_local   = access & ~hwrite & word_local;
 
-  // Core-side words 9 to 23 are told apart by four bits
+  // Core-side words 9 to 25
   assign status_read     = access & ~hwrite & word_core;
-  assign status_select   = {word[4], word[2:0]};
+  assign status_select   = word;
   assign overwrite_write = access & hwrite & (word == WORD_OVERWRITE);
 
   // Write strobes for the data phase
@@ -92,6 +95,7 @@ module top_ahb_regs (
   logic write_period;
   logic write_seed;
   logic write_scale;
+  logic write_slotlen;
   logic write_status;
 
   always_ff @(posedge hclk) begin
@@ -99,6 +103,7 @@ module top_ahb_regs (
     write_period <= access & hwrite & (word == WORD_PERIOD);
     write_seed   <= access & hwrite & (word == WORD_SEED);
     write_scale  <= access & hwrite & (word == WORD_SCALE);
+    write_slotlen <= access & hwrite & (word == WORD_SLOTLEN);
     write_status <= access & hwrite & (word == WORD_STATUS);
   end
 
@@ -113,9 +118,10 @@ module top_ahb_regs (
   logic [15:0] gain_next;
   logic [4:0]  shift_next;
   logic [2:0]  mu_next;
-  logic [16:0] status;
-  logic [16:0] status_clear;
-  logic [16:0] status_next;
+  logic [19:0] slot_length_next;
+  logic [31:0] status;
+  logic [31:0] status_clear;
+  logic [31:0] status_next;
 
   assign run_next         = write_ctrl ? hwdata[0] : ctrl_run;
   assign lane_enable_next = write_ctrl ? hwdata[15:8] : ctrl_lane_enable;
@@ -124,10 +130,11 @@ module top_ahb_regs (
   assign gain_next        = write_scale ? hwdata[15:0] : gain;
   assign shift_next       = write_scale ? hwdata[20:16] : shift;
   assign mu_next          = write_scale ? hwdata[26:24] : mu;
+  assign slot_length_next = write_slotlen ? hwdata[19:0] : slot_length;
 
   // A bit set in the cycle that it is cleared stays set.
-  assign status_clear = {17{write_status}} & hwdata[16:0];
-  assign status_next  = (status & ~status_clear) | {overtake_set, gap_set, overflow_set};
+  assign status_clear = {32{write_status}} & hwdata;
+  assign status_next  = (status & ~status_clear) | {lag_set, 7'd0, overtake_set, gap_set, overflow_set};
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
@@ -138,6 +145,7 @@ module top_ahb_regs (
       gain             <= 16'h0100;
       shift            <= 5'd8;
       mu               <= 3'd0;
+      slot_length      <= 20'(sie_pkg::SLOT_SAMPLES);
       status           <= '0;
     end else begin
       ctrl_run         <= run_next;
@@ -147,6 +155,7 @@ module top_ahb_regs (
       gain             <= gain_next;
       shift            <= shift_next;
       mu               <= mu_next;
+      slot_length      <= slot_length_next;
       status           <= status_next;
     end
   end
@@ -166,7 +175,8 @@ module top_ahb_regs (
       WORD_PERIOD: local_data = {29'd0, period_log2_next};
       WORD_SEED:   local_data = {17'd0, seed_next};
       WORD_SCALE:  local_data = {5'd0, mu_next, 3'd0, shift_next, gain_next};
-      WORD_STATUS: local_data = {15'd0, status_next};
+      WORD_SLOTLEN: local_data = {12'd0, slot_length_next};
+      WORD_STATUS: local_data = status_next;
       default:     local_data = '0;
     endcase
   end

@@ -17,10 +17,11 @@ module top_cfg_cdc (
   input  logic [15:0]  gain,
   input  logic [4:0]   shift,
   input  logic [2:0]   mu,
+  input  logic [19:0]  slot_length,
 
   // hclk side, core-side register access
   input  logic         status_read,
-  input  logic [3:0]   status_select,
+  input  logic [4:0]   status_select,
   input  logic         overwrite_write,
   output logic         status_done,
   output logic         status_valid,
@@ -30,6 +31,7 @@ module top_cfg_cdc (
   output logic [7:0]   overflow_set,
   output logic [7:0]   gap_set,
   output logic         overtake_set,
+  output logic [7:0]   lag_set,
 
   // core side, configuration
   output logic         cfg_run,
@@ -39,12 +41,14 @@ module top_cfg_cdc (
   output logic [15:0]  cfg_gain,
   output logic [4:0]   cfg_shift,
   output logic [2:0]   cfg_mu,
+  output logic [19:0]  cfg_slot_length,
   output logic         overwrite_clear,
 
   // core side, status
   input  logic [7:0]   lane_overflow,
   input  logic [7:0]   lane_gap,
   input  logic         overtake_toggle,
+  input  logic [7:0]   lane_lag,
   input  logic [7:0]   lanes_live,
   input  logic [7:0]   lanes_part,
   input  logic [7:0]   lanes_stale,
@@ -53,6 +57,8 @@ module top_cfg_cdc (
   input  logic [31:0]  frames,
   input  logic [31:0]  slots,
   input  logic [31:0]  discards,
+  input  logic [31:0]  realigns,
+  input  logic [31:0]  lags,
   input  logic [255:0] chip0
 );
 
@@ -75,6 +81,8 @@ module top_cfg_cdc (
   logic status_ack;
   logic status_ack_hclk;
   logic overtake_hclk;
+  logic [7:0] gap_hclk;
+  logic [7:0] lag_hclk;
 
   sie_sync #(.WIDTH(2)) u_sync_live (
     .clk (hclk),
@@ -88,10 +96,10 @@ module top_cfg_cdc (
     .q   ({status_ack_hclk, control_ack_hclk})
   );
 
-  sie_sync #(.WIDTH(17)) u_sync_flags (
+  sie_sync #(.WIDTH(25)) u_sync_flags (
     .clk (hclk),
-    .d   ({overtake_toggle, lane_gap, lane_overflow}),
-    .q   ({overtake_hclk, gap_set, overflow_set})
+    .d   ({lane_lag, overtake_toggle, lane_gap, lane_overflow}),
+    .q   ({lag_hclk, overtake_hclk, gap_hclk, overflow_set})
   );
 
   sie_sync #(.WIDTH(2)) u_sync_reset (
@@ -150,6 +158,7 @@ module top_cfg_cdc (
   logic [15:0] held_gain;
   logic [4:0]  held_shift;
   logic [2:0]  held_mu;
+  logic [19:0] held_slot_length;
 
   // The set is sent again as soon as the previous one is acknowledged. No
   // launch is made while the requests are held at 0.
@@ -173,6 +182,7 @@ module top_cfg_cdc (
       held_gain        <= gain;
       held_shift       <= shift;
       held_mu          <= mu;
+      held_slot_length <= slot_length;
     end
   end
 
@@ -201,11 +211,13 @@ module top_cfg_cdc (
       cfg_lane_enable <= 8'hFF;
       cfg_period_log2 <= 3'd1;
       cfg_seed        <= 15'h7FFF;
+      cfg_slot_length <= 20'(sie_pkg::SLOT_SAMPLES);
     end else if (control_take) begin
       cfg_run         <= held_run;
       cfg_lane_enable <= held_lane_enable;
       cfg_period_log2 <= held_period_log2;
       cfg_seed        <= held_seed;
+      cfg_slot_length <= held_slot_length;
     end
   end
 
@@ -230,7 +242,7 @@ module top_cfg_cdc (
   logic       read_pending;
   logic       clear_pending;
   logic       held_clear;
-  logic [3:0] held_select;
+  logic [4:0] held_select;
 
   assign status_idle  = status_request == status_ack_hclk;
   assign clear_launch = hclk_run & status_idle & clear_pending;
@@ -290,7 +302,11 @@ module top_cfg_cdc (
   end
 
   always_comb begin
-    if (held_select[3]) begin
+    if (held_select == 5'd24) begin
+      status_value = realigns;
+    end else if (held_select == 5'd25) begin
+      status_value = lags;
+    end else if (held_select[4]) begin
       status_value = chip0[32 * held_select[2:0] +: 32];
     end else begin
       case (held_select[2:0])
@@ -318,17 +334,18 @@ module top_cfg_cdc (
   end
 
   // ---------------------------------------------------------------------------
-  // Overtake events
+  // Overtake, gap and lag events
   // ---------------------------------------------------------------------------
 
-  // The edge is taken one cycle after the synchronizer, so the toggle's return
+  // The edge is taken one cycle after the synchronizer, so a toggle's return
   // to 0 at a core reset is always masked by the hold above.
-  logic [1:0] overtake_delay;
+  logic [16:0] event_delay [2];
 
   always_ff @(posedge hclk) begin
-    overtake_delay <= {overtake_delay[0], overtake_hclk};
+    event_delay[0] <= {lag_hclk, gap_hclk, overtake_hclk};
+    event_delay[1] <= event_delay[0];
   end
 
-  assign overtake_set = cross_rst_n & (overtake_delay[0] ^ overtake_delay[1]);
+  assign {lag_set, gap_set, overtake_set} = {17{cross_rst_n}} & (event_delay[0] ^ event_delay[1]);
 
 endmodule

@@ -21,9 +21,12 @@ module top_code_gen
   // Captured lane status
   input  logic [LANES-1:0]        live,
   input  logic [LANES-1:0]        window,
+  input  logic [LANES-1:0]        gap,
+  input  logic [LANES-1:0]        realign,
 
   // Lane control
   output logic [LANES-1:0]        enable,
+  output logic [LANES-1:0]        leave,
   output logic                    restart,
   output logic                    desc_toggle,
   output logic [PN_W-1:0]         desc_pn,
@@ -44,7 +47,9 @@ module top_code_gen
   // Counters
   output logic [31:0]             sweeps,
   output logic [31:0]             slots,
-  output logic [31:0]             discards
+  output logic [31:0]             discards,
+  output logic [31:0]             realigns,
+  output logic [31:0]             lags
 );
 
   // Flips that arrive in the first cycles after a restart belong to the cut
@@ -54,6 +59,7 @@ module top_code_gen
   localparam int RESTART_BLANK = 5;
   localparam int BLANK_W       = $clog2(RESTART_BLANK + 1);
   localparam int SWEEP_W       = 7;
+  localparam int LAG_W         = $clog2(LAG_CYCLES + 1);
 
   // ---------------------------------------------------------------------------
   // PN state of the next window
@@ -124,25 +130,35 @@ module top_code_gen
   logic [LANES-1:0]   started;
   logic [BLANK_W-1:0] blank;
   logic               advance;
+  logic [LAG_W-1:0]   lag_count;
+  logic [LANES-1:0]   lagging;
 
   assign enable  = live & cfg_lane_enable & {LANES{cfg_run}};
   assign flip    = window ^ window_seen;
   assign advance = (taking_part != '0) && ((started | ~taking_part) == '1);
 
+  // A lane that has not started a window within LAG_CYCLES of the first lane
+  // to start it is taken out, because a leading lane holds only two windows.
+  assign lagging = (lag_count == LAG_W'(LAG_CYCLES)) ? (taking_part & ~started) : '0;
+
   // The participation mask is taken from the same value that each lane port
-  // registers beside the restart, so the top and every lane agree on it.
+  // registers beside the restart, so the top and every lane agree on it. A
+  // gap or a lag takes a lane out until the next restart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_seen <= '0;
       taking_part <= '0;
       started     <= '0;
       blank       <= '0;
+      lag_count   <= '0;
+      leave       <= '0;
     end else begin
       window_seen <= window;
+      leave       <= lagging;
       if (restart) begin
         taking_part <= enable;
       end else begin
-        taking_part <= taking_part & live;
+        taking_part <= taking_part & live & ~gap & ~lagging;
       end
       if (strobe_event) begin
         started <= '0;
@@ -153,6 +169,11 @@ module top_code_gen
         blank   <= blank - 1'b1;
       end else begin
         started <= started | flip;
+      end
+      if (strobe_event || advance) begin
+        lag_count <= '0;
+      end else if (((started & taking_part) != '0) && (lag_count != LAG_W'(LAG_CYCLES))) begin
+        lag_count <= lag_count + 1'b1;
       end
     end
   end
@@ -191,6 +212,11 @@ module top_code_gen
   logic               period_tag;
   logic [LANES-1:0]   period_mask;
   logic [LANES-1:0]   previous_mask;
+  logic [LANES-1:0]   aligned_part;
+
+  // A lane that realigns at a restart is left out of the period in progress,
+  // as is one that leaves
+  assign aligned_part = taking_part & ~realign;
 
   assign period_start = (issue_group == '0) && (issue_sweep == '0);
   assign entry_log2   = period_start ? cfg_period_log2 : issue_log2;
@@ -237,8 +263,8 @@ module top_code_gen
       previous_mask      <= '0;
     end else begin
       restart       <= strobe_event;
-      period_mask   <= period_mask & taking_part;
-      previous_mask <= previous_mask & taking_part;
+      period_mask   <= period_mask & aligned_part;
+      previous_mask <= previous_mask & aligned_part;
       if (strobe_event) begin
         desc_toggle        <= ~desc_toggle;
         desc_verdict_valid <= 1'b1;
@@ -250,7 +276,7 @@ module top_code_gen
           issue_log2  <= rewind_log2;
           if (rewind_tag != period_tag) begin
             period_tag  <= rewind_tag;
-            period_mask <= previous_mask & taking_part;
+            period_mask <= previous_mask & aligned_part;
           end
         end
       end else if (advance) begin
@@ -261,8 +287,8 @@ module top_code_gen
         issue_log2         <= entry_log2;
         if (period_start) begin
           period_tag    <= ~period_tag;
-          period_mask   <= taking_part;
-          previous_mask <= period_mask & taking_part;
+          period_mask   <= aligned_part;
+          previous_mask <= period_mask & aligned_part;
         end
         if (issue_group == GROUP_W'(GROUPS - 1)) begin
           issue_group <= '0;
@@ -307,6 +333,15 @@ module top_code_gen
 
   logic discard;
 
+  function automatic logic [31:0] lane_count(input logic [LANES-1:0] lanes);
+    logic [31:0] count;
+    count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count = count + 32'(lanes[lane]);
+    end
+    return count;
+  endfunction
+
   assign discard = strobe_event & (advance ? issued.real_window : folding.real_window);
 
   always_ff @(posedge clk) begin
@@ -315,7 +350,11 @@ module top_code_gen
       sweeps     <= '0;
       slots      <= '0;
       discards   <= '0;
+      realigns   <= '0;
+      lags       <= '0;
     end else begin
+      realigns <= realigns + lane_count(realign);
+      lags     <= lags + lane_count(lagging);
       final_kept <= keep & folding.last;
       if (keep && folding.group == GROUP_W'(GROUPS - 1)) begin
         sweeps <= sweeps + 1'b1;

@@ -29,12 +29,14 @@ module top_config (
   output logic [15:0]  cfg_gain,
   output logic [4:0]   cfg_shift,
   output logic [2:0]   cfg_mu,
+  output logic [19:0]  cfg_slot_length,
   output logic         overwrite_clear,
 
   // Core side, status
   input  logic [7:0]   lane_overflow,
   input  logic [7:0]   lane_gap,
   input  logic         overtake_toggle,
+  input  logic [7:0]   lane_lag,
   input  logic [7:0]   lanes_live,
   input  logic [7:0]   lanes_part,
   input  logic [7:0]   lanes_stale,
@@ -43,6 +45,8 @@ module top_config (
   input  logic [31:0]  frames,
   input  logic [31:0]  slots,
   input  logic [31:0]  discards,
+  input  logic [31:0]  realigns,
+  input  logic [31:0]  lags,
   input  logic [255:0] chip0
 );
 
@@ -53,11 +57,13 @@ module top_config (
   logic [15:0] gain;
   logic [4:0]  shift;
   logic [2:0]  mu;
+  logic [19:0] slot_length;
   logic [7:0]  overflow_set;
   logic [7:0]  gap_set;
   logic        overtake_set;
+  logic [7:0]  lag_set;
   logic        status_read;
-  logic [3:0]  status_select;
+  logic [4:0]  status_select;
   logic        overwrite_write;
   logic        status_done;
   logic        status_valid;
@@ -83,9 +89,11 @@ module top_config (
     .gain             (gain),
     .shift            (shift),
     .mu               (mu),
+    .slot_length      (slot_length),
     .overflow_set     (overflow_set),
     .gap_set          (gap_set),
     .overtake_set     (overtake_set),
+    .lag_set          (lag_set),
     .status_read      (status_read),
     .status_select    (status_select),
     .overwrite_write  (overwrite_write),
@@ -106,6 +114,7 @@ module top_config (
     .gain             (gain),
     .shift            (shift),
     .mu               (mu),
+    .slot_length      (slot_length),
     .status_read      (status_read),
     .status_select    (status_select),
     .overwrite_write  (overwrite_write),
@@ -115,6 +124,7 @@ module top_config (
     .overflow_set     (overflow_set),
     .gap_set          (gap_set),
     .overtake_set     (overtake_set),
+    .lag_set          (lag_set),
     .cfg_run          (cfg_run),
     .cfg_lane_enable  (cfg_lane_enable),
     .cfg_period_log2  (cfg_period_log2),
@@ -122,10 +132,12 @@ module top_config (
     .cfg_gain         (cfg_gain),
     .cfg_shift        (cfg_shift),
     .cfg_mu           (cfg_mu),
+    .cfg_slot_length  (cfg_slot_length),
     .overwrite_clear  (overwrite_clear),
     .lane_overflow    (lane_overflow),
     .lane_gap         (lane_gap),
     .overtake_toggle  (overtake_toggle),
+    .lane_lag         (lane_lag),
     .lanes_live       (lanes_live),
     .lanes_part       (lanes_part),
     .lanes_stale      (lanes_stale),
@@ -134,6 +146,8 @@ module top_config (
     .frames           (frames),
     .slots            (slots),
     .discards         (discards),
+    .realigns         (realigns),
+    .lags             (lags),
     .chip0            (chip0)
   );
 

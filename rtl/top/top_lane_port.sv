@@ -21,6 +21,8 @@ module top_lane_port
   input  logic                      desc_verdict_keep,
   input  logic                      restart,
   input  logic                      enable,
+  input  logic [SLOT_W-1:0]         slot_length,
+  input  logic                      leave,
 
   // To the lane
   output logic                      core_reset,
@@ -35,11 +37,14 @@ module top_lane_port
   output logic                      code_verdict_keep,
   output logic                      ctl_enable,
   output logic                      ctl_restart,
+  output logic [SLOT_W-1:0]         ctl_slot_length,
+  output logic                      ctl_leave,
 
   // From the lane
   input  logic [SAMPLE_COUNT_W-1:0] stat_chip0,
   input  logic                      stat_overflow,
   input  logic                      stat_gap,
+  input  logic                      stat_realign,
   input  logic                      stat_window,
   input  logic                      stat_live,
 
@@ -47,6 +52,7 @@ module top_lane_port
   output logic [SAMPLE_COUNT_W-1:0] chip0,
   output logic                      overflow,
   output logic                      gap,
+  output logic                      realign,
   output logic                      window,
   output logic                      live
 );
@@ -63,12 +69,18 @@ module top_lane_port
       code_verdict_valid <= 1'b0;
       ctl_enable         <= 1'b0;
       ctl_restart        <= 1'b0;
+      ctl_leave          <= 1'b0;
     end else begin
       code_toggle        <= desc_toggle;
       code_verdict_valid <= desc_verdict_valid;
       ctl_enable         <= enable;
       ctl_restart        <= restart;
+      ctl_leave          <= leave;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ctl_slot_length <= slot_length;
   end
 
   always_ff @(posedge clk) begin
@@ -84,11 +96,15 @@ module top_lane_port
   // Status capture
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window <= 1'b0;
-      live   <= 1'b0;
+      window  <= 1'b0;
+      live    <= 1'b0;
+      gap     <= 1'b0;
+      realign <= 1'b0;
     end else begin
-      window <= stat_window;
-      live   <= stat_live;
+      window  <= stat_window;
+      live    <= stat_live;
+      gap     <= stat_gap;
+      realign <= stat_realign;
     end
   end
 
@@ -98,7 +114,6 @@ module top_lane_port
   // again under reset beside the port.
   always_ff @(posedge clk) begin
     overflow <= stat_overflow;
-    gap      <= stat_gap;
     chip0    <= stat_chip0;
   end
 
