@@ -72,7 +72,9 @@ A sample is taken at each rising edge of ``rx_clk{k}`` on which
 ``rx_valid`` low carries no sample and delays the chip numbering of every
 later sample. The front end is expected to keep ``rx_valid`` high during a
 slot. A gap after the first sample since the lane's reset sets the lane's
-gap flag in STATUS. Nothing is taken while the lane is in reset.
+gap bit in STATUS once per gap, and takes a lane that is taking part out of
+the slot until the next slot strobe (the specification, section 5.2). Nothing
+is taken while the lane is in reset.
 
 1.2 Slot strobe
 ---------------
@@ -168,6 +170,8 @@ period on its side of each such path.
    code_verdict_keep    in     1      core_clk  the verdict: 1 keep, 0 discard
    ctl_enable           in     1      core_clk  the lane takes part from the next restart
    ctl_restart          in     1      core_clk  one-cycle slot restart pulse
+   ctl_slot_length      in     20     core_clk  slot length L in samples (SLOTLEN)
+   ctl_leave            in     1      core_clk  one-cycle pulse: the top took the lane out for lag
    dump_valid           out    1      core_clk  an update is offered
    dump_ready           in     1      core_clk  the bank takes the update (table 8)
    dump_addr            out    10     core_clk  {stream, tx}
@@ -176,7 +180,8 @@ period on its side of each such path.
    dump_last            out    1      core_clk  the update makes its accumulator final
    stat_chip0           out    32     core_clk  sample count of chip 0 of the current slot
    stat_overflow        out    1      core_clk  sticky: the receive FIFO was full at a write
-   stat_gap             out    1      core_clk  sticky: rx_valid fell after the first sample
+   stat_gap             out    1      core_clk  one-cycle pulse per gap in rx_valid (lane live)
+   stat_realign         out    1      core_clk  one-cycle pulse per realignment of chip 0
    stat_window          out    1      core_clk  flips at the start of every window
    stat_live            out    1      core_clk  the lane is out of reset in both domains
    scan_mode            in     1      static    test mode
@@ -224,17 +229,21 @@ moves.
 ----------
 
 ``stat_window`` flips at the first sample of every window of the lane's
-slot, the guard window included. ``stat_chip0`` holds, from the chip 0
+slot after the guard window, and for the guard window exactly two edges after
+the lane registers ``ctl_restart``. ``stat_chip0`` holds, from the chip 0
 sample of a slot until the next, the count of that sample among all samples
-that the lane's core side took since its last reset, counted from 0.
-``stat_overflow`` and ``stat_gap`` are cleared only by a reset of the lane.
-``stat_live`` is high when neither side of the lane is in reset.
+that the lane's core side took since its last reset, counted from 0 (the
+specification, section 5.1). ``stat_overflow`` is cleared only by a reset of
+the lane. ``stat_gap`` is high for one cycle for each gap in ``rx_valid``
+seen while the lane is live, and ``stat_realign`` for one cycle when a
+restart realigns chip 0. ``stat_live`` is high when neither side of the lane
+is in reset.
 
-The lane flips ``stat_window`` for the guard window of a new slot no earlier
-than two edges after it registers ``ctl_restart``. The top ignores flips that
-reach it within five edges of issuing a restart, since these belong to the
-cut window. Both figures depend on the boundary registers at each end, and a
-change to either side's pipeline must keep them.
+A lane leaves the slot at once on a gap and on ``ctl_leave``, and takes part
+again from the next restart with a new chip 0. The top ignores ``stat_window``
+flips that reach it within five edges of issuing a restart, since these
+belong to the cut window. Both figures depend on the boundary registers at
+each end, and a change to either side's pipeline must keep them.
 
 3 Registers
 ===========
@@ -245,9 +254,10 @@ reach the core through the configuration crossing, which sends the whole
 control set again whenever the previous transfer has been acknowledged. A
 written value reaches the core side within 24 ``hclk`` cycles. A core-side
 value read through the handshake is taken in one core cycle during the read.
-STATUS lives in the ``hclk`` domain: the lanes' overflow and gap flags set
-their bits while the synchronized flag is high, and each overtake event of
-the core side sets bit 16 through a toggle synchronizer.
+STATUS lives in the ``hclk`` domain. The lanes' overflow flags set their bits
+while the synchronized flag is high. Each gap of a lane, each lag take-out
+and each overtake event of the core side flips a toggle on the core side,
+which sets its STATUS bit once through a synchronizer.
 
 .. table:: Register map
 
@@ -259,7 +269,9 @@ the core side sets bit 16 through a toggle synchronizer.
    0x008    PERIOD       RW    0x00000001  [2:0] log2 of M, sweeps in a period (1 to 7)
    0x00C    SEED         RW    0x00007FFF  [14:0] PN register at chip 0 of a slot
    0x010    SCALE        RW    0x00080100  [15:0] gain, [20:16] shift, [26:24] mu
-   0x020    STATUS       W1C   0x00000000  [7:0] overflow, [15:8] gap, [16] overtake
+   0x014    SLOTLEN      RW    0x0003C000  [19:0] slot length L in samples, 4 or more
+   0x020    STATUS       W1C   0x00000000  [7:0] overflow, [15:8] gap, [16] overtake,
+                                           [31:24] lag
    0x024    LIVE         RO    0x00000000  [7:0] lanes live, [15:8] lanes taking part
    0x028    STALE        RO    0x00000000  [7:0] lanes left out of the last frame
    0x02C    OVERWRITE    RO    0x00000000  accumulators overwritten before the solver read them
@@ -270,6 +282,8 @@ the core side sets bit 16 through a toggle synchronizer.
    0x040    CHIP0_0      RO    0x00000000  stat_chip0 of lane 0
    ...      ...          ...   ...         ...
    0x05C    CHIP0_7      RO    0x00000000  stat_chip0 of lane 7
+   0x060    REALIGNS     RO    0x00000000  realignments of chip 0, all lanes
+   0x064    LAGS         RO    0x00000000  lanes taken out for lag
    =======  ===========  ====  ==========  =============================================
 
 A PERIOD value of 0 is taken as 1, and a SEED value of 0 as 1; both read
@@ -292,6 +306,8 @@ writing 1; a bit set again in the cycle it is cleared stays set.
    SEED                          every slot restart
    PERIOD                        the first descriptor of every period
    SCALE                         the first final group of every period
+   SLOTLEN                       at once: each lane compares its count with L
+                                 as it stands when the count reaches it
    ============================  ==============================================
 
 A field changed between these points has no effect until the next one, so a

@@ -38,7 +38,16 @@ interface document of this block (Meaux-SIE interface).
    Sweep                        ceil(32/S) windows, 7 at S = 5 (4,105 cycles)
    Estimation period            M sweeps, M = 2 to 128
    Memories                     12 fakeram7_256x256: 8 banks, 4 coefficient store
+   Cells after synthesis        22,483 per lane and 47,844 at the top (227,708 in all)
    ===========================  ===================================================
+
+The statement of work estimates 25,000 cells per lane, 16,000 at the top and
+216,000 in all. S is set to 5, the top of its range, because the first
+synthesis gave the lane nearest its estimate there. The top's planned size is
+corrected to its measured count, about three times the estimate: most of it
+is the solver's six scale multipliers, which handle three accumulators of I
+and Q per cycle, and the eight 256-bit read-modify-write pipelines of the
+banks. Neither level is padded or cut to reach an estimate.
 
 2 Function
 ==========
@@ -274,16 +283,64 @@ A restart reaches every lane as ``ctl_restart``. A taking-part lane drops the
 window that it is folding and any descriptor that it holds. A pending window
 is kept only if the guard descriptor that comes with the restart carries its
 verdict, and is dropped otherwise, since no later descriptor can refer to
-it. Its next popped sample is chip 0 of the new
-slot, and ``stat_chip0`` takes that sample's count. Chip 0 is therefore
-uncertain by one sample across the receive crossing, and the count lets
-software and the testbench see where it fell (section 9).
+it.
+
+5.1 Chip 0
+----------
+
+Chip 0 of a slot is placed by the lane's own count of the samples that it
+pops, because a restart that crosses from the core clock lands on either of
+two neighbouring samples. At the first restart after a lane takes part
+(after its reset, after it is enabled, or after a gap or a lag took it out),
+chip 0 is the first sample popped after the lane registers the restart. Its
+count is N0. Later chips 0 are expected at N0 + k x L, where L is the slot
+length in samples (SLOTLEN, reset value 245,760, which is 0.5 ms at
+491.52 Msps). The lane compares its count with L as it stands when the count
+reaches it, so SLOTLEN takes effect at once.
+
+The tolerance is one sample. A restart after which the first sample popped
+is the expected chip 0, the sample after it, or the sample before it keeps
+chip 0 at the expected count. A restart further off realigns the lane: chip
+0 becomes the first sample popped after the restart, and REALIGNS counts one.
+The realigned lane's bank is then left out of the period in progress, as for
+a lane that rejoins after its reset, because its accumulators would
+otherwise mix two alignments. The lane keeps taking part, and the other
+lanes and the period count run on. ``stat_chip0`` (CHIP0_k) holds the count
+of chip 0 from the chip 0 sample until the next.
+
+The guard window starts a fixed two ``core_clk`` edges after the lane
+registers the restart, whichever side of chip 0 the restart lands, and the
+lane flips ``stat_window`` for it then, so the code pacing sees every lane's
+guard window together (RV-1). The guard's PN state is loaded at chip 0, or
+one step on when chip 0 was popped just before the restart. Window j of the
+slot, for j from 1, starts at chip 0 + 256 j.
+
+5.2 Leaving and rejoining
+-------------------------
 
 A lane that has just left reset takes part from the next restart, and sends
 no update before it. A lane that leaves the live state is left out of the
 pacing and the verdicts at once, so the other lanes run on, and its bank is
 left out of the period in progress and of the next period if that starts
 before the lane takes part again.
+
+A gap in ``rx_valid`` (one or more receive cycles with ``rx_valid`` low after
+the lane's first valid sample since its reset) moves the lane's sample count,
+and with it every tap, for the rest of the slot. A gap therefore takes a
+taking-part lane out at once in the same way, sets the lane's gap bit in
+STATUS, and the lane takes part again from the next restart with a new chip 0
+(RV-2). No realignment is counted for it.
+
+The top compares the lanes' window starts. A participating lane that has
+not started a window 160 ``core_clk`` cycles after the first lane started it
+is taken out in the same way, with its lag bit set in STATUS and LAGS counting
+one (RV-3). The limit is 70 samples at 1.125 GHz and 491.52 MHz (69.9 at the
+testbench's clocks). It comes from the two bin sets: a leading lane can start
+window w + 1 only once its dump of window w - 1 has ended, and that dump
+starts when the last lane has started window w and takes 320 cycles at
+S = 5, which leaves about 250 of the window's 586 cycles (about 100 samples)
+for the lag and the verdict. The receive clocks share one reference, so in
+normal operation the lanes start a window within a few cycles of each other.
 
 6 Clocks and modes
 ==================
@@ -424,40 +481,41 @@ their own corner's figure within 15 ps.
    ====================================  ======  ======  ======  =============================
    clk of the 8 bank macros              80 ps   60 ps   45 ps   macro input hold; read path
    clk of the 4 store macros             80 ps   60 ps   45 ps   macro input hold
-   coef_valid, coef_last, coef_data      120 ps  90 ps   70 ps   400 ps output budget
-   registers
    ====================================  ======  ======  ======  =============================
 
 Each offset is an early arrival against the mean arrival of the other core_clk
-registers.
+registers. These are the only offsets. The skew schedule report, made from the
+sign-off layouts by ``make signoff``, gives the measured arrivals beside this
+plan (Meaux-SIE skew schedule report, section 1).
 
-The stream's output registers drive the pins with no logic after them. At SS
-a top register at the planned 430 ps arrival, with 5% OCV, would leave about
-7 ps of the 458 ps that the 400 ps output budget allows after the core_clk
-port, so those registers are clocked about 120 ps early, near 310 ps. The
-budget stays referenced to the core_clk port.
+The budgets of the ports on ``core_clk`` and ``hclk`` (the coefficient
+stream, the slot strobe and the AHB port) count from the mean clock arrival
+at the block's port registers, as the sign-off counts them. The canceller,
+the timing unit and the fabric are blocks of the same die on balanced trees,
+so chip integration clocks their registers within 50 ps of that arrival, and
+every hold bound on these ports is -50 ps (RV-5). The stream's registers are
+on the common tree. The integration notes give the mean arrival at the port
+registers and the stream's clock-to-output delay from the ``core_clk`` port
+at SS, TT and FF, so that the integrator can balance the canceller's clock
+(SR-3).
+
+The receive buses come with their own forwarded ``rx_clk``, so their 1,000 ps
+budget counts from the ``rx_clk{k}`` pin at both edges, and their hold is met
+inside the block.
 
 9 Limits of this design
 =======================
 
-Chip 0 of a slot is the first sample that a lane pops after the restart, so
-it is uncertain by one sample across the receive crossing. A slot in which it
-falls one sample late adds a path to the neighbouring tap in that slot's
-sweeps.
+Chip 0 is kept within one sample across the receive crossing (section 5.1).
+A restart that reaches the lanes more than one sample from the expected
+count realigns them, and each realigned lane's bank is left out of that
+period, so a timing unit whose strobes wander by more than a sample costs
+estimation periods.
 
-The lanes' windows are paced together, but no bound is set on how far one
-lane's samples may lag another's after gaps in ``rx_valid``. A lag of a few
-hundred samples lets a window end while the previous one is still dumping,
-and the estimates are then wrong without a flag. The front end must keep
-the lanes' streams within a few samples of each other. This is not
-corrected in the present design and is listed as an open item.
-``stat_chip0`` shows where chip 0 fell.
+A lane whose samples lag the first lane's by more than 70 samples, or that
+sees a gap in ``rx_valid``, is taken out until the next restart (section
+5.2). Its coefficients are not updated for the period in progress, nor for
+the next period if that starts before the lane takes part again.
 
-The stream's outputs meet the 400 ps budget when it counts from the mean
-clock arrival of the block's registers, but not yet when it counts from the
-core_clk port edge as section 8.3 intends. At SS they arrive 213.7 ps late
-against the port edge. Their hold budget also counts from the mean arrival,
-and their path to the pin (inverted flop output, repair buffers and the port
-buffer, about 204 ps at SS) is too long for an offset that meets both. The canceller must
-therefore take the stream with the block's clock insertion delay until this
-is closed.
+Every figure of the memories rests on the typical-only fakeram7 model, which
+the timing derates by 10% at the other corners.

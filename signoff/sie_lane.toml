@@ -54,8 +54,8 @@ reason = "each side's reset state is taken into the other domain, so that both r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo.overflow", "u_rx_capture.gap_q"]
-reason = "sticky receive flags, set once and cleared only by a reset"
+from = ["u_rx_fifo.overflow", "u_rx_capture.gap_flip"]
+reason = "the sticky overflow flag, and the gap toggle, which flips once per gap and is read as an edge"
 
 [[crossing]]
 scheme = "qualified"
