@@ -7,6 +7,11 @@
 # path between its two clocks. Timed flat, the lanes' own crossings between
 # rx_clk and core_clk appear, and take the lane's bound: FIFO words, Gray
 # pointers and the two-sided reset settle within one core period.
+#
+# The port budgets are the functional mode's, read before this file. Flat,
+# the receive buses still count from the rx_clk port edge, so their hold is
+# timed through the top's clock wire and the lane's own tree. The core_clk
+# budgets count from a mean arrival that takes in the lanes' registers too.
 set core_period 888
 set lanes       8
 

@@ -58,35 +58,49 @@ source /opt/signoff/sdc.tcl
 # -----------------------------------------------------------------------------
 # rx_clk interfaces: receive buses
 # -----------------------------------------------------------------------------
+# Each bus comes with its own forwarded rx_clk, so both delays count from the
+# rx_clk port edge, with no tree latency. The top's wire and buffer from that
+# port to the lane's rx_clk pin delay the capture clock beyond what the lane's
+# own hold repair saw, so that hold is repaired here.
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set rx_inputs [get_ports "rx_data$lane* rx_valid$lane"]
-    set rx_side   [at_mean_arrival rx_clk$lane]
-    set_input_delay {*}$rx_side -max 1000 $rx_inputs
-    set_input_delay {*}$rx_side -min 0    $rx_inputs
+    set_input_delay -clock rx_clk$lane -max 1000 $rx_inputs
+    set_input_delay -clock rx_clk$lane -min 0    $rx_inputs
 }
 
 # -----------------------------------------------------------------------------
 # core_clk interfaces: coefficient stream, slot strobe, idle chains
 # -----------------------------------------------------------------------------
-set core_side [at_mean_arrival core_clk]
+# The canceller and the timing unit are clocked within 50 ps of the mean
+# arrival at the port registers, so their minimum delays take those 50 ps
+set core_side      [at_mean_arrival core_clk]
+set neighbour_hold -50
 
-set_input_delay  {*}$core_side -max 400 [get_ports {coef_ready scan_in*}]
-set_input_delay  {*}$core_side -min 0   [get_ports {coef_ready scan_in*}]
-set_output_delay {*}$core_side -max 400 [get_ports {coef_valid coef_last coef_data* scan_out*}]
-set_output_delay {*}$core_side -min 0   [get_ports {coef_valid coef_last coef_data* scan_out*}]
+set_input_delay  {*}$core_side -max 400             [get_ports coef_ready]
+set_input_delay  {*}$core_side -min $neighbour_hold [get_ports coef_ready]
+set_output_delay {*}$core_side -max 400             [get_ports {coef_valid coef_last coef_data*}]
+set_output_delay {*}$core_side -min $neighbour_hold [get_ports {coef_valid coef_last coef_data*}]
 
-set_input_delay  {*}$core_side -max 350 [get_ports slot_strobe]
-set_input_delay  {*}$core_side -min 0   [get_ports slot_strobe]
+set_input_delay  {*}$core_side -max 350             [get_ports slot_strobe]
+set_input_delay  {*}$core_side -min $neighbour_hold [get_ports slot_strobe]
+
+set_input_delay  {*}$core_side -max 400             [get_ports scan_in*]
+set_input_delay  {*}$core_side -min 0               [get_ports scan_in*]
+set_output_delay {*}$core_side -max 400             [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0               [get_ports scan_out*]
 
 # -----------------------------------------------------------------------------
 # hclk interface: configuration port
 # -----------------------------------------------------------------------------
-set host_side [at_mean_arrival hclk]
+# The fabric is clocked within the same 50 ps of the mean arrival
+set host_side    [at_mean_arrival hclk]
+set host_inputs  [get_ports cfg_h* -filter "direction == input"]
+set host_outputs [get_ports cfg_h* -filter "direction == output"]
 
-set_input_delay  {*}$host_side -max 1800 [get_ports cfg_h* -filter "direction == input"]
-set_input_delay  {*}$host_side -min 0    [get_ports cfg_h* -filter "direction == input"]
-set_output_delay {*}$host_side -max 1800 [get_ports cfg_h* -filter "direction == output"]
-set_output_delay {*}$host_side -min 0    [get_ports cfg_h* -filter "direction == output"]
+set_input_delay  {*}$host_side -max 1800            $host_inputs
+set_input_delay  {*}$host_side -min $neighbour_hold $host_inputs
+set_output_delay {*}$host_side -max 1800            $host_outputs
+set_output_delay {*}$host_side -min $neighbour_hold $host_outputs
 
 # -----------------------------------------------------------------------------
 # Asynchronous inputs

@@ -64,8 +64,54 @@ check_macros
 # -----------------------------------------------------------------------------
 # Taps and keep-outs
 # -----------------------------------------------------------------------------
-# Rows within the halo of a macro are cut, so that no cell lands there
 set halo [expr {[info exists macro_halo] ? $macro_halo : 0}]
+
+# The memories' pins are on M4 along one edge, so the rows in a band beside
+# that edge are cut before the taps go in, and the band's lower layers are
+# left to the pins' escape routes. The edge is found from the clock pin.
+proc cut_rows_across {x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+        lassign [$row getOrigin] origin_x origin_y
+        set name   [$row getName]
+        set site   [$row getSite]
+        set orient [$row getOrient]
+        set pitch  [$row getSpacing]
+        set sites  [$row getSiteCount]
+        set west   [expr {max(0, ($x0 - $origin_x) / $pitch)}]
+        set skip   [expr {min($sites, ($x1 - $origin_x + $pitch - 1) / $pitch)}]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $pitch
+        }
+        if {$skip < $sites} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $pitch}] $origin_y $orient HORIZONTAL \
+                [expr {$sites - $skip}] $pitch
+        }
+    }
+}
+
+if {[info exists pin_keepout]} {
+    set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+    set band [expr {round(($halo + $pin_keepout) * $dbu)}]
+    set bands 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $ram_master} continue
+        set box [$inst getBBox]
+        set pin [[$inst findITerm clk] getBBox]
+        if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+            cut_rows_across [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+        } else {
+            cut_rows_across [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+        }
+        incr bands
+    }
+    puts "pin-side keep-outs: $bands bands of $pin_keepout um beyond the halo"
+}
+
+# Rows within the halo of a macro are cut, so that no cell lands there
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # =============================================================================
 # outline.py
-# Die, core and macro slots from the netlist
+# Frozen die, core and macro slots
 # =============================================================================
 
 import argparse
@@ -9,7 +9,7 @@ import json
 import math
 import re
 
-from settings import lef_macros, netlist_masters, number, read_settings
+from settings import lef_macros, netlist_masters, number, read_settings, split_tcl_list
 
 SCAN_TWIN = re.compile(r"^DFFHQNx(\d)_ASAP7_75t_(\w+)$")
 
@@ -40,18 +40,31 @@ def scan_area(netlist, macros):
     return area, flops, cells
 
 
+def frozen_die(settings):
+    width, height = (float(value) for value in split_tcl_list(settings["die_size"]))
+    return width, height
+
+
 def lane_outline(settings, netlist, macros):
     site_width, row_height = macros["site"]
-    area, flops, cells = scan_area(netlist, macros)
-    core_area = area * number(settings, "growth") / number(settings, "utilization")
-    height = snap_up(number(settings, "core_height"), row_height)
-    width = snap_up(core_area / height, 8 * site_width)
+    width, height = frozen_die(settings)
     margin = number(settings, "core_margin")
+    core_width, core_height = width - 2 * margin, height - 2 * margin
+    if snap_up(core_width, site_width) != round(core_width, 3) or snap_up(core_height, row_height) != round(core_height, 3):
+        raise SystemExit(f"core of {core_width:.3f} x {core_height:.3f} um is off the {site_width} x {row_height} um sites")
+
+    # The netlist only gives the utilization that it implies in that outline
+    area, flops, cells = scan_area(netlist, macros)
+    growth = number(settings, "growth")
+    planned = area * growth / (core_width * core_height)
+    print(f"utilization planned {planned:.3f} in the frozen {width:.3f} x {height:.3f} um outline, "
+          f"target {number(settings, 'utilization'):.2f}")
     return {
         "cells": cells, "flops": flops, "scan_area": round(area, 3),
-        "core_area_target": round(core_area, 3),
-        "core": [margin, margin, round(margin + width, 3), round(margin + height, 3)],
-        "die": [0.0, 0.0, round(width + 2 * margin, 3), round(height + 2 * margin, 3)],
+        "core_area_target": round(area * growth / number(settings, "utilization"), 3),
+        "utilization_planned": round(planned, 3),
+        "core": [margin, margin, round(width - margin, 3), round(height - margin, 3)],
+        "die": [0.0, 0.0, width, height],
     }
 
 
@@ -64,9 +77,9 @@ def top_outline(settings, macros):
     lanes, stores = int(settings["lanes"]), int(settings["stores"])
 
     # Lane row along the south edge, lane 0 at the west
+    width, height = frozen_die(settings)
     lane_y = snap_up(margin, step_y)
     lane_slots = [[snap_up(margin + index * (lane_width + gap), step_x), lane_y, "R0"] for index in range(lanes)]
-    width = snap_up(lane_slots[-1][0] + lane_width + margin, step_x)
 
     # Bank row: facing pairs above their lanes, even banks mirrored with pins to the east
     bank_y = snap_up(lane_y + lane_height + tier_gap, step_y)
@@ -84,7 +97,12 @@ def top_outline(settings, macros):
         x = snap_down(right - ram_width, step_x)
         store_slots.insert(0, [x, north_y, "R0" if index % 2 else "MY"])
         right = x - (store_gap if index % 2 else gap)
-    height = snap_up(north_y + ram_height + margin, step_y)
+
+    # The slots must leave the edge margin inside the frozen die
+    used_width = snap_up(lane_slots[-1][0] + lane_width + margin, step_x)
+    used_height = snap_up(north_y + ram_height + margin, step_y)
+    if used_width > width or used_height > height:
+        raise SystemExit(f"slots need {used_width:.3f} x {used_height:.3f} um, beyond the frozen {width:.3f} x {height:.3f} um die")
 
     core_margin = number(settings, "core_margin")
     return {

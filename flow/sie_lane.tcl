@@ -6,9 +6,11 @@
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
+# The outline is frozen at the RTL freeze as an area goal of the limits, so a
+# larger netlist raises the utilization instead of moving the outline (um)
+set die_size         {57.672 201.150}
 set utilization      0.62
 set growth           1.10
-set core_height      200.0
 set core_margin      0.54
 set place_density    0.66
 

@@ -12,11 +12,20 @@ set bank_pattern     *bank*
 set lanes            8
 set stores           4
 
+# The die is frozen at the RTL freeze as an area goal of the limits, and the
+# slots are laid out inside it (um)
+set die_size         {513.648 401.760}
 set edge_margin      10.8
 set lane_gap         4.32
 set tier_gap         4.32
-set store_gap        21.6
+set store_gap        30.24
 set macro_halo       2.0
+
+# The memories' pins are on M4 along one edge only, and global routing
+# overflowed on M6 at those edges. Each pin edge gets a band without rows
+# beyond its halo, and the store pairs a channel wide enough to keep logic
+# between the two bands (um).
+set pin_keepout      4.0
 
 # Regions in the north tier: name, instances, side and width (um)
 set regions {
@@ -71,22 +80,19 @@ set clock_cluster_span   30
 set clock_gate_cell      ICGx2_ASAP7_75t_L
 
 # Clock schedule of the specification (section 8.3): the bank and store macros
-# and the stream's output registers are clocked early. The tree builder builds
-# each offset as skew against the top's registers, at the slow corner, and at
-# the fast corner the offsets scale with the cells. Timed flat, the lanes'
-# registers lift the mean arrival, so the offsets given here are 9 ps smaller
-# than the plan's 80 and 120 ps.
+# are clocked early, and every register stays on the common tree. The tree
+# builder builds the offset as skew against the top's registers, at the slow
+# corner, and at the fast corner it scales with the cells. Timed flat, the
+# lanes' registers lift the mean arrival, so the offset given here is 8 ps
+# smaller than the plan's 80 ps.
 set clock_schedule {
     {*.u_macro/clk}                 -72   macros
-    {u_stream.coef_valid*/CLK}      -116  stream
-    {u_stream.coef_last*/CLK}       -116  stream
-    {u_stream.coef_data*/CLK}       -116  stream
 }
 
 # The lanes' timing views give their latest internal arrival, so the tree
 # balances that against the top's registers and the lanes' mean comes early.
 # Their clock pins are set 10 ps later, which keeps the flat mean near the
-# top's registers, from which the stream's output hold counts.
+# top's registers, from which the port budgets and the macro offset count.
 set clock_balance {
     {g_lane*.u_lane/core_clk}       10    lanes
 }
@@ -94,7 +100,6 @@ set clock_balance {
 # Offsets planned at each corner (ps), against which the arrivals are checked
 set clock_schedule_plan {
     macros  {SS -80  TT -60 FF -45}
-    stream  {SS -120 TT -90 FF -70}
 }
 
 # -----------------------------------------------------------------------------
@@ -106,12 +111,12 @@ set repair_modes         {func shift}
 set setup_margin         5
 set hold_margin          5
 
-# Timed flat, the lanes' registers move the mean arrival that the stream's
-# output hold counts from by about 10 ps, so those outputs are repaired with
-# that much more in hand: mode, clock, ports and margin (ps)
+# Minimum output delays that the repair works to in place of the budget's:
+# mode, clock, ports and delay below the mean arrival (ps). Timed flat, the
+# lanes' registers move the core_clk mean arrival by about 10 ps, so the
+# stream outputs keep that much beyond their 50 ps hold bound.
 set output_hold_margins {
-    func   core_clk  coef_*  15
-    shift  scan_clk  coef_*  15
+    func   core_clk  coef_*  60
 }
 
 # Shares of the specification: hold buffers of the cell area, SLVT of the cells

@@ -83,8 +83,8 @@ reason = "each side's live state, so that a handshake starts only with both side
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["lane_gap", "lane_overflow", "u_stream.overtake_toggle"]
-reason = "sticky receive flags of the lanes and the overtake toggle, read in the status register"
+from = ["lane_gap", "lane_lag", "lane_overflow", "u_stream.overtake_toggle"]
+reason = "the lanes' sticky overflow flags, and the toggles of gaps, lag take-outs and overtakes, each of which sets its bit in the status register once"
 
 # Words held still while the other side takes them
 [[crossing]]
@@ -131,12 +131,6 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 modes = ["shift"]
-
-# The stream's output registers are clocked early by the clock schedule, so
-# that the 400 ps output budget holds from the core_clk port
-[[timing.offset]]
-name = ["u_stream.coef_valid*", "u_stream.coef_last*", "u_stream.coef_data*"]
-reason = "clock schedule: output registers of the coefficient stream, 120 ps early at SS and 70 ps at FF"
 
 # -----------------------------------------------------------------------------
 # Power
