@@ -78,7 +78,11 @@
    "+test=rx_resets",
    "+test=resets",
    "+test=config",
-   "+test=stream"
+   "+test=stream",
+   "+test=probes",
+   "+test=align +rx_phase_ns=0",
+   "+test=gaps",
+   "+test=lag"
   ],
   "timescale": "1ns/1ps"
  },

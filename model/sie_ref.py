@@ -439,13 +439,8 @@ def frame_beats(coef):
 # Scenario
 # -----------------------------------------------------------------------------
 
-def run_slot(estimator, config, stimulus, windows, lanes=0xFF):
-    """Keep the given slot windows, each slot starting from SEED.
-
-    Every slot of the scenario carries the same samples, so a window index
-    names its samples in whichever slot it was folded.
-    """
-    count = WINDOW_SAMPLES * (max(windows) + 1)
+def slot_samples(config, stimulus, count):
+    """Clamped slot samples 0 to count - 1 of every lane and antenna, and the chips."""
     chips = pn_chips(config.pn_seed, count)
     rx = []
     for lane in range(LANES):
@@ -454,6 +449,122 @@ def run_slot(estimator, config, stimulus, windows, lanes=0xFF):
             value_i, value_q = stimulus.antenna(lane, antenna, chips, count)
             antennas.append((clamp_input(value_i), clamp_input(value_q)))
         rx.append(antennas)
+    return rx, chips
+
+
+def run_slot(estimator, config, stimulus, windows, lanes=0xFF):
+    """Keep the given slot windows, each slot starting from SEED.
+
+    Every slot of the scenario carries the same samples, so a window index
+    names its samples in whichever slot it was folded.
+    """
+    rx, chips = slot_samples(config, stimulus, WINDOW_SAMPLES * (max(windows) + 1))
     for window in windows:
+        estimator.keep(config, lanes & config.enabled, rx, chips, window)
+    return rx, chips
+
+
+# -----------------------------------------------------------------------------
+# Chip 0 of a slot
+# -----------------------------------------------------------------------------
+
+# Samples either side of the expected count that a restart may land on
+TOLERANCE = 1
+
+
+class ChipZero:
+    """Chip 0 of one lane's slots, placed by the lane's own sample count.
+
+    A lane that joins takes the first sample popped after the restart (the
+    landing) as chip 0. Later restarts landing within TOLERANCE of the
+    expected count keep chip 0 there; any other landing realigns the lane.
+    """
+
+    def __init__(self):
+        self.chip0 = None
+        self.realigns = 0
+
+    def leave(self):
+        self.chip0 = None
+
+    def expected(self, landing, length):
+        slots = max(1, round((landing - self.chip0) / length))
+        return self.chip0 + slots * length
+
+    def restart(self, landing, length):
+        """Chip 0 of the new slot and whether the lane realigned."""
+        if self.chip0 is None:
+            self.chip0 = landing
+            return landing, False
+        expected = self.expected(landing, length)
+        if abs(landing - expected) <= TOLERANCE:
+            self.chip0 = expected
+            return expected, False
+        self.chip0 = landing
+        self.realigns += 1
+        return landing, True
+
+
+@dataclass
+class Slot:
+    """One slot of a multi-slot scenario.
+
+    windows is the number of windows kept (1 to windows) and length the slot
+    length L in force when the lanes reach the next expected count. offset
+    gives, by lane, where the restart that opens the slot lands against the
+    expected count, and leave the window during which a lane leaves (gap,
+    lag or receive reset).
+    """
+    windows: int
+    length: int
+    offset: dict = field(default_factory=dict)
+    leave: dict = field(default_factory=dict)
+
+
+def plan_slots(slots, groups, sweeps):
+    """Kept windows with the lanes whose banks take them, and the realigns.
+
+    A lane that realigns or leaves is left out of the period in progress, and
+    one that is out when a period starts is left out of that period too.
+    """
+    chip_zero = [ChipZero() for _ in range(LANES)]
+    taking = [False] * LANES
+    bank = [False] * LANES
+    plan = []
+    kept = 0
+    length = None
+    for slot in slots:
+        for lane in range(LANES):
+            if not taking[lane]:
+                taking[lane] = True
+                chip_zero[lane].restart(0, slot.length)
+                continue
+            landing = chip_zero[lane].chip0 + length + slot.offset.get(lane, 0)
+            _, realigned = chip_zero[lane].restart(landing, length)
+            if realigned:
+                if kept % (groups * sweeps) == 0:
+                    raise ValueError("a realignment at a period start is ambiguous")
+                bank[lane] = False
+        for window in range(1, slot.windows + 1):
+            if kept % (groups * sweeps) == 0:
+                bank = list(taking)
+            for lane, when in slot.leave.items():
+                if when == window:
+                    taking[lane] = False
+                    bank[lane] = False
+                    chip_zero[lane].leave()
+            lanes = sum(1 << lane for lane in range(LANES) if taking[lane] and bank[lane])
+            plan.append((window, lanes))
+            kept += 1
+        length = slot.length
+    realigns = sum(item.realigns for item in chip_zero)
+    return plan, realigns
+
+
+def run_plan(estimator, config, stimulus, plan):
+    """Keep the windows of a plan; every slot carries the same samples."""
+    count = WINDOW_SAMPLES * (max(window for window, _ in plan) + 1)
+    rx, chips = slot_samples(config, stimulus, count)
+    for window, lanes in plan:
         estimator.keep(config, lanes & config.enabled, rx, chips, window)
     return rx, chips

@@ -204,5 +204,53 @@ class Block(unittest.TestCase):
         self.assertEqual(sum(1 for value in beats if value), 1)
 
 
+class ChipZero(unittest.TestCase):
+
+    def test_first_restart_takes_the_landing(self):
+        rule = ref.ChipZero()
+        self.assertEqual(rule.restart(1234, 2944), (1234, False))
+
+    def test_restart_within_one_sample_keeps_the_count(self):
+        for offset in (-1, 0, 1):
+            rule = ref.ChipZero()
+            rule.restart(100, 2944)
+            self.assertEqual(rule.restart(100 + 2944 + offset, 2944), (3044, False))
+            self.assertEqual(rule.realigns, 0)
+
+    def test_two_off_realigns(self):
+        for offset in (-2, 2, 5):
+            rule = ref.ChipZero()
+            rule.restart(100, 2944)
+            landing = 100 + 2944 + offset
+            self.assertEqual(rule.restart(landing, 2944), (landing, True))
+            self.assertEqual(rule.restart(landing + 2944, 2944), (landing + 2944, False))
+            self.assertEqual(rule.realigns, 1)
+
+    def test_new_length_and_missed_restart(self):
+        rule = ref.ChipZero()
+        rule.restart(0, 2944)
+        self.assertEqual(rule.restart(3200, 3200), (3200, False))
+        self.assertEqual(rule.restart(3200 + 2 * 3200 - 1, 3200), (9600, False))
+
+    def test_plan_leaves_realigned_and_absent_banks_out(self):
+        every = {lane: 2 for lane in range(8)}
+        slots = [ref.Slot(10, 2944), ref.Slot(10, 2944, offset={5: -2}, leave={2: 3}),
+                 ref.Slot(10, 2944), ref.Slot(10, 2944, offset=every)]
+        plan, realigns = ref.plan_slots(slots, 7, 2)
+        self.assertEqual(realigns, 9)
+        self.assertEqual(len(plan), 40)
+        self.assertEqual(plan[10], (1, 0xDF))
+        self.assertEqual(plan[12], (3, 0xDB))
+        self.assertEqual(plan[14], (5, 0xFB))
+        self.assertEqual(plan[20], (1, 0xFB))
+        self.assertEqual(plan[28], (9, 0xFF))
+        self.assertEqual(plan[30], (1, 0x00))
+
+    def test_plan_refuses_a_realignment_at_a_period_start(self):
+        slots = [ref.Slot(7, 2944), ref.Slot(7, 2944, offset={0: 3})]
+        with self.assertRaises(ValueError):
+            ref.plan_slots(slots, 7, 1)
+
+
 if __name__ == "__main__":
     unittest.main()

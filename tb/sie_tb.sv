@@ -24,6 +24,7 @@ module sie_tb;
   logic       hclk     = 1'b0;
   logic       scan_clk = 1'b0;
   logic [7:0] rx_clk   = '0;
+  int         rx_stop [8] = '{default: 0};
 
   function automatic longint cycle();
     return longint'($realtime / core_period_ns);
@@ -50,7 +51,15 @@ module sie_tb;
         offset = (lane % 2) * (RX_PERIOD_NS / 2.0);
       if ($value$plusargs("rx_phase_ns=%f", rx_phase_ns)) offset = rx_phase_ns * lane;
       #(offset + 0.1);
-      forever #(RX_PERIOD_NS / 2.0) rx_clk[lane] = ~rx_clk[lane];
+      forever begin
+        #(RX_PERIOD_NS / 2.0) rx_clk[lane] = ~rx_clk[lane];
+
+        // A stopped lane holds its clock low for rx_stop whole periods
+        if (!rx_clk[lane] && rx_stop[lane] > 0) begin
+          #(rx_stop[lane] * RX_PERIOD_NS);
+          rx_stop[lane] = 0;
+        end
+      end
     end
   end
 
@@ -479,7 +488,7 @@ module sie_tb;
   bit          overtake_seen = 0;
   int          next_period = 0;
   int          model_frame_count = 0;
-  logic [127:0] model_frames [0:8191];
+  logic [127:0] model_frames [0:16383];
 
   // Entries that a short frames file leaves unread keep this value
   localparam logic [127:0] UNREAD = {4{32'hDEAD_0BAD}};
@@ -1007,6 +1016,8 @@ module sie_tb;
   // ===========================================================================
 
   `include "sie_tb_runs.svh"
+  `include "sie_tb_align.svh"
+  `include "sie_tb_probes.svh"
 
   // ===========================================================================
   // Watchdog and dispatch
@@ -1041,6 +1052,10 @@ module sie_tb;
       "resets":    run_resets();
       "config":    run_config();
       "stream":    run_stream();
+      "align":     run_align();
+      "gaps":      run_gaps();
+      "lag":       run_lag();
+      "probes":    run_probes();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

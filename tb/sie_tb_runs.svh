@@ -222,22 +222,27 @@
     end
     restart(0);
 
-    // Even lanes pause for 37 samples, then odd lanes, which aligns them again
+    // Even lanes pause for 37 samples, then odd lanes. Each gap takes its
+    // lane out at once and sets its flag once, so a written flag stays clear.
+    // The lanes take part again from the next restart.
     wait_period_position(1, 9);
+    for (int lane = 0; lane < 8; lane += 2) model.lane_leaves(lane);
     pause_lanes(8'h55, 37);
     repeat (64) @(negedge rx_clk[0]);
+    for (int lane = 1; lane < 8; lane += 2) model.lane_leaves(lane);
     pause_lanes(8'hAA, 37);
     wait_samples(0, model.sent[0] + 20);
     expect_quiet_status(8'hFF, "after a gap on every lane");
+    expect_taking();
     ahb_write(REG_STATUS, 32'h0000_FF00);
-    expect_quiet_status(8'hFF, "gap flags written while the lanes hold them");
+    expect_quiet_status(8'h00, "gap flags written after the gaps");
+    restart(0);
 
-    // Lane 2 reset while it dumps, then its gap flag clears
+    // Lane 2 reset while it dumps sets no gap flag
     wait_next_position(3);
     wait_samples(2, model.sent[2] + 256 - slot_position(2) % 256 + 30);
     rx_reset_and_resume(2);
-    ahb_write(REG_STATUS, 32'h0000_0400);
-    expect_quiet_status(8'hFB, "gap flag after the lane's reset");
+    expect_quiet_status(8'h00, "gap flags after the lane's reset");
     wait_strobe_point();
     restart(0);
     wait_frames(received_frames + 2);
