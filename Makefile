@@ -272,16 +272,12 @@ $(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # -----------------------------------------------------------------------------
-.PHONY: early early-lane early-top signoff-lane
+.PHONY: early early-lane early-top
 early: early-lane early-top
 early-lane: $(LANE)/7_place.odb
 	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
 early-top: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
 	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
-
-# Full sign-off of the lane on its final layout
-signoff-lane: lane-final
-	signoff run signoff/sie_lane.toml -j $(THREADS) --out $(BUILD)/signoff/sie_lane
 
 # -----------------------------------------------------------------------------
 # Stage reports of the lane at the slow and fast corners
@@ -339,8 +335,7 @@ top-eco:           $(TOP)/10_eco.odb
 
 equiv: $(LANE)/equiv.pass
 
-# Continuous integration: the lane through global placement and stitching, its
-# checks and its proof, and the early sign-off of both levels
+# The lane through global placement and stitching, and its layout checks
 ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
 
 # -----------------------------------------------------------------------------
@@ -356,48 +351,95 @@ function-lane:
 function-top:
 	signoff run signoff/sie_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_top.function
 
-# Each target runs even when an earlier one failed, and the last line counts
-# them
-CI_TARGETS := function-lane function-top ci-flow equiv early scan-shift-lane scan-shift-top xprop \
-              scan-shift-bad xprop-bad
+# Three streams run at the same time, and in each the targets run in turn,
+# even after one has failed. The function checks of the top take longest, so
+# that stream gets the most of the 15 cores. The flow takes the lane's views
+# from its placed layout, so that no lane stage after placement runs in CI.
+CI_STREAMS      := top lane flow
+CI_top          := function-top
+CI_lane         := function-lane
+CI_flow         := ci-flow equiv early-lane early-top scan-shift-lane scan-shift-top xprop scan-shift-bad xprop-bad
+CI_THREADS_top  := 8
+CI_THREADS_lane := 4
+CI_THREADS_flow := 3
+CI_LOGS         := $(BUILD)/ci
 
-.PHONY: ci
+.PHONY: ci $(addprefix ci-stream-,$(CI_STREAMS))
 ci:
-	@passed=0; failed=0; \
-	for target in $(CI_TARGETS); do \
-		echo "== $$target"; \
-		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "FAILED $$target"; fi; \
-	done; \
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STREAMS)) $(addprefix ci-stream-,$(CI_STREAMS)) || true
+	@for stream in $(CI_STREAMS); do echo "== stream $$stream"; cat $(CI_LOGS)/$$stream.log; done
+	@echo "== summary"
+	@cat $(foreach stream,$(CI_STREAMS),$(CI_LOGS)/$(stream).verdicts)
+	@passed=$$(cat $(CI_LOGS)/*.verdicts | grep -c ' pass$$' || true); \
+	failed=$$(cat $(CI_LOGS)/*.verdicts | grep -vc ' pass$$' || true); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(words $(foreach stream,$(CI_STREAMS),$(CI_$(stream)))) -a $$failed -eq 0
+
+$(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
+	@for target in $(CI_$*); do \
+		echo "== $$target" >> $(CI_LOGS)/$*.log; \
+		if $(MAKE) --no-print-directory THREADS=$(CI_THREADS_$*) LANE_VIEW_STAGE=7_place $$target >> $(CI_LOGS)/$*.log 2>&1; \
+		then verdict=pass; else verdict=FAIL; fi; \
+		printf "%-16s %s\n" $$target $$verdict | tee -a $(CI_LOGS)/$*.verdicts; \
+	done
 
 # Own simulation checks
 include tb/checks.mk
 
-# Own sign-off checks: flat timing, clock schedule, layout figures
+# Own sign-off checks: flat timing, clock schedule, layout figures, reports
 include flow/checks/signoff.mk
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# The sign-off command's full run of each level, the lane first, and the
-# project's own checks on the final layouts. Each of the own checks runs even
-# when an earlier one failed.
-SIGNOFF_OWN := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
-               signoff-own-bad scan-shift-bad xprop-bad
+# $(call signoff_level,LEVEL)
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
+
+# The full sign-off run of each level. The -run targets judge what stands,
+# without building it first.
+.PHONY: signoff-lane signoff-top signoff-lane-run signoff-top-run
+signoff-lane: lane-final
+	@$(MAKE) --no-print-directory signoff-lane-run
+signoff-top: top-final
+	@$(MAKE) --no-print-directory signoff-top-run
+signoff-lane-run:
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_level,sie_lane)
+signoff-top-run:
+	@mkdir -p $(BUILD)/signoff
+	$(call signoff_level,sie_top)
+
+# The reports of the own checks are kept in runs/
+.PHONY: signoff-reports
+signoff-reports:
+	cp $(SCHEDULE_REPORT) runs/skew_schedule.rpt
+	cp $(HOLD_REPORT) runs/hold_buffers.rpt
+
+# make signoff builds both levels to GDS and their hand-off views, runs the
+# sign-off command on the lane and then on the top, each level whole, and then
+# the project's own checks on the final layouts and netlists. Every step runs
+# even when an earlier one failed, so that each verdict is known.
+SIGNOFF_BUILD  := lane-final lane-views top-final handoff
+SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
+SIGNOFF_OWN    := signoff-own signoff-reports bumps-current scan-shift-lane scan-shift-top xprop \
+                  signoff-own-bad scan-shift-bad xprop-bad
+SIGNOFF_STEPS  := $(SIGNOFF_BUILD) $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final
 
-.PHONY: signoff signoff-top
-signoff-top: top-final
-	signoff run signoff/sie_top.toml -j $(THREADS) --out $(BUILD)/signoff/sie_top
-
+.PHONY: signoff
 signoff:
-	@passed=0; failed=0; \
-	for target in $(SIGNOFF_OWN); do \
-		echo "== $$target"; \
-		if $(MAKE) --no-print-directory $$target $(SIGNOFF_OWN_STAGES); then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "FAILED $$target"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(BUILD)/signoff
+	@rm -f $(BUILD)/signoff/steps.txt $(BUILD)/signoff/sie_lane.log $(BUILD)/signoff/sie_top.log
+	@for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES); then verdict=pass; else verdict=FAIL; fi; \
+		printf "%-18s %s\n" $$step $$verdict >> $(BUILD)/signoff/steps.txt; \
+	done
+	@echo "== summary"
+	@cat $(BUILD)/signoff/steps.txt
+	@for level in sie_lane sie_top; do \
+		grep -h "^SIGNOFF " $(BUILD)/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off verdict"; \
+	done
+	@! grep -q " FAIL$$" $(BUILD)/signoff/steps.txt

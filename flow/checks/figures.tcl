@@ -45,6 +45,144 @@ verdict [expr {$slvt_pct <= 100.0 * $slvt_budget}] [format \
     "SLVT cells %.2f%% of %d cells, at most %.0f%%" $slvt_pct [dict get $figures cells] [expr {100.0 * $slvt_budget}]]
 
 # -----------------------------------------------------------------------------
+# Hold buffers by the paths they serve
+# -----------------------------------------------------------------------------
+# Each buffer is traced back through buffers and inverters to the start of its
+# path, and forward through logic to the register, macro or port pins that it
+# feeds. It is counted once, in the first class that fits, in this order.
+set hold_classes {receive_bus macro_inputs scan boundary other}
+set receive_ports {rx_data* rx_valid*}
+set scan_pins {SI SE}
+
+set block [ord::get_db_block]
+set hold_names [dict create]
+foreach name [hold_buffer_names final] { dict set hold_names $name 1 }
+
+set clocked_masters [dict create]
+proc clocked {master} {
+    if {![dict exists $::clocked_masters $master]} {
+        set found 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] eq "CLOCK"} { set found 1 }
+        }
+        dict set ::clocked_masters $master $found
+    }
+    dict get $::clocked_masters $master
+}
+
+proc signal_pins {inst direction} {
+    lmap iterm [$inst getITerms] {
+        if {$direction eq "in" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set iterm
+    }
+}
+
+proc receive_port {start} {
+    if {[lindex $start 0] ne "port"} { return 0 }
+    foreach pattern $::receive_ports {
+        if {[string match $pattern [lindex $start 1]]} { return 1 }
+    }
+    return 0
+}
+
+# The lane's own pins at the top count as ports of the boundary
+proc block_kind {master} {
+    expr {[info exists ::lane_master] && [$master getName] eq $::lane_master ? "lane" : "macro"}
+}
+
+proc path_start {inst} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set inputs [signal_pins $inst in]
+        if {![llength $inputs]} { return none }
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL"} { return none }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return none }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} { return [block_kind $master] }
+        if {[clocked $master]} { return register }
+        if {![dict exists $::hold_names [$inst getName]] && [llength [signal_pins $inst in]] != 1} { return logic }
+    }
+    return logic
+}
+
+proc path_ends {inst} {
+    set ends [dict create]
+    set queue [lmap iterm [signal_pins $inst out] { $iterm getNet }]
+    set seen [dict create]
+    while {[llength $queue] && [dict size $seen] < 2000} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { dict set ends port 1 }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            set master [$sink getMaster]
+            if {[$master isBlock]} {
+                dict set ends [block_kind $master] 1
+            } elseif {[clocked $master]} {
+                dict set ends [expr {[[$iterm getMTerm] getName] in $::scan_pins ? "scan" : "register"}] 1
+            } else {
+                lappend queue {*}[lmap output [signal_pins $sink out] { $output getNet }]
+            }
+        }
+    }
+    dict keys $ends
+}
+
+set class_cells [dict create]
+set class_area [dict create]
+foreach class $hold_classes {
+    dict set class_cells $class 0
+    dict set class_area $class 0.0
+}
+foreach name [dict keys $hold_names] {
+    set inst [$block findInst $name]
+    if {$name eq "" || $inst eq "NULL"} continue
+    set start [path_start $inst]
+    set ends [path_ends $inst]
+    if {[receive_port $start]} {
+        set class receive_bus
+    } elseif {"macro" in $ends} {
+        set class macro_inputs
+    } elseif {"scan" in $ends} {
+        set class scan
+    } elseif {[lindex $start 0] in {port lane} || "port" in $ends || "lane" in $ends} {
+        set class boundary
+    } else {
+        set class other
+    }
+    dict incr class_cells $class
+    dict set class_area $class [expr {[dict get $class_area $class] + [cell_area $inst]}]
+}
+
+# The classes go to HOLD_FIGURES for the hold-buffer report of both levels
+set hold_figures [open $::env(HOLD_FIGURES) w]
+puts $hold_figures "level $level"
+foreach name {cells cell_area_um2 hold_cells hold_area_um2 hold_area_pct slvt_pct} {
+    puts $hold_figures "total $name [dict get $figures $name]"
+}
+puts $hold_figures "budget hold_area_pct [expr {100.0 * $hold_buffer_budget}]"
+puts $hold_figures "budget slvt_pct [expr {100.0 * $slvt_budget}]"
+puts $hold_figures "lists [llength $lists]"
+foreach class $hold_classes {
+    set line [format "class %s %d %.2f" $class [dict get $class_cells $class] [dict get $class_area $class]]
+    puts $hold_figures $line
+    puts "hold $line"
+}
+close $hold_figures
+
+# -----------------------------------------------------------------------------
 # Utilization
 # -----------------------------------------------------------------------------
 # A partition is held to its planned utilization within half a percent, in

@@ -1,6 +1,6 @@
 # =============================================================================
 # signoff.mk
-# Flat timing, clock schedule and layout figures
+# Own sign-off checks, their reports and planted faults
 # =============================================================================
 
 OWN     := $(BUILD)/checks/own
@@ -42,14 +42,14 @@ define own_check
 endef
 
 # A run on a planted fault must fail, and name each fault
-# $(call own_bad,ENV,SCRIPT,LOG,FAULTS)
+# $(call own_bad,COMMAND,LOG,FAULTS)
 define own_bad
-	@echo "== $(3)"
-	@if $(1) $(PNR_RUN) $(2) > $(3) 2>&1; then echo "the check passed a planted fault, see $(3)"; exit 1; fi
-	@for fault in $(4); do \
-		grep -qE "$$fault" $(3) || { echo "the check missed in $(3): $$fault"; exit 1; }; \
+	@echo "== $(strip $(2))"
+	@if $(1) > $(2) 2>&1; then echo "the check passed a planted fault, see $(strip $(2))"; exit 1; fi
+	@for fault in $(3); do \
+		grep -qE "$$fault" $(2) || { echo "the check missed in $(strip $(2)): $$fault"; exit 1; }; \
 	done
-	@grep "^FAIL" $(3)
+	@grep "^FAIL" $(2) | cut -c 1-160
 endef
 
 # -----------------------------------------------------------------------------
@@ -66,11 +66,12 @@ $(OWN)/sie_top.spef: $(TOP_LAYOUT) flow/checks/flat_timing.tcl $(FLOW_COMMON)
 		NETLIST=$(filter $(OWN)/%,$(TOP_FLAT_NETLIST)),$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN)/sie_top_extract.log)
 
 # -----------------------------------------------------------------------------
-# Flat timing and clock schedule, one corner a session
+# Flat timing and clock arrivals, one corner a session
 # -----------------------------------------------------------------------------
 define flat_corner
 $(OWN)/flat_$(1).pass: $(OWN)/sie_lane.spef $(OWN)/sie_top.spef $(FLAT_SCRIPTS) $(TOP_SDC) constraints/sie_top.flat.sdc
-	$$(call own_check,$$(FLAT_ENV) CORNER=$(1) SCHEDULE_REPORT=$(OWN)/skew_schedule_$(1).rpt,flow/checks/flat_timing.tcl,$(OWN)/flat_$(1).log)
+	@rm -f $(OWN)/schedule_$(1).txt
+	$$(call own_check,$$(FLAT_ENV) CORNER=$(1) SCHEDULE_FIGURES=$(OWN)/schedule_$(1).txt,flow/checks/flat_timing.tcl,$(OWN)/flat_$(1).log)
 	@touch $$@
 endef
 $(foreach corner,$(OWN_CORNERS),$(eval $(call flat_corner,$(corner))))
@@ -81,53 +82,87 @@ $(foreach corner,$(OWN_CORNERS),$(eval $(call flat_corner,$(corner))))
 # The hold-buffer lists are read where the layout was built
 $(OWN)/figures_sie_lane.pass: $(LANE_LAYOUT) flow/checks/figures.tcl flow/sie_lane.tcl $(FLOW_COMMON)
 	@mkdir -p $(OWN)
-	$(call own_check,$(LANE_ENV) RESULTS=$(OWN_LANE_DIR) LAYOUT=$(LANE_LAYOUT),flow/checks/figures.tcl,$(OWN)/figures_sie_lane.log)
+	@rm -f $(OWN)/hold_sie_lane.txt
+	$(call own_check,$(LANE_ENV) RESULTS=$(OWN_LANE_DIR) LAYOUT=$(LANE_LAYOUT) HOLD_FIGURES=$(OWN)/hold_sie_lane.txt,\
+		flow/checks/figures.tcl,$(OWN)/figures_sie_lane.log)
 	@touch $@
 
 $(OWN)/figures_sie_top.pass: $(TOP_LAYOUT) flow/checks/figures.tcl flow/sie_top.tcl $(FLOW_COMMON)
 	@mkdir -p $(OWN)
-	$(call own_check,$(TOP_ENV) RESULTS=$(OWN_TOP_DIR) LAYOUT=$(TOP_LAYOUT),flow/checks/figures.tcl,$(OWN)/figures_sie_top.log)
+	@rm -f $(OWN)/hold_sie_top.txt
+	$(call own_check,$(TOP_ENV) RESULTS=$(OWN_TOP_DIR) LAYOUT=$(TOP_LAYOUT) HOLD_FIGURES=$(OWN)/hold_sie_top.txt,\
+		flow/checks/figures.tcl,$(OWN)/figures_sie_top.log)
 	@touch $@
+
+# -----------------------------------------------------------------------------
+# Skew schedule and hold-buffer reports
+# -----------------------------------------------------------------------------
+# Each report judges the figures of every corner or level together, and a
+# figure that its run left out fails. make signoff copies them to runs/.
+SCHEDULE_FIGURES = $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN)/schedule_$(corner).txt)
+HOLD_FIGURES     = sie_lane=$(OWN)/hold_sie_lane.txt sie_top=$(OWN)/hold_sie_top.txt
+OWN_LAYOUTS      = $(LANE_LAYOUT) and $(TOP_LAYOUT)
+SCHEDULE_REPORT := $(OWN)/skew_schedule.rpt
+HOLD_REPORT     := $(OWN)/hold_buffers.rpt
+
+# $(call own_report,SCRIPT,FIGURES,REPORT)
+own_report = python3 $(1) --figures $(2) --layouts "$(OWN_LAYOUTS)" --out $(3)
+
+.PHONY: skew-schedule hold-buffers
+skew-schedule:
+	@echo "== $(SCHEDULE_REPORT)"
+	@rm -f $(SCHEDULE_REPORT)
+	@$(call own_report,flow/checks/skew_schedule.py,$(SCHEDULE_FIGURES),$(SCHEDULE_REPORT))
+
+hold-buffers:
+	@echo "== $(HOLD_REPORT)"
+	@rm -f $(HOLD_REPORT)
+	@$(call own_report,flow/checks/hold_buffers.py,$(HOLD_FIGURES),$(HOLD_REPORT))
 
 # -----------------------------------------------------------------------------
 # All checks
 # -----------------------------------------------------------------------------
-# Each check runs even when an earlier one failed. The skew schedule report
-# gathers the table of every corner.
-OWN_PASSES := $(OWN)/figures_sie_lane.pass $(OWN)/figures_sie_top.pass \
-              $(foreach corner,$(OWN_CORNERS),$(OWN)/flat_$(corner).pass)
+# Each check runs even when an earlier one failed, and the reports come last
+OWN_STEPS := $(OWN)/figures_sie_lane.pass $(OWN)/figures_sie_top.pass \
+             $(foreach corner,$(OWN_CORNERS),$(OWN)/flat_$(corner).pass) skew-schedule hold-buffers
 
 .PHONY: signoff-own signoff-own-bad
 signoff-own:
 	@failed=0; \
-	for check in $(OWN_PASSES); do \
+	for check in $(OWN_STEPS); do \
 		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
 	done; \
-	cat $(foreach corner,$(OWN_CORNERS),$(OWN)/skew_schedule_$(corner).rpt) > $(OWN)/skew_schedule.rpt || failed=$$((failed + 1)); \
-	echo "skew schedule report: $(OWN)/skew_schedule.rpt"; \
-	echo "$$failed of $(words $(OWN_PASSES)) own checks failed"; \
+	echo "$$failed of $(words $(OWN_STEPS)) own checks failed"; \
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
-# Lane 3's clock pin wire is given 100 times its resistance and capacitance in
-# the top's parasitics, so that lane's registers are clocked late. Flat hold
-# into lane 3 and the core_clk skew must fail at SS.
-$(OWN_BAD)/top_lane3_clock.spef: $(OWN)/sie_top.spef flow/checks/signoff.mk
-	@mkdir -p $(@D)
-	@net=$$(sed -n '/^ *sie_lane .g_lane.3..u_lane /,/);/ s/.*\.core_clk(\([^)]*\)).*/\1/p' $(TOP_FLAT_NETLIST)); \
-	test -n "$$net" || { echo "no clock net at lane 3"; exit 1; }; \
-	echo "lane 3 clock net $$net scaled by 100"; \
+# A clock wire is given 100 times its resistance and capacitance in the top's
+# parasitics, so that its sinks are clocked late: lane 3's clock pin, where
+# flat hold into the lane and the core_clk skew must fail at SS, and bank
+# macro 5's clock pin, whose offset must fail the plan at SS.
+# $(call late_clock,INSTANCE,PIN)
+late_clock = net=$$(sed -n '/^ *[a-z0-9_]* $(1) /,/);/ s/.*\.$(2)(\([^)]*\)).*/\1/p' $(TOP_FLAT_NETLIST)); \
+	test -n "$$net" || { echo "no clock net at $(1)"; exit 1; }; \
+	echo "clock net $$net scaled by 100"; \
 	awk -v net="$$net" -v factor=100 ' \
 		$$2 == net && $$1 ~ /^\*[0-9]+$$/ { key = $$1 } \
 		$$1 == "*D_NET" { inside = ($$2 == key || $$2 == net); if (inside) $$3 *= factor } \
 		$$1 == "*END" { inside = 0 } \
 		inside && $$1 ~ /^[0-9]+$$/ { $$NF *= factor } \
-		{ print }' $< > $@
+		{ print }' $(OWN)/sie_top.spef > $@
+
+$(OWN_BAD)/top_lane3_clock.spef: $(OWN)/sie_top.spef flow/checks/signoff.mk
+	@mkdir -p $(@D)
+	@$(call late_clock,.g_lane.3..u_lane,core_clk)
+
+$(OWN_BAD)/top_bank5_clock.spef: $(OWN)/sie_top.spef flow/checks/signoff.mk
+	@mkdir -p $(@D)
+	@$(call late_clock,.g_lane.5..u_bank.u_bank.u_macro,clk)
 
 # Every tenth net of the lane's parasitics left out. The flat run must stop
-# before timing.
+# before timing, and so write no clock arrivals.
 $(OWN_BAD)/lane_gaps.spef: $(OWN)/sie_lane.spef flow/checks/signoff.mk
 	@mkdir -p $(@D)
 	@awk '$$1 == "*D_NET" { count++; skip = (count % 10 == 0) } !skip { print } $$1 == "*END" { skip = 0 }' $< > $@
@@ -150,16 +185,46 @@ $(OWN_BAD)/sie_top/layout.def: $(TOP_LAYOUT) flow/checks/signoff.mk
 	@awk '$$1 == "-" && index($$2, "u_store.g_store\\[1\\]") && $$3 == "fakeram7_256x256" { $$7 -= 10368 } { print }' \
 		$(basename $(TOP_LAYOUT)).def > $@
 
-signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/lane_gaps.spef $(OWN_BAD)/sie_lane/layout.def \
-                 $(OWN_BAD)/sie_top/layout.def $(TOP_SDC)
-	$(call own_bad,$(FLAT_ENV) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_lane3_clock.spef \
-		SCHEDULE_REPORT=$(OWN_BAD)/skew_schedule_SS.rpt,flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane3_clock.log,\
-		"FAIL  flat func_SS hold .* at g_lane.3..u_lane/" "FAIL  core_clk skew")
-	$(call own_bad,$(FLAT_ENV) CORNER=SS LANE_SPEF=$(OWN_BAD)/lane_gaps.spef \
-		SCHEDULE_REPORT=$(OWN_BAD)/skew_schedule_gaps.rpt,flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane_gaps.log,\
-		"FAIL  func: [0-9]+ driven nets without parasitics")
-	$(call own_bad,$(LANE_ENV) RESULTS=$(OWN_BAD)/sie_lane LAYOUT=$(OWN_BAD)/sie_lane/layout.def,\
-		flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_lane.log,"FAIL  hold buffers" "FAIL  SLVT" "FAIL  utilization")
-	$(call own_bad,$(TOP_ENV) RESULTS=$(OWN_BAD)/sie_top LAYOUT=$(OWN_BAD)/sie_top/layout.def,\
-		flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_top.log,"FAIL  plain channel [0-9.]+ um between u_store.g_store.1.")
+# Figures with gaps for the reports: store macro 2 left out of the FF
+# arrivals, the top's class of other hold buffers left out, and 7 buffers
+# too many in the top's scan class
+OWN_BAD_FIGURES := $(OWN_BAD)/schedule_FF.txt $(OWN_BAD)/hold_top_gap.txt $(OWN_BAD)/hold_top_count.txt
+
+$(OWN_BAD_FIGURES): $(OWN)/schedule_FF.txt $(OWN)/hold_sie_top.txt flow/checks/signoff.mk
+	@mkdir -p $(OWN_BAD)
+	@grep -v 'u_store.g_store.2..u_store.u_macro/clk' $(OWN)/schedule_FF.txt > $(OWN_BAD)/schedule_FF.txt
+	@grep -v '^class other ' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_gap.txt
+	@awk '$$1 == "class" && $$2 == "scan" { $$3 += 7 } { print }' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_count.txt
+
+signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/top_bank5_clock.spef $(OWN_BAD)/lane_gaps.spef \
+                 $(OWN_BAD)/sie_lane/layout.def $(OWN_BAD)/sie_top/layout.def $(OWN_BAD_FIGURES) $(TOP_SDC)
+	@rm -f $(OWN_BAD)/schedule_*_SS.txt $(OWN_BAD)/hold_sie_*.txt
+	$(call own_bad,$(FLAT_ENV) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_lane3_clock.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_lane3_SS.txt \
+		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane3_clock.log,"FAIL  flat func_SS hold .* at g_lane.3..u_lane/")
+	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
+		SS=$(OWN_BAD)/schedule_lane3_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_lane3.rpt),\
+		$(OWN_BAD)/skew_schedule_lane3.log,"FAIL  core_clk skew [0-9.]+ ps in func at SS")
+	$(call own_bad,$(FLAT_ENV) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_bank5_clock.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_bank5_SS.txt \
+		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_bank5_clock.log,"FAIL  flat func_SS hold .* at g_lane.5..u_bank.u_bank.u_macro/")
+	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
+		SS=$(OWN_BAD)/schedule_bank5_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_bank5.rpt),\
+		$(OWN_BAD)/skew_schedule_bank5.log,"FAIL  g_lane.5..u_bank.u_bank.u_macro/clk offset [-0-9.]+ ps at SS")
+	$(call own_bad,$(FLAT_ENV) CORNER=SS LANE_SPEF=$(OWN_BAD)/lane_gaps.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_gaps_SS.txt \
+		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane_gaps.log,"FAIL  func: [0-9]+ driven nets without parasitics")
+	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
+		SS=$(OWN_BAD)/schedule_gaps_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN_BAD)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_gaps.rpt),\
+		$(OWN_BAD)/skew_schedule_gaps.log,"FAIL  no clock arrivals at SS" "FAIL  u_store.g_store.2..u_store.u_macro/clk at FF: no arrival")
+	$(call own_bad,$(LANE_ENV) RESULTS=$(OWN_BAD)/sie_lane LAYOUT=$(OWN_BAD)/sie_lane/layout.def \
+		HOLD_FIGURES=$(OWN_BAD)/hold_sie_lane.txt $(PNR_RUN) flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_lane.log,\
+		"FAIL  hold buffers" "FAIL  SLVT" "FAIL  utilization")
+	$(call own_bad,$(TOP_ENV) RESULTS=$(OWN_BAD)/sie_top LAYOUT=$(OWN_BAD)/sie_top/layout.def \
+		HOLD_FIGURES=$(OWN_BAD)/hold_sie_top.txt $(PNR_RUN) flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_top.log,\
+		"FAIL  plain channel [0-9.]+ um between u_store.g_store.1.")
+	$(call own_bad,$(call own_report,flow/checks/hold_buffers.py,\
+		sie_lane=$(OWN_BAD)/hold_sie_lane.txt sie_top=$(OWN_BAD)/hold_top_gap.txt,$(OWN_BAD)/hold_buffers_gap.rpt),\
+		$(OWN_BAD)/hold_buffers_gap.log,"FAIL  sie_lane hold buffers [0-9.]+% of the cell area" "FAIL  sie_lane SLVT" \
+		"FAIL  no complete hold-buffer figures for sie_top")
+	$(call own_bad,$(call own_report,flow/checks/hold_buffers.py,\
+		sie_lane=$(OWN)/hold_sie_lane.txt sie_top=$(OWN_BAD)/hold_top_count.txt,$(OWN_BAD)/hold_buffers_count.rpt),\
+		$(OWN_BAD)/hold_buffers_count.log,"FAIL  sie_top: the classes hold [0-9]+ hold cells")
 	@echo "the own checks failed on each planted fault"
