@@ -73,7 +73,7 @@ def top_outline(settings, macros):
     lane_width, lane_height = macros[settings["lane_master"]]["size"]
     ram_width, ram_height = macros[settings["ram_master"]]["size"]
     margin, gap = number(settings, "edge_margin"), number(settings, "lane_gap")
-    tier_gap, store_gap = number(settings, "tier_gap"), number(settings, "store_gap")
+    tier_gap = number(settings, "tier_gap")
     lanes, stores = int(settings["lanes"]), int(settings["stores"])
 
     # Lane row along the south edge, lane 0 at the west
@@ -90,17 +90,23 @@ def top_outline(settings, macros):
         else:
             bank_slots.append([snap_down(x + lane_width - ram_width, step_x), bank_y, "R0"])
 
-    # North tier: store macros in facing pairs at the east end
-    north_y = snap_up(bank_y + ram_height + tier_gap, step_y)
+    # North tier: store macros at the east end, west to east as store_layout
+    # gives them (orientation, then the channel to the next)
+    north_y = snap_up(bank_y + ram_height + number(settings, "north_gap"), step_y)
+    layout = split_tcl_list(settings["store_layout"])
+    orients, channels = layout[0::2], [float(value) for value in layout[1::2]]
+    if len(orients) != stores or len(channels) != stores - 1:
+        raise SystemExit(f"store_layout gives {len(orients)} stores and {len(channels)} channels for {stores} stores")
     store_slots, right = [], width - margin
     for index in reversed(range(stores)):
         x = snap_down(right - ram_width, step_x)
-        store_slots.insert(0, [x, north_y, "R0" if index % 2 else "MY"])
-        right = x - (store_gap if index % 2 else gap)
+        store_slots.insert(0, [x, north_y, orients[index]])
+        if index:
+            right = x - channels[index - 1]
 
     # The slots must leave the edge margin inside the frozen die
     used_width = snap_up(lane_slots[-1][0] + lane_width + margin, step_x)
-    used_height = snap_up(north_y + ram_height + margin, step_y)
+    used_height = snap_up(north_y + ram_height + number(settings, "north_margin"), step_y)
     if used_width > width or used_height > height:
         raise SystemExit(f"slots need {used_width:.3f} x {used_height:.3f} um, beyond the frozen {width:.3f} x {height:.3f} um die")
 

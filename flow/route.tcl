@@ -9,6 +9,11 @@ load_stage 8_cts $repair_corners $repair_modes
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {[info exists layer_adjustments]} {
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 set congestion [file join $results 9_route_congestion.rpt]
 
 # -----------------------------------------------------------------------------

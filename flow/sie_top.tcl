@@ -18,7 +18,14 @@ set die_size         {513.648 401.760}
 set edge_margin      10.8
 set lane_gap         4.32
 set tier_gap         4.32
-set store_gap        30.24
+set north_gap        4.32
+set north_margin     10.8
+
+# Store macros west to east: orientation and the channel to the next (um).
+# The two middle stores face one channel that holds the solver's store stage
+# and the stream, and the outer two face the backs of the middle ones, so the
+# read data of each store crosses at most one other store.
+set store_layout     {MY 21.6 MY 38.88 R0 21.6 R0}
 set macro_halo       2.0
 
 # The memories' pins are on M4 along one edge only, and global routing
@@ -65,8 +72,11 @@ set signal_layers        M2-M7
 set clock_layers         M4-M7
 set top_layer            M7
 
-# Global routing capacity kept back on every signal layer
+# Global routing capacity kept back on every signal layer. M6 is the only
+# horizontal layer over the memories, where its tracks carry long crossings
+# with no pin or via below them, so less of it is kept back.
 set route_adjustment     0.25
+set layer_adjustments    {M6 0.10}
 
 # -----------------------------------------------------------------------------
 # Clock tree
