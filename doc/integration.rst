@@ -3,76 +3,455 @@
 .. Notes for chip integration of Meaux-SIE
 .. ============================================================================
 
-===============================
+=============================
 Meaux-SIE integration notes
-===============================
+=============================
 
 1 Block
 =======
 
-Meaux-SIE is delivered as one hard macro, ``sie_top``, that contains eight
-placements of the hardened lane ``sie_lane`` and twelve fakeram7_256x256
-memories. Its ports and registers are given in the interface document of this
-block (Meaux-SIE interface), and its function in the specification
-(Meaux-SIE specification).
+Meaux-SIE is delivered as one hard macro, ``sie_top``, built in ASAP7 for a
+core clock of 1.125 GHz and supplied from one 0.7 V rail pair (VDD, VSS). It
+contains eight placements of one lane layout, ``sie_lane``, and twelve
+fakeram7_256x256 memories. It takes eight receive buses at its south edge,
+sends coefficients to the canceller at its east edge and is configured over
+AHB-Lite at its west edge. Its function is given in the specification
+(Meaux-SIE specification) and its ports and registers in the interface
+document (Meaux-SIE interface).
 
-2 Clocks
-========
+Each figure below names the run record that gave it. Timing across the
+hierarchy comes from the flat timing of ``make signoff`` on the layouts of
+run top_first_signoff (commit f70d08d), called the flat run below. The
+sign-off corners are SS (0.63 V, 100 C), TT and FF.
 
-The block takes four kinds of clock, each from its own source. They are
-asynchronous to each other, and every crossing inside the block is
-synchronized, so no phase relation is needed at the pins.
+2 Outline and placement
+=======================
 
-.. table:: Clock sources
+2.1 Outlines
+------------
 
-   ============  ===========  =========================================
-   Clock         Frequency    Source at the chip
-   ============  ===========  =========================================
-   core_clk      1.125 GHz    front-end PLL, pin at the north centre
-   rx_clk0..7    491.52 MHz   receive front-end group of each lane
-   hclk          250 MHz      SoC fabric
-   scan_clk      100 MHz      test controller, shift mode only
-   ============  ===========  =========================================
+The outlines are frozen at the RTL freeze (the specification, section 8.2).
+They are given in the following table with the utilization of each level's
+sign-off run. The origin is the lower left corner, and every coordinate
+below is in um from it.
 
-The port budgets of the specification are counted from the mean clock
-arrival at the block's registers, so the chip's clock tree must deliver
-``core_clk`` to the pin with the insertion delay that the block's timing
-views state. A receive bus may change from the rising edge of its ``rx_clk``
-at the pin, and the block meets hold from that edge. The coefficient stream
-meets its 400 ps budget from the mean arrival of the block's core_clk
-registers (about 406 ps after the pin edge at SS), not yet from the pin
-edge, so the canceller's clock must follow the block's insertion delay.
+.. table:: Outlines
 
-3 Resets
-========
+   ==========  ===================  ===================  ======================  ===================
+   Level       Die (um)             Core (um)            Utilization             Run
+   ==========  ===================  ===================  ======================  ===================
+   sie_lane    57.672 x 201.150     56.592 x 200.070     62.0%                   lane_signoff_pass
+   sie_top     513.648 x 401.760    509.328 x 397.440    68.4% (macros counted)  top_first_signoff
+   ==========  ===================  ===================  ======================  ===================
 
-Each reset is asserted asynchronously and released inside the block through
-a synchronizer, so it can be driven by any source. The minimum lengths are
-16 ``core_clk`` cycles for ``core_rst_n``, 4 ``rx_clk`` cycles for each
-``rx_rst_n{k}`` and 4 ``hclk`` cycles for ``hresetn``. A receive reset stops
-only its own lane.
+2.2 Lanes and memories
+----------------------
 
-4 Test
+The lane is laid out once and placed eight times, unrotated (R0, ``N`` in
+the DEF), in a row along the south edge with lane 0 at the west. Each lane's
+bank macro stands above it in the bank row. The bank of an even lane is
+mirrored (MY, ``FN`` in the DEF) with its pins to the east, and that of an
+odd lane is unrotated with its pins to the west. The lower left corners in
+the final DEF of run top_first_signoff are given in the following table.
+
+.. table:: Lane and bank placements
+
+   ====  ===================  ====================  ===================  ===========
+   Lane  Lane origin          Receive pins (x)      Bank origin          Orientation
+   ====  ===================  ====================  ===================  ===========
+   0     (10.800, 10.800)     29.580 to 44.172      (10.800, 218.160)    MY
+   1     (73.008, 10.800)     91.788 to 106.380     (97.200, 218.160)    R0
+   2     (134.784, 10.800)    153.612 to 168.204    (134.784, 218.160)   MY
+   3     (196.992, 10.800)    215.820 to 230.412    (221.184, 218.160)   R0
+   4     (258.768, 10.800)    277.548 to 292.140    (258.768, 218.160)   MY
+   5     (320.976, 10.800)    339.756 to 354.348    (345.168, 218.160)   R0
+   6     (382.752, 10.800)    401.580 to 416.172    (382.752, 218.160)   MY
+   7     (444.960, 10.800)    463.788 to 478.380    (469.152, 218.160)   R0
+   ====  ===================  ====================  ===================  ===========
+
+The four store macros stand in the north tier, beside the east edge. Store m
+holds the coefficients of lanes 2m and 2m + 1. Their corners are given in
+the following table (same DEF).
+
+.. table:: Store placements
+
+   =====  ===================  ===========
+   Store  Origin               Orientation
+   =====  ===================  ===========
+   0      (322.272, 306.720)   MY
+   1      (377.136, 306.720)   R0
+   2      (414.720, 306.720)   MY
+   3      (469.584, 306.720)   R0
+   =====  ===================  ===========
+
+3 Pins
 ======
 
-In shift mode (``scan_mode`` and ``scan_en`` high) ``scan_clk`` drives every
-register through the core clock tree. The block has 34 chains: chains 4k to
-4k + 3 belong to lane k and enter and leave at the south edge under it, and
-chains 32 and 33 belong to the top and use the west edge. ``scan_mode`` must
-be held low in functional operation.
+3.1 Block pins
+--------------
 
-5 Power
-=======
+The pins of ``sie_top`` are grouped by interface as below. North and south
+pins are on M5 and their span is given in x, east and west pins are on M4
+and their span is given in y. The spans are from the final DEF of run
+top_first_signoff.
 
-The block uses one supply and one ground. It expects bump pads on a 50 um
-pitch over its M9 straps, each feeding the straps over its pad footprint.
-Static IR drop inside the block is at most 3% of the supply at the workload
-of the specification, with 2.5% at the top and 0.5% in a lane.
+.. table:: Pin map of sie_top
 
-6 Views
-=======
+   ==================  ==============================================  =====  ===================================
+   Interface           Pins                                            Edge   Span (um)
+   ==================  ==============================================  =====  ===================================
+   Receive lane k      rx_clk{k}, rx_rst_n{k}, rx_valid{k},            south  under lane k, lane origin + 18.8
+                       rx_data{k}[127:0]                                      to + 33.4 (section 2.2)
+   Lane chains         scan_in[4k+3:4k], scan_out[4k+3:4k]             south  under lane k, lane origin + 0.7
+                                                                              to + 43.4
+   Coefficient stream  coef_valid, coef_last, coef_data[127:0],        east   306.7 to 348.9, beside the stores
+                       coef_ready
+   Configuration       hclk, hresetn, cfg_h*                           west   306.7 to 390.6
+   Timing unit         slot_strobe                                     west   314.3
+   Test control        scan_mode, scan_en                              west   315.7 and 358.7
+   Top chains          scan_in[33:32], scan_out[33:32]                 west   0.8 to 339.9
+   Core                core_clk, scan_clk, core_rst_n                  north  258.3, 258.0 and 206.5
+   Supply              VDD, VSS                                        face   M9 straps over the whole die
+   ==================  ==============================================  =====  ===================================
 
-``make handoff`` builds the views of both levels: GDS, LEF, Liberty at the
-SS, TT and FF corners, the final netlist, SPEF and the SDC of both modes.
-Figures that rest on the memories rest on a typical-only model and are
-estimates.
+3.2 Lane pins
+-------------
+
+The lane's pins face the top's own logic and are not seen at the chip. They
+are placed as in the following table, on M5, with spans in x from the lane
+origin taken from the lane's LEF of the same layout.
+
+.. table:: Pin map of sie_lane
+
+   ==============  ==============================================  =====  ==================
+   Group           Pins                                            Edge   Span (um)
+   ==============  ==============================================  =====  ==================
+   Receive         rx_clk, rx_rst_n, rx_valid, rx_data[127:0]      south  18.8 to 33.4
+   Chains          scan_in[3:0], scan_out[3:0]                     south  0.8 to 43.4
+   Core and top    core_clk, core_reset, code_*, ctl_*, dump_*,    north  11.0 to 41.6
+                   stat_*, scan_mode, scan_en
+   Supply          VDD, VSS                                        face   M6 straps
+   ==============  ==============================================  =====  ==================
+
+4 Routing and power
+===================
+
+4.1 Routing layers
+------------------
+
+The layers are used as in the following table. The top's LEF obstructs M1 to
+M9 over the whole die, so no chip signal crosses the block, and its supply
+pins are the M9 straps.
+
+.. table:: Routing layers
+
+   ========  ==========================================  ==============================================
+   Layer     sie_lane                                    sie_top
+   ========  ==========================================  ==============================================
+   M1 to M6  signals (M1 within the cells), supply       signals, supply mesh
+             straps, supply pins on M6
+   M7        not used                                    signals, the only signal layer over the lanes,
+                                                         supply straps
+   M8, M9    not used                                    supply only, a mesh over the whole die, wide
+                                                         straps over the macro tiers, supply pins on M9
+   ========  ==========================================  ==============================================
+
+4.2 Power feed
+--------------
+
+The top's grid is fed from bump pads over its M9 straps, as a bump grid above
+the block would feed it. The feed is given in the following table, from the
+bump feed points of the final top grid and the IR analysis of run
+top_first_signoff.
+
+.. table:: Power feed
+
+   ====================  ============================================================
+   Figure                Value
+   ====================  ============================================================
+   Supply                0.7 V, one VDD and one VSS
+   M9 straps             vertical, 1.6 um wide, in VDD and VSS pairs, 25 um pitch per
+                         net, 21 per net
+   Bump pitch            50 um in x and y for each net
+   Pad                   16 um, fed at 5 points along the strap under it
+   Bumps                 158 (88 VDD, 70 VSS)
+   VDD bump centres      x = 9.36 + 50i (i = 0 to 10), y = 33 + 50j (j = 0 to 7)
+   VSS bump centres      x = 56.16 + 50i (i = 0 to 9), y = 58 + 50j (j = 0 to 6)
+   Memory current        9 mW per macro, 12.9 mA at 0.7 V, 154 mA for the twelve
+   Lane power            14.4 mW on the workload at TT (run lane_signoff_pass)
+   ====================  ============================================================
+
+Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
+at the top, because the drops of the two levels add. Each level is analysed
+with ideal supplies at its own boundary (the lane at its M6 pins, the top at
+the bump feed points), with every memory taken at 9 mW. The measured drops
+are given in the following table.
+
+.. table:: Static IR drop
+
+   ========  =====  ===============  ===============  ===================
+   Level     Share  VDD              VSS              Run
+   ========  =====  ===============  ===============  ===================
+   sie_lane  0.5%   0.27% (1.9 mV)   0.24% (1.7 mV)   lane_signoff_pass
+   sie_top   2.5%   1.45% (10.1 mV)  1.80% (12.6 mV)  top_first_signoff
+   Sum       3.0%   1.72%            2.05%
+   ========  =====  ===============  ===============  ===================
+
+The worst VSS drop of the top is at the bank macro of lane 0, near
+(27.4, 260.1). The drop from the package to the bumps is the chip's and is
+not included. A chip bump map that differs from the one above must be
+analysed again.
+
+5 Clocks
+========
+
+5.1 Clock pins
+--------------
+
+The block takes the clocks below. The receive clocks, ``hclk`` and
+``core_clk`` are asynchronous to each other, and every crossing is
+synchronized inside the block.
+
+.. table:: Clocks
+
+   ============  ===========  ====================  =====================================
+   Clock         Frequency    Pin                   Source at the chip
+   ============  ===========  ====================  =====================================
+   core_clk      1.125 GHz    north, x = 258.3      front-end PLL
+   rx_clk{k}     491.52 MHz   south, under lane k   receive front-end group of lane k
+   hclk          250 MHz      west, y = 314.1       SoC fabric
+   scan_clk      100 MHz      north, x = 258.0      test controller, shift mode only
+   ============  ===========  ====================  =====================================
+
+5.2 Clock tree
+--------------
+
+The core tree runs from the north centre to the lanes' ``core_clk`` pins and
+the top's registers. The lane alone has a mean ``core_clk`` arrival of
+210.1 ps at SS (run lane_signoff_pass). The figures across the hierarchy
+are given in the following table, from the flat run and its skew schedule
+report. The mean is taken midway between the early and late arrival over
+the ``core_clk`` registers outside the scheduled groups.
+
+.. table:: Clock tree, flat run (ps)
+
+   ==================================  =====  =====  =====  ============
+   Figure                              SS     TT     FF     Limit
+   ==================================  =====  =====  =====  ============
+   Largest core_clk insertion delay    453.7  355.4  305.4  595 at SS
+   Mean core_clk arrival               405.7  316.9  269.8
+   core_clk skew, unscheduled          44.2   36.3   36.3   100
+   rx_clk skew, worst lane             20.3   16.6   14.6   100
+   hclk skew                           2.6    2.8    3.1    100
+   ==================================  =====  =====  =====  ============
+
+5.3 Clock schedule
+------------------
+
+The twelve memories are clocked early on purpose. This pays the hold of
+every macro input with the tree instead of buffers and gives the bank read
+path its time (the specification, section 8.3). These are the only offsets,
+and every register is on the common tree. The plan and the offsets measured
+in the flat run, against the mean arrival above, are given in the following
+table. Measured arrivals must lie within 15 ps of the plan for their own
+corner.
+
+.. table:: Macro clock offsets (ps, early)
+
+   ===================================  =====  =====  =====  ==============================
+   Sinks                                SS     TT     FF     Reason
+   ===================================  =====  =====  =====  ==============================
+   clk of the 8 bank macros, plan       80     60     45     macro input hold, read path
+   clk of the 4 store macros, plan      80     60     45     macro input hold
+   all 12 macros, measured mean         81.1   64.3   55.5
+   all 12 macros, spread                13.6   14.2   15.1
+   ===================================  =====  =====  =====  ==============================
+
+5.4 Port timing
+---------------
+
+The budgets of the specification are given in the following table. Those on
+``core_clk`` and ``hclk`` count from the mean clock arrival at the block's
+port registers, and the receive budgets count from the ``rx_clk{k}`` pin.
+The timing views take a BUFx2 driver on every input (BUFx4 on the clocks)
+and a 4 fF load on every output.
+
+.. table:: Port budgets, functional mode (ps)
+
+   ===================  ====================================  ==========  ===================  =====  =====
+   Interface            Pins                                  Clock       Counted from         Max    Min
+   ===================  ====================================  ==========  ===================  =====  =====
+   Stream outputs       coef_valid, coef_last, coef_data      core_clk    mean arrival         400    -50
+   Stream input         coef_ready                            core_clk    mean arrival         400    -50
+   Timing unit          slot_strobe                           core_clk    mean arrival         350    -50
+   AHB-Lite             cfg_h* inputs and outputs             hclk        mean arrival         1,800  -50
+   Receive lane k       rx_data{k}, rx_valid{k}               rx_clk{k}   rx_clk{k} pin edge   1,000  0
+   Chains, idle         scan_in, scan_out                     core_clk    mean arrival         400    0
+   ===================  ====================================  ==========  ===================  =====  =====
+
+The canceller, the timing unit and the fabric are blocks of the same die on
+balanced trees. Their registers must be clocked within 50 ps of the block's
+mean arrival, which the minimum of -50 ps covers on every one of these
+ports. The mean arrival and the stream's clock-to-output delay from the
+``core_clk`` pin are given below, so that the canceller's clock can be
+balanced to the block. The timing applies the budgets at a reference
+register whose arrival is nearest the mean, and its late arrival is given
+as the flat run timed it. The window is the mean plus and minus 50 ps.
+
+.. table:: core_clk at the stream port, flat run (ps from the core_clk pin edge)
+
+   ======  ============  ===============  ==============  ===============  =============
+   Corner  Mean arrival  Reference, late  Window          Clock-to-output  Latest output
+   ======  ============  ===============  ==============  ===============  =============
+   SS      405.7         436.5            355.7 to 455.7  671.7            coef_data[41]
+   TT      316.9         342.4            266.9 to 366.9  492.0            coef_data[98]
+   FF      269.8         291.6            219.8 to 319.8  392.5            coef_data[25]
+   ======  ============  ===============  ==============  ===============  =============
+
+In the flat run the stream registers were still a scheduled group, clocked
+116.7, 92.9 and 80.5 ps before the mean at SS, TT and FF. They are now on the
+common tree, so the clock-to-output figures will change with the release
+layouts. The top's Liberty views carry these arcs at each corner for chip
+timing.
+
+5.5 Receive buses
+-----------------
+
+Each receive bus comes with its own forwarded ``rx_clk{k}``, and both its
+budgets count from the rising edge at the ``rx_clk{k}`` pin. The bus may
+change from that edge (minimum input delay 0) and must be stable at the pins
+1,000 ps after it. Hold is met inside the block. The lane's FF timing view
+puts the hold constraint of ``rx_data[115]`` at -105 ps against its own
+``rx_clk`` pin (run lane_signoff_pass). The chip must route each
+``rx_clk{k}`` with its bus as one group. Note that the flat run still timed
+these buses from the mean ``rx_clk`` arrival, and the present constraints
+time them from the pin.
+
+6 Resets
+========
+
+Each clock domain has its own reset, asserted asynchronously and released
+through a two-stage synchronizer in its domain, so it can be driven from any
+source. The minimum lengths hold with the clocks running, and no port
+accepts a transfer while the logic behind it is in reset. They are given in
+the following table (the specification, section 7).
+
+.. table:: Resets
+
+   ==============  ===================  ==========================  ========================================
+   Reset           Minimum length       Logic released              Alone, it clears
+   ==============  ===================  ==========================  ========================================
+   core_rst_n      16 core_clk cycles   3 core_clk edges after      the top's core side, every lane and the
+                                        the rising edge             core side of the configuration crossing
+   rx_rst_n{k}     4 rx_clk{k} cycles   about 5 rx_clk{k} cycles    lane k, which takes part again from the
+                                        after the rising edge       next slot restart
+   hresetn         4 hclk cycles        2 hclk edges after the      the AHB registers and the hclk side of
+                                        rising edge                 the configuration crossing
+   ==============  ===================  ==========================  ========================================
+
+The core reset's length covers three ``hclk`` cycles, the slowest clock that
+it reaches through a synchronizer, with margin. AHB registers keep their
+values through a core reset and are sent again after it.
+
+7 Test
+======
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1 and the reset synchronizers
+are bypassed. ``scan_clk`` enters one mux at the core clock root of the top,
+so it reaches every register through the balanced core tree, the lanes'
+``core_clk`` pins included, and each receive and ``hclk`` root takes that
+clock too. ``scan_mode`` must be held low in functional operation. The shift
+mode is timed at 100 MHz with 2,000 ps for the tester on every input and
+output, counted from the ``scan_clk`` mean arrival. Capture is not a
+signed-off mode.
+
+The block has 34 chains. Their lengths are given in the following table,
+from the scan shift simulation of ``make signoff`` on the layouts of run
+top_first_signoff, which passed on every chain in 7,149 shifts.
+
+.. table:: Scan chains
+
+   ======  ====================================  ==============  ===========  ========
+   Chains  Pins                                  Edge            Flops        Output
+   ======  ====================================  ==============  ===========  ========
+   0..31   scan_in[4k+3:4k], scan_out[4k+3:4k]   south, lane k   3,867 each   inverted
+   32, 33  scan_in[33:32], scan_out[33:32]       west            6,893 each   inverted
+   ======  ====================================  ==============  ===========  ========
+
+Every chain starts and ends on a ``core_clk`` register and ends on no
+synchronizer's first stage. The reset synchronizers and the registers that
+distribute the core reset have no scan (2 per lane and 16 in the top).
+
+8 Limits of the design
+======================
+
+The block relies on the chip for the conditions below (the specification,
+sections 5 and 9). A condition that is broken does not stop the block, but
+costs estimation periods.
+
+.. table:: Limits and what integration must ensure
+
+   ==================  ============================================  ============================================
+   Case                Limit of the design                           Integration must ensure
+   ==================  ============================================  ============================================
+   Slot strobe         chip 0 kept within one sample of N0 + k x     strobes exactly one slot (SLOTLEN samples,
+                       SLOTLEN, else the lane realigns and its       4 or more) apart, from the receive groups'
+                       bank is left out of that period               reference
+   Lane lag            a lane that has not started a window 160      receive groups on one reference, and no
+                       core_clk cycles (70 samples) after the first  rx_clk{k} stopped while its lane takes part
+                       lane is taken out until the next restart
+   rx_valid gap        none, a gap takes the lane out until the      rx_valid{k} held high through every slot
+                       next restart
+   Coefficient stream  a frame is kept ahead at a ready duty above   the canceller accepts beats at that average
+                       2,048 / ((M - 1) x sweep cycles), 50% at      rate, or its beats carry the next period's
+                       M = 2 and S = 5                               values and STATUS.overtake is set
+   Neighbour clocks    budgets from the mean arrival, minimum        canceller, timing unit and fabric clocked
+                       -50 ps                                        within 50 ps of the mean (section 5.4)
+   Test                shift mode only                               scan_mode low in functional operation
+   ==================  ============================================  ============================================
+
+A lane that is taken out has its coefficients left as they are for the
+period in progress, and for the next one if that starts before the lane
+takes part again, and STALE names it. The stream's duty bound comes from the
+design review table (Meaux-SIE design review table), finding DR-2.
+
+9 Estimates
+===========
+
+The kit gives the fakeram7_256x256 memory one typical Liberty view, which
+the constraints derate by 10% early and late at every corner, twice the 5%
+of the cells. The following figures rest on it and are estimates:
+
+- setup and hold of every path into and out of the twelve memories,
+  including the bank read path and the macro input hold that the schedule
+  pays (sections 5.3 and 5.4)
+- the memory power, taken at 9 mW per macro, and with it every IR drop of
+  the top (section 4.2)
+- every arc of the top's Liberty views whose path passes through a memory
+
+The memories are empty cells in the top's GDS, so their layout must be merged
+at the chip.
+
+10 Hand-off views
+=================
+
+``make handoff`` builds the views of both levels from their final layouts
+and copies them into ``build/sie_lane/handoff/`` and
+``build/sie_top/handoff/``. The views are listed in the following table.
+The chip needs the top's views only, and the lane's serve a rebuild of the
+top.
+
+.. table:: Hand-off views of each level (NAME is sie_lane or sie_top)
+
+   ============  ======================================  ==================================================
+   View          File                                    Content
+   ============  ======================================  ==================================================
+   Layout        final.gds                               the top includes the lane layout, memories empty
+   Abstract      NAME.lef                                outline, pins, obstructions (lane M1 to M6, top
+                                                         M1 to M9)
+   Timing        NAME_SS.lib, NAME_TT.lib, NAME_FF.lib   Liberty of the final layout at each corner
+   Netlist       final.v                                 final netlist with scan and repair cells
+   Parasitics    NAME.spef                               one extraction, which serves every corner
+   Constraints   NAME.func.sdc, NAME.shift.sdc           both modes, with the port budgets resolved
+                                                         against the layout's clock tree
+   ============  ======================================  ==================================================

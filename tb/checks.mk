@@ -143,7 +143,7 @@ xprop-bad:
 		$(call rtl_sources,$(XPROP_BAD)/coef_valid,$(TOP_SOURCES)) $(RTL_CELLS) $(MEMORY_MODEL) $(XPROP_TOP_BENCH),\
 		unknown at .*: coef_valid$$)
 	@python3 tb/xprop/remove_reset.py --rtl $(RTL_DIR) --out $(XPROP_BAD)/gap \
-		--file lane/lane_rx_capture.sv --register gap_q
+		--file lane/lane_rx_capture.sv --register gap_flip
 	$(call simulate_bad,,tb_xprop_lane,$(XPROP_BAD)/gap.log,\
 		$(call rtl_sources,$(XPROP_BAD)/gap,$(LANE_SOURCES)) $(RTL_CELLS) $(XPROP_BENCH) tb/xprop/tb_xprop_lane.sv,\
 		unknown at .*: tb_xprop_lane.dut.stat_gap$$)
