@@ -186,14 +186,27 @@ close $hold_figures
 # Utilization
 # -----------------------------------------------------------------------------
 # A partition is held to its planned utilization within half a percent, in
-# the figure's own rounding
+# the figure's own rounding. In the frozen outline the plan is the netlist's
+# area with the planned growth, which the outline step gives, and that plan
+# is held within a point of the target.
 set utilization_tolerance 0.5
+set outline_file [file join $::env(RESULTS) outline.tcl]
+if {[file exists $outline_file]} {
+    set channel [open $outline_file]
+    if {[regexp {set utilization_planned ([0-9.]+)} [read $channel] -> planned]} {
+        set utilization_planned $planned
+    }
+    close $channel
+}
 if {[info exists utilization]} {
-    set placed_pct [dict get $figures utilization_pct]
-    set low  [expr {100.0 * $utilization - $utilization_tolerance}]
-    set high [expr {100.0 * $utilization + $utilization_tolerance}]
+    set placed_pct  [dict get $figures utilization_pct]
+    set planned_pct [expr {100.0 * ([info exists utilization_planned] ? $utilization_planned : $utilization)}]
+    set low  [expr {$planned_pct - $utilization_tolerance}]
+    set high [expr {$planned_pct + $utilization_tolerance}]
     verdict [expr {$placed_pct >= $low && $placed_pct <= $high}] \
-        [format "utilization %.1f%%, within %.1f to %.1f%%" $placed_pct $low $high]
+        [format "utilization %.1f%%, within %.1f to %.1f%% of the plan" $placed_pct $low $high]
+    verdict [expr {abs($planned_pct - 100.0 * $utilization) <= 1.0}] \
+        [format "utilization planned %.1f%%, within a point of the %.0f%% target" $planned_pct [expr {100.0 * $utilization}]]
 }
 
 # -----------------------------------------------------------------------------
