@@ -304,8 +304,10 @@ chip 0 at the expected count. A restart further off realigns the lane: chip
 0 becomes the first sample popped after the restart, and REALIGNS counts one.
 The realigned lane's bank is then left out of the period in progress, as for
 a lane that rejoins after its reset, because its accumulators would
-otherwise mix two alignments. The lane keeps taking part, and the other
-lanes and the period count run on. ``stat_chip0`` (CHIP0_k) holds the count
+otherwise mix two alignments. As for a lane that leaves, the coefficients of
+streams already solved in that period stand, and STALE names the lane for
+the frame. The lane keeps taking part, and the other lanes and the period
+count run on. ``stat_chip0`` (CHIP0_k) holds the count
 of chip 0 from the chip 0 sample until the next.
 
 The guard window starts a fixed two ``core_clk`` edges after the lane
@@ -335,12 +337,15 @@ The top compares the lanes' window starts. A participating lane that has
 not started a window 160 ``core_clk`` cycles after the first lane started it
 is taken out in the same way, with its lag bit set in STATUS and LAGS counting
 one (RV-3). The limit is 70 samples at 1.125 GHz and 491.52 MHz (69.9 at the
-testbench's clocks). It comes from the two bin sets: a leading lane can start
+testbench's clocks). It comes from the two bin sets: a leading lane can fold
 window w + 1 only once its dump of window w - 1 has ended, and that dump
 starts when the last lane has started window w and takes 320 cycles at
-S = 5, which leaves about 250 of the window's 586 cycles (about 100 samples)
-for the lag and the verdict. The receive clocks share one reference, so in
-normal operation the lanes start a window within a few cycles of each other.
+S = 5. What the dump and the verdict's trip through the boundary registers
+leave of the window's 586 cycles is estimated at about 85 samples, and the
+limit keeps about 15 samples of that in hand. The testbench holds a lag of
+60 samples without error and takes out lanes lagging by 80 and 300. The receive clocks share one
+reference, so in normal operation the lanes start a window within a few
+cycles of each other.
 
 6 Clocks and modes
 ==================
