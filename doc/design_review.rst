@@ -50,36 +50,50 @@ named by their plusargs.
                                                                                                               streams 30, 31); lane unit test
    =====  ========  ==========================================  ============================================  ==========================================
 
-2 Second reading of the plan
-============================
+2 Second reading and revision of the plan
+=========================================
 
-A second reading of the plan and the statement of work found three more
-cases. They are kept here with their status.
+A second reading of the plan and the statement of work found three cases
+(SR-1 to SR-3), and the specification's own limits added the lag case. The
+revision of the plan that followed was read once more, from ordinary
+operation, limits and mode changes, and the budgets together, and found
+RV-1 to RV-5. Each case below has its fix and the test or run that covers it.
 
-.. table:: Cases of the second reading
+.. table:: Cases of the second reading and the revision
 
    =====  ========  ==========================================  ============================================  ==========================================
-   No.    Severity  Failing case                                Status                                        Covered by
+   No.    Severity  Failing case                                Fix                                           Covered by
    =====  ========  ==========================================  ============================================  ==========================================
-   SR-1   medium    chip 0 resolved one sample apart in two     open: chip 0 is still the first pop after     no directed test yet; listed in the
-                    slots adds one path to two taps             the restart                                   specification, section 9, and as open
-   SR-2   high      a lane in reset stops every lane's pacing   fixed: pacing and verdicts count only the     run rx_resets (reset during a dump,
-                    and leaves partial sums in its bank         lanes taking part, its bank is left out       STALE)
-   SR-3   medium    top registers at 430 ps leave no time for   built: the stream's output registers drive    flat timing against the port edge (make
-                    the 400 ps stream output budget             the pins directly and are clocked 116.7 ps    signoff): -213.7 ps at SS, -34.0 ps at TT,
-                                                                early at SS; the budget from the port         passes at FF
-                                                                still misses (open)
+   SR-1   medium    chip 0 resolved one sample apart in two     chip 0 of later slots kept at N0 + k x L      run align (two slots one sample apart, a
+                    slots adds one path to two taps             within one sample (SLOTLEN)                   path at delay 3 and one at delay 0); fails
+                                                                                                              on the earlier RTL
+   SR-2   high      a lane in reset stops every lane's pacing   pacing and verdicts count only the lanes      run rx_resets (reset during a dump,
+                    and leaves partial sums in its bank         taking part, its bank is left out             STALE)
+   SR-3   medium    stream output budget against the core_clk   budgets count from the mean arrival at the    sign-off port budgets; flat timing reports
+                    port edge                                   port registers; no early stream clock;        the port-edge figures for the integration
+                                                                arrival and clock-to-output stated            notes (make signoff)
+   LAG    high      a lane lagging by a few hundred samples     see RV-2 and RV-3                             runs gaps and lag
+                    corrupts windows without a flag
+   RV-1   high      chip 0 before the restart skips the guard   guard window starts two edges after the       run align (restarts one early, on time,
+                    window's pacing                             restart is registered                         one late, two off)
+   RV-2   high      an rx_valid gap shifts the count, within    a gap takes the lane out at once, gap bit     run gaps (gaps of one and five samples);
+                    the tolerance or for the slot               in STATUS, rejoin at the next restart         fails on the earlier RTL
+   RV-3   high      a lag of more than one window starves a     a lane starting a window 160 cycles           run lag (60 samples held; 80 and 300
+                    group                                       (70 samples) late is taken out, LAGS          taken out); fails on the earlier RTL
+   RV-4   medium    a period restart on realignment splits      only the realigned lane's bank is left        run align (lane 5 two samples off in
+                    frames and drops smoothing                  out of the period in progress                 mid-period, other lanes and frames checked)
+   RV-5   low       hold budgets of 0 ignore the skew between   hold bounds of -50 ps on the core_clk and     sign-off port budgets at FF
+                    blocks                                      hclk ports
    =====  ========  ==========================================  ============================================  ==========================================
 
-SR-3 stays open for the following reason. The locked limits keep the hold
-of the stream outputs from the mean clock arrival of the block's registers,
-about 406 ps after the port edge at SS, while the 400 ps setup budget counts
-from the port edge, so the outputs must change between about 416 and 458 ps
-after the port edge at SS. Their path from the register to the pin takes
-about 204 ps at SS (the flop's inverted output, two repair buffers on the
-wire and the port buffer), so the registers would have to be clocked about
-150 ps early, and at FF the same offset then needs about as much hold delay
-as the path has. A trial with the offset at 60 ps still missed by 207.9 ps at
-SS. Closing it needs the output registers beside the pins with no buffer
-between. The sign-off's own budgets, both counted from the mean arrival,
-pass.
+SR-3 rested on the assumption that the canceller's registers are clocked at
+the core_clk port edge, which left about 7 ps for the stream's
+clock-to-output after a tree of about 450 ps. The stream registers were then
+clocked 120 ps early, and still missed the budget from the port edge, since
+its hold bound counted from the mean arrival. The canceller is a block of the
+same die on a balanced tree, so the budgets count from the mean arrival at
+the port registers, as the sign-off counts them, and chip integration clocks
+the canceller's registers within 50 ps of it (RV-5). The early stream clock
+is removed, the schedule holds only the macro offsets, and the integration
+notes state the mean arrival and the clock-to-output from the port at each
+corner.
