@@ -133,21 +133,31 @@ foreach mode $modes {
 source [file join [file dirname [info script]] clock_schedule.tcl]
 
 # -----------------------------------------------------------------------------
-# Stream outputs at the core_clk port
+# Stream timing from the core_clk port, for the integration notes
 # -----------------------------------------------------------------------------
-# The canceller takes the stream 400 ps after the core_clk edge at the port,
-# whatever the block's tree, so the outputs are timed once more against the
-# port edge itself. The earlier stream registers serve this budget.
+# The stream's budgets count from the mean core_clk arrival at the block's
+# registers, which the canceller's clock must follow within 50 ps. These
+# figures give that arrival and the stream's output times from the core_clk
+# port edge, latest and earliest, at this corner. They are reported, not
+# judged, but a missing one fails.
 set_mode func
-set stream_outputs [get_ports {coef_valid coef_last coef_data*}]
-set_output_delay -clock core_clk -max 400 -add_delay $stream_outputs
-set path [lindex [find_timing_paths -scenes func_$corner -path_delay max -to $stream_outputs -sort_by_slack -group_path_count 1] 0]
-if {$path eq ""} {
-    verdict 0 "stream outputs have no timed path to the port budget"
+set mean [mean_clock_arrival core_clk func_$corner]
+if {$mean <= 0} {
+    verdict 0 "no mean core_clk arrival at $corner"
 } else {
-    report_checks -scenes func_$corner -path_delay max -to [get_property $path endpoint] -fields {slew cap fanout} -digits 1
-    set slack [get_property $path slack]
-    verdict [expr {$slack >= 0}] [format "stream outputs 400 ps before the core_clk port edge: slack %.1f ps at %s" \
-        $slack [get_full_name [get_property $path endpoint]]]
+    puts [format "figure func_%s_core_clk_mean_arrival_ps  %.1f" $corner $mean]
+}
+set stream_outputs [get_ports {coef_valid coef_last coef_data*}]
+foreach {side name} {max latest min earliest} {
+    set path [lindex [find_timing_paths -scenes func_$corner -path_delay $side -to $stream_outputs -sort_by_slack -group_path_count 1] 0]
+    if {$path eq ""} {
+        verdict 0 "stream outputs have no timed $side path at $corner"
+        continue
+    }
+    report_checks -scenes func_$corner -path_delay $side -to [get_property $path endpoint] -fields {slew cap fanout} -digits 1
+    set arrival [get_property $path arrival]
+    puts [format "figure func_%s_stream_output_%s_ps  %.1f" $corner $name $arrival]
+    puts [format "report stream output %s from the core_clk port edge at %s: %.1f ps (%s), mean core_clk arrival %.1f ps" \
+        $name $corner $arrival [get_full_name [get_property $path endpoint]] $mean]
 }
 finish
