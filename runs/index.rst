@@ -41,4 +41,7 @@ macros.
    lane_signoff_pass        lane, GDS              +62.4 ps    0 ps         +7.9 ps   1          0     6,960 um2
    top_first_signoff        top, clock tree        +15.0 ps    0 ps         +6.4 ps   n/a        n/a   not kept
    top_first_signoff        top, GDS               +59.2 ps    0 ps         +8.2 ps   134        0     11,576 um2
+   top_store_hub            top, global route      n/a         n/a          not run   222        n/a   not kept
+   top_store_hub            top, global route      -3.1 ps     n/a          -6.2 ps   54         n/a   not kept
+   top_store_hub            top, routing           -13.4 ps    n/a          -8.1 ps   2          0     11,970 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
