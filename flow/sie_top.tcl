@@ -93,10 +93,12 @@ set clock_gate_cell      ICGx2_ASAP7_75t_L
 # are clocked early, and every register stays on the common tree. The tree
 # builder builds the offset as skew against the top's registers, at the slow
 # corner, and at the fast corner it scales with the cells. Timed flat, the
-# lanes' registers lift the mean arrival, so the offset given here is 8 ps
-# smaller than the plan's 80 ps.
+# lanes' registers lift the mean arrival, so the offset given here is 5 ps
+# smaller than the plan's 80 ps. With 72 ps the twelve memories landed at
+# 63 to 89 ps early at SS, one of them 16.6 ps off the plan, and with 75 ps
+# at 66 to 87 ps, all within the schedule's 15 ps at every corner.
 set clock_schedule {
-    {*.u_macro/clk}                 -72   macros
+    {*.u_macro/clk}                 -75   macros
 }
 
 # The lanes' timing views give their latest internal arrival, so the tree
