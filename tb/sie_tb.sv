@@ -679,6 +679,174 @@ module sie_tb;
 
   longint sent_at_strobe [8];
 
+  // Guard on the calibrated threshold when a strobe is placed, in ns
+  localparam real LANDING_MARGIN_NS = 0.15;
+
+  // A written SLOTLEN reaches the lanes within 24 hclk cycles (47 samples).
+  // The bench writes it at least SLOTLEN_MARGIN samples before any lane
+  // reaches the new or the old length, and plans a strobe SLOTLEN_LEAD
+  // samples ahead.
+  localparam int SLOTLEN_MARGIN = 56;
+  localparam int SLOTLEN_LEAD   = 160;
+
+  // ---------------------------------------------------------------------------
+  // Receive capture times
+  // ---------------------------------------------------------------------------
+
+  real    capture_time [8];
+  longint capture_count [8];
+
+  for (genvar lane = 0; lane < 8; lane++) begin : capture_watch
+    always @(posedge rx_clk[lane]) begin
+      if (rx_valid[lane] && rx_mode[lane] == RX_RUN) begin
+        capture_time[lane] = $realtime;
+        capture_count[lane] = model.sent[lane] - 1;
+      end
+    end
+  end
+
+  real last_core_fall = 0.0;
+
+  always @(negedge core_clk) last_core_fall = $realtime;
+
+  // Time of the falling core_clk edge number count after at_time
+  function automatic real core_fall_after(real at_time, int count = 1);
+    real steps;
+    steps = $floor((at_time - last_core_fall) / core_period_ns + 1.0e-6) + count;
+    return last_core_fall + steps * core_period_ns;
+  endfunction
+
+  // Falling rx_clk edge at which a lane presents a sample
+  function automatic real present_time(int lane, longint sample);
+    return capture_time[lane] + real'(sample - capture_count[lane]) * RX_PERIOD_NS
+           - RX_PERIOD_NS / 2.0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Landing of a restart
+  // ---------------------------------------------------------------------------
+
+  // A lane pops, as the first sample after a restart, the first sample that
+  // it captured later than the strobe plus a fixed threshold. The threshold
+  // is learnt from every chip 0 that a restart sets anew.
+  real threshold_low  = -1.0e6;
+  real threshold_high = 1.0e6;
+  bit  threshold_known = 0;
+
+  real      strobe_time;
+  real      strobe_capture_time [8];
+  longint   strobe_capture_count [8];
+  longint   landing_low [8];
+  longint   landing_high [8];
+  longint   last_landing_low [8];
+  longint   last_landing_high [8];
+
+  function automatic longint landing_at(int lane, real at_time, real threshold);
+    return capture_count[lane]
+           + longint'($floor((at_time + threshold - capture_time[lane]) / RX_PERIOD_NS)) + 1;
+  endfunction
+
+  function automatic void predict_landing(int lane, real at_time);
+    if (threshold_known) begin
+      landing_low[lane] = landing_at(lane, at_time, threshold_low - LANDING_MARGIN_NS);
+      landing_high[lane] = landing_at(lane, at_time, threshold_high + LANDING_MARGIN_NS);
+    end else begin
+      landing_low[lane] = capture_count[lane] - 2;
+      landing_high[lane] = capture_count[lane] + 8;
+    end
+  endfunction
+
+  function automatic void learn_threshold(int lane, longint value);
+    real low, high;
+    low = real'(value - strobe_capture_count[lane] - 1) * RX_PERIOD_NS
+          - (strobe_time - strobe_capture_time[lane]);
+    high = low + RX_PERIOD_NS;
+    if (!threshold_known) begin
+      threshold_low = low;
+      threshold_high = high;
+      threshold_known = 1;
+    end else begin
+      if (low > threshold_low) threshold_low = low;
+      if (high < threshold_high) threshold_high = high;
+    end
+    if (threshold_low >= threshold_high)
+      fail($sformatf("chip 0 of lane %0d at %0d fits no common landing threshold", lane, value));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Chip 0 by the lane's own count
+  // ---------------------------------------------------------------------------
+
+  bit [7:0] rule_fresh = '1;
+  longint   rule_chip0 [8];
+  longint   slot_length = SLOTLEN_RESET;
+  longint   realigns_expected = 0;
+  longint   restart_offset [8];
+  longint   strobe_target [8];
+
+  initial foreach (restart_offset[lane]) begin
+    restart_offset[lane] = 0;
+    rule_chip0[lane] = 0;
+  end
+
+  function automatic bit [7:0] joining_lanes();
+    return live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
+  endfunction
+
+  // Lanes that keep chip 0 at a restart that lands within one sample of it
+  function automatic bit [7:0] continuing_lanes();
+    return joining_lanes() & model.taking & ~rule_fresh;
+  endfunction
+
+  // SLOTLEN for the restart ahead, written before any lane that goes on
+  // taking part can reach the old or the new length
+  task automatic set_slot_length(input longint length);
+    longint position;
+    if (length == slot_length) return;
+    ahb_write(REG_SLOTLEN, 32'(length));
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!model.taking[lane] || rule_fresh[lane]) continue;
+      position = model.sent[lane] - rule_chip0[lane];
+      if (position + SLOTLEN_MARGIN > length || position + SLOTLEN_MARGIN > slot_length)
+        fail($sformatf("bench wrote SLOTLEN %0d at slot sample %0d of lane %0d", length,
+                       position, lane));
+    end
+    slot_length = length;
+  endtask
+
+  // Slot length that puts a strobe at at_time, and the last of its pulses,
+  // within one sample of chip 0 on every lane of lanes that goes on taking part
+  task automatic plan_slot(input real at_time, input int pulses = 1,
+                           input bit [7:0] lanes = 8'hFF);
+    longint low, high, first, last;
+    real last_time;
+    lanes &= continuing_lanes();
+    if (lanes == 0) return;
+    if (!threshold_known) begin
+      fail("bench places a strobe before any restart has shown where strobes land");
+      return;
+    end
+    low = 4;
+    high = SLOTLEN_MAX;
+    last_time = at_time + 2.0 * (pulses - 1) * core_period_ns;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!lanes[lane]) continue;
+      first = landing_at(lane, at_time, threshold_low - LANDING_MARGIN_NS) - rule_chip0[lane];
+      last = landing_at(lane, last_time, threshold_high + LANDING_MARGIN_NS) - rule_chip0[lane];
+      if (last - 1 > low) low = last - 1;
+      if (first + 1 < high) high = first + 1;
+    end
+    if (low > high) begin
+      fail($sformatf("bench found no slot length for a strobe at %0.3f ns", at_time));
+      return;
+    end
+    set_slot_length((low + high) / 2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Strobe
+  // ---------------------------------------------------------------------------
+
   task automatic pulse_strobe(input int high_cycles);
     @(negedge core_clk);
     slot_strobe = 1'b1;
@@ -686,6 +854,99 @@ module sie_tb;
     repeat (high_cycles) @(negedge core_clk);
     slot_strobe = 1'b0;
   endtask
+
+  // Raised at a falling core_clk edge
+  function automatic void raise_strobe();
+    slot_strobe = 1'b1;
+    commit_enable = 0;
+    strobe_time = $realtime;
+    for (int lane = 0; lane < 8; lane++) begin
+      sent_at_strobe[lane] = model.sent[lane];
+      strobe_capture_time[lane] = capture_time[lane];
+      strobe_capture_count[lane] = capture_count[lane];
+      predict_landing(lane, strobe_time);
+    end
+  endfunction
+
+  // Strobe at the first falling core_clk edge at which every lane of lanes
+  // lands between strobe_target + low and strobe_target + high for every
+  // threshold within the learnt range. With bisect, and no such lanes, the
+  // strobe is placed so that a sample boundary splits that range.
+  task automatic rule_strobe(input bit [7:0] lanes, input int low, input int high,
+                             input bit bisect);
+    real now, middle;
+    bit ready, late;
+    longint first, last;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lanes[lane]) wait_samples(lane, strobe_target[lane] + low - 12);
+    end
+    forever begin
+      @(negedge core_clk);
+      now = $realtime;
+      ready = 1;
+      late = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!lanes[lane]) continue;
+        predict_landing(lane, now);
+        if (landing_low[lane] < strobe_target[lane] + low
+            || landing_high[lane] > strobe_target[lane] + high)
+          ready = 0;
+        if (landing_low[lane] > strobe_target[lane] + high) late = 1;
+      end
+      if (lanes == 0 && bisect && threshold_known) begin
+        middle = (threshold_low + threshold_high) / 2.0;
+        first = landing_at(0, now, middle - 0.05);
+        last = landing_at(0, now, middle + 0.05);
+        ready = first != last;
+      end
+      if (ready || late) break;
+    end
+    if (!ready) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (lanes[lane] && landing_low[lane] > strobe_target[lane] + high)
+          fail($sformatf("bench found no strobe edge: lane %0d lands from %0d, target %0d",
+                         lane, landing_low[lane], strobe_target[lane]));
+      end
+    end
+    raise_strobe();
+  endtask
+
+  // Strobe at a falling core_clk edge planned ahead
+  task automatic timed_strobe(input real at_time);
+    while ($realtime < at_time - 0.001) @(negedge core_clk);
+    if ($realtime > at_time + 0.001)
+      fail($sformatf("bench missed its strobe edge at %0.3f ns", at_time));
+    raise_strobe();
+  endtask
+
+  // Pulses after the first follow two cycles apart. A level held high
+  // counts once.
+  task automatic hold_strobe(input int high_cycles, input int pulses);
+    real last_time;
+    last_time = strobe_time;
+    repeat (high_cycles) @(negedge core_clk);
+    slot_strobe = 1'b0;
+    for (int pulse = 1; pulse < pulses; pulse++) begin
+      @(negedge core_clk);
+      slot_strobe = 1'b1;
+      last_time = $realtime;
+      repeat (high_cycles) @(negedge core_clk);
+      slot_strobe = 1'b0;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      last_landing_low[lane] = landing_low[lane];
+      last_landing_high[lane] = landing_high[lane];
+      if (threshold_known && pulses > 1) begin
+        last_landing_low[lane] = landing_at(lane, last_time, threshold_low - LANDING_MARGIN_NS);
+        last_landing_high[lane] = landing_at(lane, last_time,
+                                             threshold_high + LANDING_MARGIN_NS);
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reference after a restart
+  // ---------------------------------------------------------------------------
 
   // Close the open slot: windows that every lane ended well before the strobe
   // are kept, the one in progress is discarded.
@@ -723,31 +984,102 @@ module sie_tb;
     model.slot_open = 0;
   endtask
 
-  // Restart every lane: strobe, reference bookkeeping and chip 0 of each lane
-  task automatic restart(input bit near_boundary, input int high_cycles = 1,
-                         input int pulses = 1);
-    bit [7:0] joining;
+  // Chip 0 of every lane by the rule: a lane that goes on taking part keeps
+  // its expected count when every pulse lands within one sample of it, and
+  // realigns otherwise. A lane that joins takes a new chip 0. SLOTLEN is set
+  // to next_length, unless 0, as soon as the strobe has passed.
+  task automatic follow_restart(input bit near_boundary, input int pulses,
+                                input longint next_length);
+    bit [7:0] joining, continuing, kept_lanes, realigned, wrong;
+    longint expected [8];
+    logic [31:0] value;
+    string wrong_text;
+    joining = joining_lanes();
+    continuing = joining & model.taking & ~rule_fresh;
+    for (int lane = 0; lane < 8; lane++) expected[lane] = rule_chip0[lane] + slot_length;
     commit_enable = 0;
-    for (int pulse = 0; pulse < pulses; pulse++) begin
-      pulse_strobe(high_cycles);
-      slots_issued++;
-    end
+    slots_issued += pulses;
     close_slot(near_boundary);
-    joining = live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
+    if (next_length > 0 && next_length != slot_length) begin
+      ahb_write(REG_SLOTLEN, 32'(next_length));
+      slot_length = next_length;
+    end
     for (int lane = 0; lane < 8; lane++) begin
       if (model.taking[lane] && !joining[lane]) model.lane_leaves(lane);
+      if (!joining[lane]) rule_fresh[lane] = 1;
     end
+
+    // Chip 0 of each lane that takes part
+    kept_lanes = '0;
+    realigned = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!continuing[lane]) continue;
+      if (landing_low[lane] >= expected[lane] - 1 && landing_high[lane] <= expected[lane] + 1
+          && last_landing_low[lane] >= expected[lane] - 1
+          && last_landing_high[lane] <= expected[lane] + 1) begin
+        kept_lanes[lane] = 1;
+      end else if (landing_high[lane] < expected[lane] - 1
+                   || landing_low[lane] > expected[lane] + 1) begin
+        realigned[lane] = 1;
+        model.banks[lane] = 0;
+        realigns_expected++;
+      end else begin
+        fail($sformatf("bench restart of lane %0d lands %0d to %0d, across the tolerance of %0d",
+                       lane, landing_low[lane], last_landing_high[lane], expected[lane]));
+      end
+    end
+    if (realigned != 0 && (model.at_period_start() || model.sweep != 0))
+      fail("bench realigned a lane outside the first sweep of a period");
     model.taking = joining;
     model.set_chips(pn_seed(model.core_seed));
     for (int lane = 0; lane < 8; lane++) begin
-      model.chip0[lane] = sent_at_strobe[lane] + 1;
+      if (!joining[lane]) continue;
+      model.chip0[lane] = kept_lanes[lane] ? expected[lane] : landing_low[lane];
       align[lane] = model.chip0[lane];
     end
     model.committed = 0;
     model.slot_open = 1;
     repeat (12) @(negedge core_clk);
-    read_chip0();
+
+    // Lanes with a new chip 0 are read first, since their samples follow it
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!joining[lane] || kept_lanes[lane]) continue;
+      ahb_read(REG_CHIP0 + 4 * lane, value);
+      if (longint'(value) < landing_low[lane] || longint'(value) > landing_high[lane])
+        fail($sformatf("CHIP0_%0d reads %0d, expected %0d to %0d", lane, value,
+                       landing_low[lane], landing_high[lane]));
+      learn_threshold(lane, longint'(value));
+      model.chip0[lane] = value;
+      align[lane] = value;
+      if (require_alignment && model.sent[lane] - value >= 250)
+        fail($sformatf("chip 0 of lane %0d known only at slot sample %0d", lane,
+                       model.sent[lane] - value));
+    end
+    wrong = '0;
+    wrong_text = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!kept_lanes[lane]) continue;
+      ahb_read(REG_CHIP0 + 4 * lane, value);
+      if (longint'(value) != expected[lane]) begin
+        if (wrong == 0)
+          wrong_text = $sformatf("CHIP0_%0d reads %0d, expected %0d", lane, value,
+                                 expected[lane]);
+        wrong[lane] = 1;
+      end
+    end
+    if (wrong != 0)
+      fail($sformatf("restart %0d: chip 0 moved on lanes %02h that land within one sample, %s",
+                     slots_issued, wrong, wrong_text));
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!joining[lane]) continue;
+      rule_chip0[lane] = model.chip0[lane];
+      rule_fresh[lane] = 0;
+      restart_offset[lane] = 0;
+    end
     commit_enable = 1;
+    $display("%0t: restart %0d lands lane 0 at %0d, chip 0 kept on %02h, realigned on %02h, new on %02h",
+             $time, slots_issued, landing_low[0], kept_lanes, realigned,
+             joining & ~continuing);
     expect_taking();
     if (trace_slots) begin
       logic [31:0] discards, sweeps;
@@ -755,6 +1087,63 @@ module sie_tb;
       ahb_read(REG_SWEEPS, sweeps);
       $display("%0t: DISCARDS %0d SWEEPS %0d", $time, discards, sweeps);
     end
+  endtask
+
+  // One process carries out every restart, as for the AHB transfers, so
+  // that the restart sequence is built once. The strobe comes at at_time
+  // when given, else at the first edge that lands every lane going on taking
+  // part between strobe_target + low and strobe_target + high.
+  typedef struct {
+    bit     near_boundary;
+    int     high_cycles;
+    int     pulses;
+    real    at_time;
+    longint next_length;
+    int     low;
+    int     high;
+    bit     bisect;
+  } restart_request_t;
+
+  restart_request_t restart_request;
+  bit               restart_busy = 0;
+
+  initial forever begin
+    wait (restart_busy);
+    if (restart_request.at_time > 0.0)
+      timed_strobe(restart_request.at_time);
+    else
+      rule_strobe(continuing_lanes(), restart_request.low, restart_request.high,
+                  restart_request.bisect);
+    hold_strobe(restart_request.high_cycles, restart_request.pulses);
+    follow_restart(restart_request.near_boundary, restart_request.pulses,
+                   restart_request.next_length);
+    restart_busy = 0;
+  end
+
+  task automatic carry_out_restart(input restart_request_t request);
+    restart_request = request;
+    restart_busy = 1;
+    wait (!restart_busy);
+  endtask
+
+  // Restart every lane. Without at_time the strobe lands every lane going on
+  // taking part on chip 0 or one sample after it (before it for two pulses,
+  // whose second then lands at most one sample after). SLOTLEN then returns
+  // to next_length.
+  task automatic restart(input bit near_boundary, input int high_cycles = 1,
+                         input int pulses = 1, input real at_time = 0.0,
+                         input longint next_length = SLOTLEN_RESET);
+    restart_request_t request;
+    foreach (strobe_target[lane]) strobe_target[lane] = rule_chip0[lane] + slot_length;
+    request.near_boundary = near_boundary;
+    request.high_cycles = high_cycles;
+    request.pulses = pulses;
+    request.at_time = at_time;
+    request.next_length = next_length;
+    request.low = pulses > 1 ? -1 : 0;
+    request.high = pulses > 1 ? 0 : 1;
+    request.bisect = 0;
+    carry_out_restart(request);
   endtask
 
   task automatic expect_taking();
@@ -765,21 +1154,8 @@ module sie_tb;
                      model.taking));
   endtask
 
-  task automatic read_chip0();
-    logic [31:0] value;
-    longint estimate;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!model.taking[lane]) continue;
-      estimate = model.chip0[lane];
-      ahb_read(REG_CHIP0 + 4 * lane, value);
-      if (longint'(value) < estimate - 4 || longint'(value) > estimate + 4)
-        fail($sformatf("CHIP0_%0d reads %0d, near %0d expected", lane, value, estimate));
-      model.chip0[lane] = value;
-      align[lane] = value;
-      if (require_alignment && model.sent[lane] - value >= 250)
-        fail($sformatf("chip 0 of lane %0d known only at slot sample %0d", lane,
-                       model.sent[lane] - value));
-    end
+  task automatic expect_realigns(input string what);
+    expect_register(REG_REALIGNS, 32'(realigns_expected), what);
   endtask
 
   // First restart after a reset, before any sample: chip 0 is sample 0
@@ -788,13 +1164,15 @@ module sie_tb;
     bit [7:0] joining;
     pulse_strobe(1);
     slots_issued++;
-    joining = live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
+    joining = joining_lanes();
     model.taking = joining;
     model.set_chips(pn_seed(model.core_seed));
     repeat (24) @(negedge core_clk);
     for (int lane = 0; lane < 8; lane++) begin
       model.chip0[lane] = 0;
       align[lane] = 0;
+      rule_chip0[lane] = 0;
+      rule_fresh[lane] = !joining[lane];
       if (live_known[lane]) rx_mode[lane] = RX_RUN;
     end
     model.committed = 0;
@@ -834,6 +1212,30 @@ module sie_tb;
       if (safe == 0 || safe == GROUPS * model.sweeps - 1) continue;
       break;
     end
+  endtask
+
+  // First window of the slot, SLOTLEN_LEAD samples or more ahead, whose
+  // schedule position is away from a period start and the first final group
+  function automatic int strobe_window(input int offset);
+    int reference, window, period_windows, next_position;
+    reference = 0;
+    while (reference < 7 && !model.taking[reference]) reference++;
+    period_windows = GROUPS * model.sweeps;
+    window = int'((slot_position(reference) + SLOTLEN_LEAD - offset + 255) / 256);
+    if (window < 1) window = 1;
+    forever begin
+      next_position = (model.position_in_period() + window - 1 - model.committed)
+                      % period_windows;
+      if (next_position != 0 && next_position != period_windows - 1) break;
+      window++;
+    end
+    return window;
+  endfunction
+
+  // The restart that follows lands at offset into such a window, on the
+  // slot grid of every lane that goes on taking part
+  task automatic grid_strobe_point(input int offset = 128);
+    set_slot_length(256 * strobe_window(offset) + offset);
   endtask
 
   // Wait for the schedule to reach a position within a period, mid-window
@@ -877,6 +1279,7 @@ module sie_tb;
     reset_judge_age = 4;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_POISON;
     live_known = '0;
+    rule_fresh = '1;
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
     model.core_reset();
@@ -895,6 +1298,7 @@ module sie_tb;
   task automatic rx_reset_pulse(input int lane, input int length = 4);
     if (model.taking[lane]) model.lane_leaves(lane);
     live_known[lane] = 0;
+    rule_fresh[lane] = 1;
     @(negedge rx_clk[lane]);
     rx_rst_n[lane] = 1'b0;
     rx_mode[lane] = RX_POISON;
@@ -945,6 +1349,7 @@ module sie_tb;
         hresetn = 1'b1;
       end
     join
+    slot_length = SLOTLEN_RESET;
   endtask
 
   // Full bring-up from every reset
@@ -974,6 +1379,8 @@ module sie_tb;
     received_frames = 0;
     frame_ready = 0;
     live_known = '0;
+    rule_fresh = '1;
+    slot_length = SLOTLEN_RESET;
     model.core_ctrl = CTRL_RESET;
     model.core_period = PERIOD_RESET;
     model.core_seed = SEED_RESET;
@@ -995,6 +1402,23 @@ module sie_tb;
     write_case_configuration();
     wait_live(8'hFF);
     cold_restart();
+  endtask
+
+  // Traffic runs before the lanes take part, so that the restart that starts
+  // the case shows where a strobe lands
+  task automatic start_case_warm();
+    expect_register(REG_ID, ID_VALUE, "identifier");
+    configure(REG_SEED, model.case_seed);
+    configure(REG_PERIOD, model.case_period);
+    configure(REG_SCALE, model.case_scale);
+    configure(REG_CTRL, model.case_ctrl & ~32'h1);
+    settle_configuration();
+    wait_live(8'hFF);
+    cold_restart();
+    wait_samples(0, 64);
+    configure(REG_CTRL, model.case_ctrl);
+    settle_configuration();
+    restart(0);
   endtask
 
   // ===========================================================================
@@ -1044,21 +1468,101 @@ module sie_tb;
     $display("sie_tb: test %s, S = %0d, core clock %0.3f ns", test_name, STREAMS,
              core_period_ns);
     #1;
-    case (test_name)
-      "workload":  run_workload();
-      "directed":  run_directed();
-      "strobes":   run_strobes();
-      "rx_resets": run_rx_resets();
-      "resets":    run_resets();
-      "config":    run_config();
-      "stream":    run_stream();
-      "align":     run_align();
-      "gaps":      run_gaps();
-      "lag":       run_lag();
-      "probes":    run_probes();
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    if (!(test_name inside {"workload", "directed", "strobes", "rx_resets", "resets", "config", "stream", "align", "gaps", "lag", "probes"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Each run is a process of its own, so that the simulator expands each
+  // run's tasks into a function of its own. In one process the expanded
+  // code took the compiler most of an hour.
+  initial begin
+    #1;
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "directed") begin
+      run_directed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "strobes") begin
+      run_strobes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "rx_resets") begin
+      run_rx_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "config") begin
+      run_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "stream") begin
+      run_stream();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "align") begin
+      run_align();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "gaps") begin
+      run_gaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "lag") begin
+      run_lag();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "probes") begin
+      run_probes();
+      finish_run();
+    end
   end
 
 endmodule

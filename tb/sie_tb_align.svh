@@ -4,14 +4,8 @@
 // =============================================================================
 
   // ===========================================================================
-  // Registers and settings
+  // Settings
   // ===========================================================================
-
-  localparam logic [11:0] REG_SLOTLEN  = 12'h014;
-  localparam logic [11:0] REG_REALIGNS = 12'h060;
-  localparam logic [11:0] REG_LAGS     = 12'h064;
-
-  localparam int unsigned SLOTLEN_RESET = 32'h0003_C000;
 
   // Slot lengths half a window past a window boundary, as in the model's cases
   localparam int SHORT_SLOT = 2944;
@@ -22,89 +16,9 @@
   localparam int LAG_PAST   = 80;
   localparam int LAG_STOP   = 300;
 
-  // Guard on the calibrated threshold when a strobe is placed, in ns
-  localparam real LANDING_MARGIN_NS = 0.15;
-
   // ===========================================================================
-  // Receive capture times
+  // Case file
   // ===========================================================================
-
-  real    capture_time [8];
-  longint capture_count [8];
-
-  for (genvar lane = 0; lane < 8; lane++) begin : capture_watch
-    always @(posedge rx_clk[lane]) begin
-      if (rx_valid[lane] && rx_mode[lane] == RX_RUN) begin
-        capture_time[lane] = $realtime;
-        capture_count[lane] = model.sent[lane] - 1;
-      end
-    end
-  end
-
-  // ===========================================================================
-  // Landing of a restart
-  // ===========================================================================
-
-  // A lane pops, as the first sample after a restart, the first sample that
-  // it captured later than the strobe plus a fixed threshold. The threshold
-  // is learnt from every chip 0 that a restart sets anew.
-  real threshold_low  = -1.0e6;
-  real threshold_high = 1.0e6;
-  bit  threshold_known = 0;
-
-  real      strobe_time;
-  real      strobe_capture_time [8];
-  longint   strobe_capture_count [8];
-  longint   landing_low [8];
-  longint   landing_high [8];
-
-  function automatic longint landing_at(int lane, real at_time, real threshold);
-    return capture_count[lane]
-           + longint'($floor((at_time + threshold - capture_time[lane]) / RX_PERIOD_NS)) + 1;
-  endfunction
-
-  function automatic void predict_landing(int lane, real at_time);
-    if (threshold_known) begin
-      landing_low[lane] = landing_at(lane, at_time, threshold_low - LANDING_MARGIN_NS);
-      landing_high[lane] = landing_at(lane, at_time, threshold_high + LANDING_MARGIN_NS);
-    end else begin
-      landing_low[lane] = capture_count[lane] - 2;
-      landing_high[lane] = capture_count[lane] + 8;
-    end
-  endfunction
-
-  function automatic void learn_threshold(int lane, longint value);
-    real low, high;
-    low = real'(value - strobe_capture_count[lane] - 1) * RX_PERIOD_NS
-          - (strobe_time - strobe_capture_time[lane]);
-    high = low + RX_PERIOD_NS;
-    if (!threshold_known) begin
-      threshold_low = low;
-      threshold_high = high;
-      threshold_known = 1;
-    end else begin
-      if (low > threshold_low) threshold_low = low;
-      if (high < threshold_high) threshold_high = high;
-    end
-    if (threshold_low >= threshold_high)
-      fail($sformatf("chip 0 of lane %0d at %0d fits no common landing threshold", lane, value));
-  endfunction
-
-  // ===========================================================================
-  // Chip 0 by the lane's own count
-  // ===========================================================================
-
-  bit [7:0] rule_fresh = '1;
-  longint   rule_chip0 [8];
-  longint   slot_length = SLOTLEN_RESET;
-  longint   realigns_expected = 0;
-  longint   restart_offset [8];
-  longint   strobe_target [8];
-
-  initial foreach (restart_offset[lane]) begin
-    restart_offset[lane] = 0;
-    rule_chip0[lane] = 0;
-  end
 
   // Frames and realignments from the case file
   int       case_stale [$];
@@ -138,153 +52,26 @@
       model_stale.push_back(int'(model.history[$].stale));
   end
 
-  // Strobe at the first falling core_clk edge at which every lane of lanes
-  // lands between strobe_target + low and strobe_target + high for every
-  // threshold within the learnt range. With bisect, and no such lanes, the
-  // strobe is placed so that a sample boundary splits that range.
-  task automatic rule_strobe(input bit [7:0] lanes, input int low, input int high,
-                             input bit bisect);
-    real now, middle;
-    bit ready, late;
-    longint first, last;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (lanes[lane]) wait_samples(lane, strobe_target[lane] + low - 12);
-    end
-    forever begin
-      @(negedge core_clk);
-      now = $realtime;
-      ready = 1;
-      late = 0;
-      for (int lane = 0; lane < 8; lane++) begin
-        if (!lanes[lane]) continue;
-        predict_landing(lane, now);
-        if (landing_low[lane] < strobe_target[lane] + low
-            || landing_high[lane] > strobe_target[lane] + high)
-          ready = 0;
-        if (landing_low[lane] > strobe_target[lane] + high) late = 1;
-      end
-      if (lanes == 0 && bisect && threshold_known) begin
-        middle = (threshold_low + threshold_high) / 2.0;
-        first = landing_at(0, now, middle - 0.05);
-        last = landing_at(0, now, middle + 0.05);
-        ready = first != last;
-      end
-      if (ready || late) break;
-    end
-    if (!ready) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (lanes[lane] && landing_low[lane] > strobe_target[lane] + high)
-          fail($sformatf("bench found no strobe edge: lane %0d lands from %0d, target %0d",
-                         lane, landing_low[lane], strobe_target[lane]));
-      end
-    end
-    slot_strobe = 1'b1;
-    commit_enable = 0;
-    strobe_time = now;
-    for (int lane = 0; lane < 8; lane++) begin
-      sent_at_strobe[lane] = model.sent[lane];
-      strobe_capture_time[lane] = capture_time[lane];
-      strobe_capture_count[lane] = capture_count[lane];
-      predict_landing(lane, now);
-    end
-    @(negedge core_clk);
-    slot_strobe = 1'b0;
-  endtask
+  // ===========================================================================
+  // Restart
+  // ===========================================================================
 
   // Restart every lane and follow chip 0 by the rule. A lane that goes on
   // taking part aims at its expected count plus restart_offset, exactly or
   // within one sample late; a lane that joins takes a new chip 0.
   task automatic rule_restart(input bit exact, input bit calibration = 0);
-    bit [7:0] joining, continuing, kept_lanes, realigned, wrong;
-    longint expected [8];
-    logic [31:0] value;
-    string wrong_text;
-    joining = live_known & ((model.core_ctrl & 1) ? model.core_ctrl[15:8] : 8'h00);
-    continuing = joining & model.taking & ~rule_fresh;
-    for (int lane = 0; lane < 8; lane++) begin
-      expected[lane] = rule_chip0[lane] + slot_length;
-      strobe_target[lane] = expected[lane] + restart_offset[lane];
-    end
-    rule_strobe(continuing, 0, exact ? 0 : 1, calibration);
-    commit_enable = 0;
-    slots_issued++;
-    close_slot(calibration);
-    for (int lane = 0; lane < 8; lane++) begin
-      if (model.taking[lane] && !joining[lane]) model.lane_leaves(lane);
-      if (!joining[lane]) rule_fresh[lane] = 1;
-    end
-
-    // Chip 0 of each lane that takes part
-    kept_lanes = '0;
-    realigned = '0;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!continuing[lane]) continue;
-      if (landing_low[lane] >= expected[lane] - 1 && landing_high[lane] <= expected[lane] + 1) begin
-        kept_lanes[lane] = 1;
-      end else if (landing_high[lane] < expected[lane] - 1
-                   || landing_low[lane] > expected[lane] + 1) begin
-        realigned[lane] = 1;
-        model.banks[lane] = 0;
-        realigns_expected++;
-      end else begin
-        fail($sformatf("bench restart of lane %0d lands %0d to %0d, across the tolerance of %0d",
-                       lane, landing_low[lane], landing_high[lane], expected[lane]));
-      end
-    end
-    if (realigned != 0 && (model.at_period_start() || model.sweep != 0))
-      fail("bench realigned a lane outside the first sweep of a period");
-    model.taking = joining;
-    model.set_chips(pn_seed(model.core_seed));
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!joining[lane]) continue;
-      model.chip0[lane] = kept_lanes[lane] ? expected[lane] : landing_low[lane];
-      align[lane] = model.chip0[lane];
-    end
-    model.committed = 0;
-    model.slot_open = 1;
-    repeat (12) @(negedge core_clk);
-
-    // Lanes with a new chip 0 are read first, since their samples follow it
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!joining[lane] || kept_lanes[lane]) continue;
-      ahb_read(REG_CHIP0 + 4 * lane, value);
-      if (longint'(value) < landing_low[lane] || longint'(value) > landing_high[lane])
-        fail($sformatf("CHIP0_%0d reads %0d, expected %0d to %0d", lane, value,
-                       landing_low[lane], landing_high[lane]));
-      learn_threshold(lane, longint'(value));
-      model.chip0[lane] = value;
-      align[lane] = value;
-    end
-    wrong = '0;
-    wrong_text = "";
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!kept_lanes[lane]) continue;
-      ahb_read(REG_CHIP0 + 4 * lane, value);
-      if (longint'(value) != expected[lane]) begin
-        if (wrong == 0)
-          wrong_text = $sformatf("CHIP0_%0d reads %0d, expected %0d", lane, value,
-                                 expected[lane]);
-        wrong[lane] = 1;
-      end
-    end
-    if (wrong != 0)
-      fail($sformatf("restart %0d: chip 0 moved on lanes %02h that land within one sample, %s",
-                     slots_issued, wrong, wrong_text));
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!joining[lane]) continue;
-      rule_chip0[lane] = model.chip0[lane];
-      rule_fresh[lane] = 0;
-      restart_offset[lane] = 0;
-    end
-    commit_enable = 1;
-    $display("%0t: restart %0d lands lane 0 at %0d, chip 0 kept on %02h, realigned on %02h, new on %02h",
-             $time, slots_issued, landing_low[0], kept_lanes, realigned,
-             joining & ~continuing);
-    expect_taking();
-  endtask
-
-  task automatic expect_realigns(input string what);
-    expect_register(REG_REALIGNS, 32'(realigns_expected), what);
+    restart_request_t request;
+    for (int lane = 0; lane < 8; lane++)
+      strobe_target[lane] = rule_chip0[lane] + slot_length + restart_offset[lane];
+    request.near_boundary = calibration;
+    request.high_cycles = 1;
+    request.pulses = 1;
+    request.at_time = 0.0;
+    request.next_length = 0;
+    request.low = 0;
+    request.high = exact ? 0 : 1;
+    request.bisect = calibration;
+    carry_out_restart(request);
   endtask
 
   // ===========================================================================

@@ -26,6 +26,7 @@ package sie_tb_pkg;
   localparam logic [11:0] REG_PERIOD    = 12'h008;
   localparam logic [11:0] REG_SEED      = 12'h00C;
   localparam logic [11:0] REG_SCALE     = 12'h010;
+  localparam logic [11:0] REG_SLOTLEN   = 12'h014;
   localparam logic [11:0] REG_STATUS    = 12'h020;
   localparam logic [11:0] REG_LIVE      = 12'h024;
   localparam logic [11:0] REG_STALE     = 12'h028;
@@ -35,12 +36,16 @@ package sie_tb_pkg;
   localparam logic [11:0] REG_SLOTS     = 12'h038;
   localparam logic [11:0] REG_DISCARDS  = 12'h03C;
   localparam logic [11:0] REG_CHIP0     = 12'h040;
+  localparam logic [11:0] REG_REALIGNS  = 12'h060;
+  localparam logic [11:0] REG_LAGS      = 12'h064;
 
-  localparam int unsigned ID_VALUE     = 32'h53494501;
-  localparam int unsigned CTRL_RESET   = 32'h0000FF00;
-  localparam int unsigned PERIOD_RESET = 32'h00000001;
-  localparam int unsigned SEED_RESET   = 32'h00007FFF;
-  localparam int unsigned SCALE_RESET  = 32'h00080100;
+  localparam int unsigned ID_VALUE      = 32'h53494501;
+  localparam int unsigned CTRL_RESET    = 32'h0000FF00;
+  localparam int unsigned PERIOD_RESET  = 32'h00000001;
+  localparam int unsigned SEED_RESET    = 32'h00007FFF;
+  localparam int unsigned SCALE_RESET   = 32'h00080100;
+  localparam int unsigned SLOTLEN_RESET = 32'h0003C000;
+  localparam int unsigned SLOTLEN_MAX   = 32'h000FFFFF;
 
   // ===========================================================================
   // Arithmetic helpers

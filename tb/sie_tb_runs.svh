@@ -52,17 +52,25 @@
     count = value;
   endtask
 
-  // Stepped slot strobe: a restart whose window 1 may or may not be kept
-  task automatic strobe_near_window_end(input int step);
-    wait_samples(0, model.chip0[0] + 510);
-    repeat (step) @(negedge core_clk);
-    restart(1);
+  // Stepped slot strobe: a restart whose window 1 may or may not be kept.
+  // The strobe comes step + 1 core cycles after lane 0 presents slot sample
+  // 509, and SLOTLEN is set so that it lands on the slot grid.
+  task automatic strobe_near_window_end(input int step,
+                                        input longint next_length = SLOTLEN_RESET);
+    real at_time;
+    at_time = core_fall_after(present_time(0, model.chip0[0] + 509), step + 1);
+    plan_slot(at_time);
+    restart(1, 1, 1, at_time, next_length);
   endtask
 
   // Restart from the middle of window 2, so that window 1 is kept
   task automatic strobe_in_window_two(input int pulses = 1, input int high_cycles = 1);
-    wait_samples(0, model.chip0[0] + 640);
+    set_slot_length(640);
     restart(0, high_cycles, pulses);
+  endtask
+
+  task automatic expect_no_realignment(input string what);
+    expect_register(REG_REALIGNS, 32'd0, what);
   endtask
 
   // ===========================================================================
@@ -124,21 +132,25 @@
   // strobes: strobe stepped around a window end and the other strobe cases
   // (DR-5). Every kept window is window 1 of its slot, so the outcome of a
   // strobe at the edge decides only when a period ends, not its values.
+  // SLOTLEN puts every strobe on the slot grid, so no lane realigns.
   // ===========================================================================
+
+  // Slot length of the guard-window strobe, written at the restart before it
+  localparam int GUARD_SLOT = 160;
 
   task automatic run_strobes();
     longint discards_before, discards_after;
     watchdog_us = 60.0;
     require_alignment = 1;
     power_on("strobes");
-    start_case();
+    start_case_warm();
 
     // Stepped around the end of window 1
-    for (int step = 0; step < 17; step++) strobe_near_window_end(step);
+    for (int step = 0; step < 17; step++)
+      strobe_near_window_end(step, step == 16 ? GUARD_SLOT : SLOTLEN_RESET);
 
     // During a guard window nothing is discarded
     read_counter(REG_DISCARDS, discards_before);
-    wait_samples(0, model.chip0[0] + 120);
     restart(0);
     read_counter(REG_DISCARDS, discards_after);
     if (discards_after != discards_before)
@@ -167,6 +179,7 @@
     end
     wait_frames(1);
     expect_register(REG_SLOTS, slots_issued, "slot count");
+    expect_no_realignment("strobes on the slot grid");
     expect_no_overwrite("strobes");
     expect_quiet_status(8'h00, "strobes");
   endtask
@@ -198,6 +211,8 @@
 
   task automatic run_rx_resets();
     logic [31:0] value;
+    real reset_time, at_time;
+    int window;
     watchdog_us = 150.0;
     power_on("traffic");
     start_case();
@@ -243,7 +258,7 @@
     wait_samples(2, model.sent[2] + 256 - slot_position(2) % 256 + 30);
     rx_reset_and_resume(2);
     expect_quiet_status(8'h00, "gap flags after the lane's reset");
-    wait_strobe_point();
+    grid_strobe_point();
     restart(0);
     wait_frames(received_frames + 2);
 
@@ -251,9 +266,17 @@
     // right after its release, which finds its receive side still in reset.
     // The reset comes early in a window, before the lane has finished
     // dumping any stream of the window before, and the restarts keep the
-    // schedule in one period.
+    // schedule in one period. The times of the reset and the strobe are
+    // known ahead, so SLOTLEN puts the strobe on the other lanes' grid.
     for (int lane = 0; lane < 8; lane++) begin
-      wait_strobe_point(24, 4);
+      window = strobe_window(24);
+      reset_time = present_time(lane, model.chip0[lane] + 256 * window + 24);
+      at_time = core_fall_after(reset_time + 48 * RX_PERIOD_NS + EARLY_RESTART_NS);
+      plan_slot(at_time, 1, ~8'(1 << lane));
+      if (reset_time - RX_PERIOD_NS / 2.0 < $realtime)
+        fail($sformatf("bench planned the reset of lane %0d too late", lane));
+      else
+        #(reset_time - RX_PERIOD_NS / 2.0 - $realtime);
       fork
         rx_reset_pulse(lane, 48);
         begin
@@ -264,18 +287,18 @@
                            value[15:0], lane));
         end
       join
-      #(EARLY_RESTART_NS);
-      restart(0);
+      restart(0, 1, 1, at_time);
       wait_live(8'(1 << lane));
       rx_mode[lane] = RX_RUN;
     end
 
     // Lane 7 joins at the next restart, and every gap flag is clear
-    wait_strobe_point();
+    grid_strobe_point();
     restart(0);
     ahb_write(REG_STATUS, 32'h0000_FF00);
     expect_quiet_status(8'h00, "gap flags after every lane's reset");
     wait_frames(received_frames + 2);
+    expect_no_realignment("rx_resets");
     expect_no_overwrite("rx_resets");
   endtask
 
@@ -299,10 +322,11 @@
     start_case();
 
     // Refused transfers change nothing
-    expect_error(12'h014, 1'b0, 3'b010);
+    expect_error(12'h018, 1'b0, 3'b010);
     expect_error(12'h006, 1'b0, 3'b010);
     expect_error(REG_SEED, 1'b1, 3'b001);
-    expect_error(12'h060, 1'b1, 3'b010);
+    expect_error(12'h01C, 1'b1, 3'b010);
+    expect_error(12'h068, 1'b1, 3'b010);
     expect_error(12'hFFC, 1'b0, 3'b010);
     expect_register(REG_SEED, model.case_seed, "SEED after refused writes");
     ahb_write(REG_CTRL, 32'hFFFF_FF01);
@@ -403,11 +427,11 @@
     settle_configuration();
     configure(REG_CTRL, model.case_ctrl & ~32'h4000);
     settle_configuration();
-    wait_strobe_point();
+    grid_strobe_point();
     restart(0);
     configure(REG_CTRL, model.case_ctrl);
     settle_configuration();
-    wait_strobe_point();
+    grid_strobe_point();
     restart(0);
 
     // Written after the first final group: both wait for period 2
@@ -416,6 +440,7 @@
     configure(REG_PERIOD, 32'd2);
     wait_frames(2);
     wait_frames(3);
+    expect_no_realignment("config");
     expect_no_overwrite("config");
     expect_quiet_status(8'h00, "config");
   endtask
@@ -433,6 +458,12 @@
     while (!coef_valid) @(negedge core_clk);
     ready_mode = READY_ALWAYS;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_OFF;
+
+    // The stopped buses are a gap, which takes every lane out at once
+    for (int lane = 0; lane < 8; lane++) begin
+      if (model.taking[lane]) model.lane_leaves(lane);
+      rule_fresh[lane] = 1;
+    end
     ahb_hold = 1;
     repeat (4) @(negedge hclk);
     while (ahb_done != ahb_asked) @(negedge hclk);
@@ -481,6 +512,7 @@
     int first_period;
     unchecked_frames = 1;
     ready_mode = READY_ALWAYS;
+    restart(0);
     core_period_ns = core_period_ns * OVERRUN_SLOWDOWN;
     $display("%0t: core clock period %0.3f ns", $time, core_period_ns);
     first_period = model.periods;
@@ -543,6 +575,15 @@
     if (!value[16]) fail("overtake not set after an overtaken frame");
     expect_no_overwrite("stream");
 
+    // Every lane left at the gap of shift mode and takes part again from
+    // the restart that starts the overrun
     shift_mode_still();
+    ahb_read(REG_STATUS, value);
+    if (value[15:8] !== 8'hFF)
+      fail($sformatf("gap flags %02h after the buses stopped for shift mode, expected ff",
+                     value[15:8]));
+    expect_taking();
+    ahb_write(REG_STATUS, 32'h0000_FF00);
     overrun();
+    expect_no_realignment("stream");
   endtask
