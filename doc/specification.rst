@@ -489,9 +489,9 @@ their own corner's figure within 15 ps.
    ====================================  ======  ======  ======  =============================
 
 Each offset is an early arrival against the mean arrival of the other core_clk
-registers. These are the only offsets. The skew schedule report, made from the
-sign-off layouts by ``make signoff``, gives the measured arrivals beside this
-plan (Meaux-SIE skew schedule report, section 1).
+registers. These are the only offsets. The clock schedule report, made from
+the sign-off layouts by ``make signoff``, gives the measured arrivals beside
+this plan (Clock schedule at sign-off, section 1).
 
 The budgets of the ports on ``core_clk`` and ``hclk`` (the coefficient
 stream, the slot strobe and the AHB port) count from the mean clock arrival
