@@ -22,7 +22,7 @@ sie_top,exceptions,17
 sie_top,hold_slack_ns,0.005763
 sie_top,max_delays_ns,16.922
 sie_top,period_ns,0.888
-sie_top,power_mw,174.596
+sie_top,power_mw,292.141
 sie_top,setup_slack_ns,0.037801
 sie_top,synth_cells,47824
 sie_top,timed_endpoints,65554
