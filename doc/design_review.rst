@@ -29,16 +29,17 @@ named by their plusargs.
    DR-4   high      one-sided FIFO reset corrupts pointers      reset taken into the other side, receive      run rx_resets (all 8 write pointers)
                                                                 side released last
    DR-5   high      strobe at a window end splits the lanes     one verdict per window index                  run strobes (17 strobes a cycle apart)
-   DR-6   high      lane outline too small for 62%              outline from scan area x 1.10 / 0.62, the     lane_signoff_pass: 62.0% final, own check
-                                                                factor measured on the routed lanes           of the final layout (make signoff)
+   DR-6   high      lane outline too small for 62%              outline from scan area x 1.10 / 0.62, the     release_1_0: 62.7% final in the frozen
+                                                                factor measured on the routed lanes           outline (62.4% planned), own check
    DR-7   high      top IR share unreachable with point feeds   bumps over pad footprints, wide straps        top sign-off with 158 bumps of 16 um on a
-                                                                                                              50 um pitch: see top_first_signoff
+                                                                                                              50 um pitch: 1.90% (VDD) in release_1_0
    DR-8   medium    -32,768 descrambled overflows a 19-bit bin  clamp to -32,767 at the input register        run directed (full scale)
    DR-9   medium    smoothing starts from an unset store        first period of a lane writes c = x           run directed (mu = 7, dirty store)
-   DR-10  medium    one macro offset cannot hold at both        schedule per corner                           skew schedule report (make signoff), flat:
-                    corners                                                                                   macros -81.1/-64.3/-55.5 ps at SS/TT/FF
+   DR-10  medium    one macro offset cannot hold at both        schedule per corner                           clock schedule report (make signoff):
+                    corners                                                                                   memories within 14.3/7.6/12.5 ps of plan
+                                                                                                              at SS/TT/FF (release_1_0)
    DR-11  medium    shift clock bypasses the balanced tree      scan_clk enters the core root mux             sign-off of both levels; flat shift hold
-                                                                                                              +7.5 ps at FF (make signoff)
+                                                                                                              +6.0 ps at FF (release_1_0)
    DR-12  medium    synchronous reset of every register         only control registers reset                  synthesis cell counts; four-state check on
                                                                                                               RTL and final netlists (make signoff)
    DR-13  medium    solver reads a word with a pending write    solver reads only an idle bank                bank unit test and assertion

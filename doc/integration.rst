@@ -19,10 +19,12 @@ AHB-Lite at its west edge. Its function is given in the specification
 (Meaux-SIE specification) and its ports and registers in the interface
 document (Meaux-SIE interface).
 
-Each figure below names the run record that gave it. Timing across the
-hierarchy comes from the flat timing of ``make signoff`` on the layouts of
-run top_first_signoff (commit f70d08d), called the flat run below. The
-sign-off corners are SS (0.63 V, 100 C), TT and FF.
+The figures below come from the final layouts of run release_1_0 (commit
+34fa8f0), from their DEFs and the lane's LEF, from the project's own checks
+on them (flat timing of both levels with extracted parasitics, the clock
+schedule report and the layout figures) and from the sign-off command's
+power and IR-drop checks. The sign-off corners are SS (0.63 V, 100 C), TT
+and FF.
 
 2 Outline and placement
 =======================
@@ -32,17 +34,17 @@ sign-off corners are SS (0.63 V, 100 C), TT and FF.
 
 The outlines are frozen at the RTL freeze (the specification, section 8.2).
 They are given in the following table with the utilization of each level's
-sign-off run. The origin is the lower left corner, and every coordinate
-below is in um from it.
+final layout, which counts every placed cell, lane and macro. The origin is
+the lower left corner, and every coordinate below is in um from it.
 
 .. table:: Outlines
 
-   ==========  ===================  ===================  ======================  ===================
-   Level       Die (um)             Core (um)            Utilization             Run
-   ==========  ===================  ===================  ======================  ===================
-   sie_lane    57.672 x 201.150     56.592 x 200.070     62.0%                   lane_signoff_pass
-   sie_top     513.648 x 401.760    509.328 x 397.440    68.4% (macros counted)  top_first_signoff
-   ==========  ===================  ===================  ======================  ===================
+   ==========  ===================  ===================  ===========
+   Level       Die (um)             Core (um)            Utilization
+   ==========  ===================  ===================  ===========
+   sie_lane    57.672 x 201.150     56.592 x 200.070     62.7%
+   sie_top     513.648 x 401.760    509.328 x 397.440    68.7%
+   ==========  ===================  ===================  ===========
 
 2.2 Lanes and memories
 ----------------------
@@ -51,38 +53,45 @@ The lane is laid out once and placed eight times, unrotated (R0, ``N`` in
 the DEF), in a row along the south edge with lane 0 at the west. Each lane's
 bank macro stands above it in the bank row. The bank of an even lane is
 mirrored (MY, ``FN`` in the DEF) with its pins to the east, and that of an
-odd lane is unrotated with its pins to the west. The lower left corners in
-the final DEF of run top_first_signoff are given in the following table.
+odd lane is unrotated with its pins to the west. The lanes and banks stand
+where they stood in the earlier layouts. Their lower left corners in the
+final DEF are given in the following table, with the span in x of the
+block's receive pins under each lane.
 
 .. table:: Lane and bank placements
 
-   ====  ===================  ====================  ===================  ===========
-   Lane  Lane origin          Receive pins (x)      Bank origin          Orientation
-   ====  ===================  ====================  ===================  ===========
-   0     (10.800, 10.800)     29.580 to 44.172      (10.800, 218.160)    MY
-   1     (73.008, 10.800)     91.788 to 106.380     (97.200, 218.160)    R0
-   2     (134.784, 10.800)    153.612 to 168.204    (134.784, 218.160)   MY
-   3     (196.992, 10.800)    215.820 to 230.412    (221.184, 218.160)   R0
-   4     (258.768, 10.800)    277.548 to 292.140    (258.768, 218.160)   MY
-   5     (320.976, 10.800)    339.756 to 354.348    (345.168, 218.160)   R0
-   6     (382.752, 10.800)    401.580 to 416.172    (382.752, 218.160)   MY
-   7     (444.960, 10.800)    463.788 to 478.380    (469.152, 218.160)   R0
-   ====  ===================  ====================  ===================  ===========
+   ====  ===================  ====================  ===================  ================
+   Lane  Lane origin          Receive pins (x)      Bank origin          Bank orientation
+   ====  ===================  ====================  ===================  ================
+   0     (10.800, 10.800)     41.196 to 57.900      (10.800, 218.160)    MY
+   1     (73.008, 10.800)     103.404 to 120.108    (97.200, 218.160)    R0
+   2     (134.784, 10.800)    165.228 to 181.932    (134.784, 218.160)   MY
+   3     (196.992, 10.800)    227.436 to 244.140    (221.184, 218.160)   R0
+   4     (258.768, 10.800)    289.164 to 305.868    (258.768, 218.160)   MY
+   5     (320.976, 10.800)    351.372 to 368.076    (345.168, 218.160)   R0
+   6     (382.752, 10.800)    413.196 to 429.900    (382.752, 218.160)   MY
+   7     (444.960, 10.800)    475.404 to 492.108    (469.152, 218.160)   R0
+   ====  ===================  ====================  ===================  ================
 
-The four store macros stand in the north tier, beside the east edge. Store m
-holds the coefficients of lanes 2m and 2m + 1. Their corners are given in
-the following table (same DEF).
+The four store macros stand in a row in the north tier, towards the east
+edge, and store m holds the coefficients of lanes 2m and 2m + 1. The two
+middle stores face each other across a 38.9 um channel that holds the
+solver's store stage and the stream registers. The outer two face the backs
+of the middle ones across 21.6 um channels, so the read data of each store
+crosses at most one other store on its way to the stream. A mirrored store
+(MY) has its pins to the east and an unrotated one (R0) to the west. The
+corners are given in the following table (same DEF).
 
 .. table:: Store placements
 
-   =====  ===================  ===========
-   Store  Origin               Orientation
-   =====  ===================  ===========
-   0      (322.272, 306.720)   MY
-   1      (377.136, 306.720)   R0
-   2      (414.720, 306.720)   MY
-   3      (469.584, 306.720)   R0
-   =====  ===================  ===========
+   =====  ===================  ===========  ==================
+   Store  Origin               Orientation  Pins face
+   =====  ===================  ===========  ==================
+   0      (287.712, 306.720)   MY           back of store 1
+   1      (342.576, 306.720)   MY           store 2
+   2      (414.720, 306.720)   R0           store 1
+   3      (469.584, 306.720)   R0           back of store 2
+   =====  ===================  ===========  ==================
 
 3 Pins
 ======
@@ -92,25 +101,24 @@ the following table (same DEF).
 
 The pins of ``sie_top`` are grouped by interface as below. North and south
 pins are on M5 and their span is given in x, east and west pins are on M4
-and their span is given in y. The spans are from the final DEF of run
-top_first_signoff.
+and their span is given in y. The spans are from the final DEF.
 
 .. table:: Pin map of sie_top
 
    ==================  ==============================================  =====  ===================================
    Interface           Pins                                            Edge   Span (um)
    ==================  ==============================================  =====  ===================================
-   Receive lane k      rx_clk{k}, rx_rst_n{k}, rx_valid{k},            south  under lane k, lane origin + 18.8
-                       rx_data{k}[127:0]                                      to + 33.4 (section 2.2)
+   Receive lane k      rx_clk{k}, rx_rst_n{k}, rx_valid{k},            south  under lane k, lane origin + 30.4
+                       rx_data{k}[127:0]                                      to + 47.1 (section 2.2)
    Lane chains         scan_in[4k+3:4k], scan_out[4k+3:4k]             south  under lane k, lane origin + 0.7
                                                                               to + 43.4
-   Coefficient stream  coef_valid, coef_last, coef_data[127:0],        east   306.7 to 348.9, beside the stores
+   Coefficient stream  coef_valid, coef_last, coef_data[127:0],        east   309.0 to 346.3, beside store 3
                        coef_ready
    Configuration       hclk, hresetn, cfg_h*                           west   306.7 to 390.6
-   Timing unit         slot_strobe                                     west   314.3
-   Test control        scan_mode, scan_en                              west   315.7 and 358.7
-   Top chains          scan_in[33:32], scan_out[33:32]                 west   0.8 to 339.9
-   Core                core_clk, scan_clk, core_rst_n                  north  258.3, 258.0 and 206.5
+   Timing unit         slot_strobe                                     west   315.1
+   Test control        scan_mode, scan_en                              west   315.7 and 364.8
+   Top chains          scan_in[33:32], scan_out[33:32]                 west   0.8 to 343.8
+   Core                core_clk, scan_clk, core_rst_n                  north  255.1, 254.9 and 188.6
    Supply              VDD, VSS                                        face   M9 straps over the whole die
    ==================  ==============================================  =====  ===================================
 
@@ -119,16 +127,16 @@ top_first_signoff.
 
 The lane's pins face the top's own logic and are not seen at the chip. They
 are placed as in the following table, on M5, with spans in x from the lane
-origin taken from the lane's LEF of the same layout.
+origin taken from the lane's LEF of run release_1_0.
 
 .. table:: Pin map of sie_lane
 
    ==============  ==============================================  =====  ==================
    Group           Pins                                            Edge   Span (um)
    ==============  ==============================================  =====  ==================
-   Receive         rx_clk, rx_rst_n, rx_valid, rx_data[127:0]      south  18.8 to 33.4
+   Receive         rx_clk, rx_rst_n, rx_valid, rx_data[127:0]      south  30.4 to 47.1
    Chains          scan_in[3:0], scan_out[3:0]                     south  0.8 to 43.4
-   Core and top    core_clk, core_reset, code_*, ctl_*, dump_*,    north  11.0 to 41.6
+   Core and top    core_clk, core_reset, code_*, ctl_*, dump_*,    north  4.7 to 49.1
                    stat_*, scan_mode, scan_en
    Supply          VDD, VSS                                        face   M6 straps
    ==============  ==============================================  =====  ==================
@@ -160,9 +168,10 @@ pins are the M9 straps.
 --------------
 
 The top's grid is fed from bump pads over its M9 straps, as a bump grid above
-the block would feed it. The feed is given in the following table, from the
-bump feed points of the final top grid and the IR analysis of run
-top_first_signoff.
+the block would feed it. The feed is given in the following table. The
+strap and bump figures are those of the final top grid, from which the
+sign-off configuration's feed points are generated, and the powers are
+those of run release_1_0.
 
 .. table:: Power feed
 
@@ -178,29 +187,32 @@ top_first_signoff.
    VDD bump centres      x = 9.36 + 50i (i = 0 to 10), y = 33 + 50j (j = 0 to 7)
    VSS bump centres      x = 56.16 + 50i (i = 0 to 9), y = 58 + 50j (j = 0 to 6)
    Memory current        9 mW per macro, 12.9 mA at 0.7 V, 154 mA for the twelve
-   Lane power            14.4 mW on the workload at TT (run lane_signoff_pass)
+   Lane power            14.7 mW on the workload at TT
+   Block power           292.1 mW on the workload at TT, memories and lanes
+                         included
    ====================  ============================================================
 
 Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
 at the top, because the drops of the two levels add. Each level is analysed
 with ideal supplies at its own boundary (the lane at its M6 pins, the top at
-the bump feed points), with every memory taken at 9 mW. The measured drops
-are given in the following table.
+the bump feed points), with every memory taken at 9 mW. The drops measured
+in run release_1_0 are given in the following table.
 
 .. table:: Static IR drop
 
-   ========  =====  ===============  ===============  ===================
+   ========  =====  ===============  ===============  ======================================
    Level     Share  VDD              VSS              Run
-   ========  =====  ===============  ===============  ===================
-   sie_lane  0.5%   0.27% (1.9 mV)   0.24% (1.7 mV)   lane_signoff_pass
-   sie_top   2.5%   1.45% (10.1 mV)  1.80% (12.6 mV)  top_first_signoff
-   Sum       3.0%   1.72%            2.05%
-   ========  =====  ===============  ===============  ===================
+   ========  =====  ===============  ===============  ======================================
+   sie_lane  0.5%   0.23% (1.6 mV)   0.22% (1.6 mV)   release_1_0
+   sie_top   2.5%   1.90% (13.3 mV)  1.83% (12.8 mV)  release_1_0
+   Sum       3.0%   2.13%            2.05%            release_1_0
+   ========  =====  ===============  ===============  ======================================
 
-The worst VSS drop of the top is at the bank macro of lane 0, near
-(27.4, 260.1). The drop from the package to the bumps is the chip's and is
-not included. A chip bump map that differs from the one above must be
-analysed again.
+The worst VDD drop of the top is at a clock buffer near the store macros,
+at (382.5, 308.6), and the worst VSS drop at the bank macro of lane 0, near
+(27.4, 260.1). The drop from the package to the
+bumps is the chip's and is not included. A chip bump map that differs from
+the one above must be analysed again.
 
 5 Clocks
 ========
@@ -217,32 +229,32 @@ synchronized inside the block.
    ============  ===========  ====================  =====================================
    Clock         Frequency    Pin                   Source at the chip
    ============  ===========  ====================  =====================================
-   core_clk      1.125 GHz    north, x = 258.3      front-end PLL
+   core_clk      1.125 GHz    north, x = 255.1      front-end PLL
    rx_clk{k}     491.52 MHz   south, under lane k   receive front-end group of lane k
-   hclk          250 MHz      west, y = 314.1       SoC fabric
-   scan_clk      100 MHz      north, x = 258.0      test controller, shift mode only
+   hclk          250 MHz      west, y = 314.9       SoC fabric
+   scan_clk      100 MHz      north, x = 254.9      test controller, shift mode only
    ============  ===========  ====================  =====================================
 
 5.2 Clock tree
 --------------
 
 The core tree runs from the north centre to the lanes' ``core_clk`` pins and
-the top's registers. The lane alone has a mean ``core_clk`` arrival of
-210.1 ps at SS (run lane_signoff_pass). The figures across the hierarchy
-are given in the following table, from the flat run and its skew schedule
-report. The mean is taken midway between the early and late arrival over
-the ``core_clk`` registers outside the scheduled groups.
+the top's registers. An arrival is taken midway between the early and the
+late arrival from the clock pin, and the skew of a domain is taken over its
+registers outside the scheduled memories. The figures of the final layouts,
+timed flat, are given in the following table, in functional mode but for
+the scan_clk row.
 
-.. table:: Clock tree, flat run (ps)
+.. table:: Clock tree, release_1_0 (ps)
 
    ==================================  =====  =====  =====  ============
    Figure                              SS     TT     FF     Limit
    ==================================  =====  =====  =====  ============
-   Largest core_clk insertion delay    453.7  355.4  305.4  595 at SS
-   Mean core_clk arrival               405.7  316.9  269.8
-   core_clk skew, unscheduled          44.2   36.3   36.3   100
-   rx_clk skew, worst lane             20.3   16.6   14.6   100
-   hclk skew                           2.6    2.8    3.1    100
+   Largest core_clk insertion delay    434.7  340.6  292.1  595 at SS
+   core_clk skew                       39.8   34.2   34.2   100
+   rx_clk skew, worst lane             14.8   12.5   11.2   100
+   hclk skew                           7.5    7.4    7.7    100
+   scan_clk skew, shift mode           41.2   34.5   34.2   100
    ==================================  =====  =====  =====  ============
 
 5.3 Clock schedule
@@ -251,23 +263,44 @@ the ``core_clk`` registers outside the scheduled groups.
 The twelve memories are clocked early on purpose. This pays the hold of
 every macro input with the tree instead of buffers and gives the bank read
 path its time (the specification, section 8.3). These are the only offsets,
-and every register is on the common tree. The plan and the offsets measured
-in the flat run, against the mean arrival above, are given in the following
-table. Measured arrivals must lie within 15 ps of the plan for their own
-corner.
+and every other register, the stream's included, is on the common tree. The
+tree is built with the memories 75 ps early against the top's registers at
+SS, and the offset scales with the cells at the other corners. The plan and
+the offsets measured against the mean arrival of the other ``core_clk``
+registers are given in the following table. Each memory must lie within
+15 ps of the plan for its own corner.
 
-.. table:: Macro clock offsets (ps, early)
+.. table:: Memory clock offsets, release_1_0 (ps, early)
 
-   ===================================  =====  =====  =====  ==============================
-   Sinks                                SS     TT     FF     Reason
-   ===================================  =====  =====  =====  ==============================
-   clk of the 8 bank macros, plan       80     60     45     macro input hold, read path
-   clk of the 4 store macros, plan      80     60     45     macro input hold
-   all 12 macros, measured mean         81.1   64.3   55.5
-   all 12 macros, spread                13.6   14.2   15.1
-   ===================================  =====  =====  =====  ==============================
+   ===================================  ============  ============  ============
+   Sinks                                SS            TT            FF
+   ===================================  ============  ============  ============
+   clk of the 8 bank macros, plan       80            60            45
+   clk of the 4 store macros, plan      80            60            45
+   all 12 macros, mean                  78.8          60.8          51.6
+   all 12 macros, range                 65.7 to 86.8  52.4 to 66.5  45.8 to 57.5
+   largest distance from the plan       14.3          7.6           12.5
+   ===================================  ============  ============  ============
 
-5.4 Port timing
+5.4 Flat timing
+---------------
+
+Both levels were timed together with extracted parasitics and the
+constraints of section 5.5. The worst slacks are given in the following
+table. The total negative slack is 0 in every case.
+
+.. table:: Worst slack across the hierarchy, release_1_0 (ps)
+
+   ==============  =======  =======  =======
+   Check           SS       TT       FF
+   ==============  =======  =======  =======
+   func, setup     16.6     142.1    210.1
+   func, hold      24.8     14.1     6.0
+   shift, setup    6,945.1  7,219.9  7,372.5
+   shift, hold     24.8     14.1     6.0
+   ==============  =======  =======  =======
+
+5.5 Port timing
 ---------------
 
 The budgets of the specification are given in the following table. Those on
@@ -290,42 +323,48 @@ and a 4 fF load on every output.
    ===================  ====================================  ==========  ===================  =====  =====
 
 The canceller, the timing unit and the fabric are blocks of the same die on
-balanced trees. Their registers must be clocked within 50 ps of the block's
-mean arrival, which the minimum of -50 ps covers on every one of these
-ports. The mean arrival and the stream's clock-to-output delay from the
-``core_clk`` pin are given below, so that the canceller's clock can be
-balanced to the block. The timing applies the budgets at a reference
-register whose arrival is nearest the mean, and its late arrival is given
-as the flat run timed it. The window is the mean plus and minus 50 ps.
+balanced trees. The minimum of -50 ps on their ports covers a difference of
+up to 50 ps between their clock and the block's mean arrival.
 
-.. table:: core_clk at the stream port, flat run (ps from the core_clk pin edge)
+5.6 core_clk contract
+---------------------
 
-   ======  ============  ===============  ==============  ===============  =============
-   Corner  Mean arrival  Reference, late  Window          Clock-to-output  Latest output
-   ======  ============  ===============  ==============  ===============  =============
-   SS      405.7         436.5            355.7 to 455.7  671.7            coef_data[41]
-   TT      316.9         342.4            266.9 to 366.9  492.0            coef_data[98]
-   FF      269.8         291.6            219.8 to 319.8  392.5            coef_data[25]
-   ======  ============  ===============  ==============  ===============  =============
+The stream's registers are on the common tree, so the stream is timed
+against the mean ``core_clk`` arrival at the port registers. That arrival,
+and the latest and earliest time at which a stream output changes, are given
+in the following table at each corner. All times count from the rising edge
+at the block's ``core_clk`` pin.
 
-In the flat run the stream registers were still a scheduled group, clocked
-116.7, 92.9 and 80.5 ps before the mean at SS, TT and FF. They are now on the
-common tree, so the clock-to-output figures will change with the release
-layouts. The top's Liberty views carry these arcs at each corner for chip
-timing.
+.. table:: core_clk at the stream port, release_1_0 (ps from the core_clk pin edge)
 
-5.5 Receive buses
+   ======  ============  ================  =====================  =====================
+   Corner  Mean arrival  Canceller window  Latest output          Earliest output
+   ======  ============  ================  =====================  =====================
+   SS      391.6         341.6 to 441.6    745.6 (coef_data[53])  539.5 (coef_data[106])
+   TT      303.8         253.8 to 353.8    552.5 (coef_data[53])  406.8 (coef_data[106])
+   FF      257.3         207.3 to 307.3    446.1 (coef_data[53])  334.0 (coef_data[106])
+   ======  ============  ================  =====================  =====================
+
+The chip must clock the canceller's capturing registers, and the register
+that drives ``coef_ready``, within 50 ps of the mean arrival at every corner,
+that is inside the window of the table, counted from the same edge at the
+block's ``core_clk`` pin. The path from the ``coef_*`` pins to those
+registers, setup included, must then fit in the 400 ps budget less any lead
+of the canceller's clock over the mean arrival. Hold at the canceller is met
+when the wire from the pins covers the hold time of its registers, because
+the earliest output follows the mean arrival by 147.9, 103.0 and 76.7 ps at
+SS, TT and FF, more than the 50 ps of the window. The top's Liberty views
+carry these arcs at each corner for chip timing.
+
+5.7 Receive buses
 -----------------
 
 Each receive bus comes with its own forwarded ``rx_clk{k}``, and both its
 budgets count from the rising edge at the ``rx_clk{k}`` pin. The bus may
 change from that edge (minimum input delay 0) and must be stable at the pins
-1,000 ps after it. Hold is met inside the block. The lane's FF timing view
-puts the hold constraint of ``rx_data[115]`` at -105 ps against its own
-``rx_clk`` pin (run lane_signoff_pass). The chip must route each
-``rx_clk{k}`` with its bus as one group. Note that the flat run still timed
-these buses from the mean ``rx_clk`` arrival, and the present constraints
-time them from the pin.
+1,000 ps after it. Hold is met inside the block, and flat timing meets it on
+every receive input at FF. The chip must route each ``rx_clk{k}`` with its
+bus as one group.
 
 6 Resets
 ========
@@ -365,18 +404,23 @@ mode is timed at 100 MHz with 2,000 ps for the tester on every input and
 output, counted from the ``scan_clk`` mean arrival. Capture is not a
 signed-off mode.
 
-The block has 34 chains. Their lengths are given in the following table,
-from the scan shift simulation of ``make signoff`` on the layouts of run
-top_first_signoff, which passed on every chain in 7,149 shifts.
+The block has 34 chains, and chain c enters at ``scan_in[c]`` and leaves at
+``scan_out[c]``. Every scan flop passes its inverted output to the next, so
+a chain of odd length returns its input inverted. The lengths are given in
+the following table, traced through the final DEFs of run release_1_0. The
+scan shift simulation of ``make signoff`` has not yet been run on these
+layouts.
 
 .. table:: Scan chains
 
-   ======  ====================================  ==============  ===========  ========
-   Chains  Pins                                  Edge            Flops        Output
-   ======  ====================================  ==============  ===========  ========
-   0..31   scan_in[4k+3:4k], scan_out[4k+3:4k]   south, lane k   3,867 each   inverted
-   32, 33  scan_in[33:32], scan_out[33:32]       west            6,893 each   inverted
-   ======  ====================================  ==============  ===========  ========
+   ===============  ==============  =====  ========
+   Chains           Edge            Flops  Output
+   ===============  ==============  =====  ========
+   4k and 4k+2      south, lane k   3,895  inverted
+   4k+1 and 4k+3    south, lane k   3,896  true
+   32               west            7,091  inverted
+   33               west            7,092  true
+   ===============  ==============  =====  ========
 
 Every chain starts and ends on a ``core_clk`` register and ends on no
 synchronizer's first stage. The reset synchronizers and the registers that
@@ -395,18 +439,20 @@ costs estimation periods.
    Case                Limit of the design                           Integration must ensure
    ==================  ============================================  ============================================
    Slot strobe         chip 0 kept within one sample of N0 + k x     strobes exactly one slot (SLOTLEN samples,
-                       SLOTLEN, else the lane realigns and its       4 or more) apart, from the receive groups'
-                       bank is left out of that period               reference
+                       SLOTLEN, else the lane realigns, REALIGNS     4 or more) apart, from the receive groups'
+                       counts one and its bank is left out of that   reference
+                       period
    Lane lag            a lane that has not started a window 160      receive groups on one reference, and no
                        core_clk cycles (70 samples) after the first  rx_clk{k} stopped while its lane takes part
-                       lane is taken out until the next restart
+                       lane is taken out until the next restart,
+                       its STATUS lag bit is set and LAGS counts
    rx_valid gap        none, a gap takes the lane out until the      rx_valid{k} held high through every slot
-                       next restart
+                       next restart and sets its STATUS gap bit
    Coefficient stream  a frame is kept ahead at a ready duty above   the canceller accepts beats at that average
                        2,048 / ((M - 1) x sweep cycles), 50% at      rate, or its beats carry the next period's
                        M = 2 and S = 5                               values and STATUS.overtake is set
    Neighbour clocks    budgets from the mean arrival, minimum        canceller, timing unit and fabric clocked
-                       -50 ps                                        within 50 ps of the mean (section 5.4)
+                       -50 ps                                        within 50 ps of the mean (section 5.6)
    Test                shift mode only                               scan_mode low in functional operation
    ==================  ============================================  ============================================
 

@@ -44,4 +44,6 @@ macros.
    top_store_hub            top, global route      n/a         n/a          not run   222        n/a   not kept
    top_store_hub            top, global route      -3.1 ps     n/a          -6.2 ps   54         n/a   not kept
    top_store_hub            top, routing           -13.4 ps    n/a          -8.1 ps   2          0     11,970 um2
+   release_1_0              lane, GDS              +66.6 ps    0 ps         +7.9 ps   0          0     7,031 um2
+   release_1_0              top, GDS               +37.8 ps    0 ps         +5.8 ps   2          0     12,084 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
