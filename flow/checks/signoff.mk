@@ -177,12 +177,12 @@ $(OWN_BAD)/sie_lane/layout.def: $(LANE_LAYOUT) flow/checks/signoff.mk
 			sub(/_L$$/, "_SL", $$3); print $$2 > hold } \
 		{ print }' $(basename $(LANE_LAYOUT)).def > $@
 
-# The top with store macro 1 moved 10.368 um west, which widens the plain
-# channel to store macro 2
+# The top with the bank of lane 2 moved 10.368 um east, which widens the
+# plain channel to the bank of lane 1 beside it
 $(OWN_BAD)/sie_top/layout.def: $(TOP_LAYOUT) flow/checks/signoff.mk
 	@mkdir -p $(@D)
 	@cp $(OWN_TOP_DIR)/hold_buffers_*.txt $(@D)
-	@awk '$$1 == "-" && index($$2, "u_store.g_store\\[1\\]") && $$3 == "fakeram7_256x256" { $$7 -= 10368 } { print }' \
+	@awk '$$1 == "-" && index($$2, "g_lane\\[2\\].u_bank.u_bank.u_macro") && $$3 == "fakeram7_256x256" { $$7 += 10368 } { print }' \
 		$(basename $(TOP_LAYOUT)).def > $@
 
 # Figures with gaps for the reports: store macro 2 left out of the FF
@@ -219,7 +219,7 @@ signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/top_bank5_clock.spef
 		"FAIL  hold buffers" "FAIL  SLVT" "FAIL  utilization")
 	$(call own_bad,$(TOP_ENV) RESULTS=$(OWN_BAD)/sie_top LAYOUT=$(OWN_BAD)/sie_top/layout.def \
 		HOLD_FIGURES=$(OWN_BAD)/hold_sie_top.txt $(PNR_RUN) flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_top.log,\
-		"FAIL  plain channel [0-9.]+ um between u_store.g_store.1.")
+		"FAIL  plain channel [0-9.]+ um between g_lane.1..u_bank.u_bank.u_macro and g_lane.2..u_bank.u_bank.u_macro")
 	$(call own_bad,$(call own_report,flow/checks/hold_buffers.py,\
 		sie_lane=$(OWN_BAD)/hold_sie_lane.txt sie_top=$(OWN_BAD)/hold_top_gap.txt,$(OWN_BAD)/hold_buffers_gap.rpt),\
 		$(OWN_BAD)/hold_buffers_gap.log,"FAIL  sie_lane hold buffers [0-9.]+% of the cell area" "FAIL  sie_lane SLVT" \
