@@ -34,9 +34,8 @@ report = "build/signoff/sie_lane/report.json"
 # that fall on reserved register fields
 [[allow]]
 what = "unread_input"
-names = ["cfg_hburst", "cfg_hprot", "cfg_htrans[0]", "cfg_hwdata[21]", "cfg_hwdata[22]", "cfg_hwdata[23]",
-         "cfg_hwdata[27]", "cfg_hwdata[28]", "cfg_hwdata[29]", "cfg_hwdata[30]", "cfg_hwdata[31]"]
-reason = "AHB-Lite inputs that the register file does not need: HBURST, HPROT, HTRANS[0] and write data of reserved fields"
+names = ["cfg_hburst", "cfg_hprot", "cfg_htrans[0]"]
+reason = "AHB-Lite inputs that the register file does not need: HBURST, HPROT and HTRANS[0]"
 
 # Scan insertion
 [[inserted]]
