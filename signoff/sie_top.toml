@@ -30,8 +30,7 @@ lib   = { slow = "build/sie_lane/views/sie_lane_SS.lib", typical = "build/sie_la
 report = "build/signoff/sie_lane/report.json"
 
 # The AHB-Lite slave answers every transfer alike, so burst, protection and
-# the sequential bit of the transfer type are not read, nor are write data bits
-# that fall on reserved register fields
+# the sequential bit of the transfer type are not read
 [[allow]]
 what = "unread_input"
 names = ["cfg_hburst", "cfg_hprot", "cfg_htrans[0]"]
