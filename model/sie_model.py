@@ -117,6 +117,11 @@ def bin_chips(chips, window, tap, target):
     return sample[select], chips[sample[select] - tap]
 
 
+# Lanes that receive -32,768 on every chip of one bin: lane 0, the instance
+# in which the sign-off draws its mutants, and lane 3
+FULL_SCALE_LANES = (0, 3)
+
+
 def full_scale_case(streams):
     antenna = 2
     groups = ref.group_count(streams)
@@ -136,18 +141,22 @@ def full_scale_case(streams):
             continue
         break
     other = (target + 1) % ref.CHIPS
-    overrides = [ref.Override(3, antenna, int(n), -32768, -32768) for n in samples]
     other_samples, other_signs = bin_chips(chips, window, tap, other)
-    for position, (n, sign) in enumerate(zip(other_samples, other_signs)):
-        value = 31767 if position == 0 else 32767
-        overrides.append(ref.Override(3, antenna, int(n), int(sign) * value,
-                                      int(sign) * value))
+    overrides = []
+    for lane in FULL_SCALE_LANES:
+        overrides += [ref.Override(lane, antenna, int(n), -32768, -32768) for n in samples]
+        for position, (n, sign) in enumerate(zip(other_samples, other_signs)):
+            value = 31767 if position == 0 else 32767
+            overrides.append(ref.Override(lane, antenna, int(n), int(sign) * value,
+                                          int(sign) * value))
     couplings = [ref.Coupling(2, 0, 0, 4, 0, 0, kind=1)]
-    mask = ref.MASK32 & ~(1 << (4 * 2 + 0)) & ~(1 << (4 * 3 + antenna))
+    mask = ref.MASK32 & ~(1 << (4 * 2 + 0))
+    for lane in FULL_SCALE_LANES:
+        mask &= ~(1 << (4 * lane + antenna))
     config = ref.Config(seed=seed, period=1, scale=scale_word(1, 0, 0), ctrl=0xFF01)
     stimulus = ref.Stimulus(noise=100, noise_seed=0x0DDBA11, noise_mask=mask,
                             couplings=couplings, overrides=overrides)
-    text = (f"-32768 on the eight chips of bin {target} of lane 3 stream {stream}, "
+    text = (f"-32768 on the eight chips of bin {target} of lanes 0 and 3 stream {stream}, "
             f"window {window}, and full scale on lane 2 antenna 0")
     return Case("full_scale", text, config, stimulus, frames=1,
                 windows=list(range(1, 2 * groups + 1)))

@@ -1295,11 +1295,15 @@ module sie_tb;
     frame_start_cycle.delete();
   endtask
 
-  task automatic rx_reset_pulse(input int lane, input int length = 4);
-    if (model.taking[lane]) model.lane_leaves(lane);
+  // A receive reset of length rx_clk cycles. With before_strobe, it is
+  // asserted at once, just ahead of a strobe edge, and the core side sees the
+  // lane leave only after the restart: the reference takes it out then.
+  task automatic rx_reset_pulse(input int lane, input int length = 4,
+                                input bit before_strobe = 0);
+    if (model.taking[lane] && !before_strobe) model.lane_leaves(lane);
     live_known[lane] = 0;
     rule_fresh[lane] = 1;
-    @(negedge rx_clk[lane]);
+    if (!before_strobe) @(negedge rx_clk[lane]);
     rx_rst_n[lane] = 1'b0;
     rx_mode[lane] = RX_POISON;
     repeat (length) @(negedge rx_clk[lane]);

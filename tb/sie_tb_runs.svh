@@ -194,6 +194,12 @@
   // in reset, which releases about five rx_clk cycles after the pin.
   localparam real EARLY_RESTART_NS = 7.0;
 
+  // A receive reset asserted this long before a strobe edge reaches the
+  // lane's live state in the cycles in which it registers the restart, and
+  // is held this many receive cycles
+  localparam real RACE_LEAD_NS  = 0.3;
+  localparam int  LONG_RX_RESET = 600;
+
   task automatic rx_reset_and_resume(input int lane);
     rx_reset_pulse(lane);
     wait_live(8'(1 << lane));
@@ -297,6 +303,33 @@
     restart(0);
     ahb_write(REG_STATUS, 32'h0000_FF00);
     expect_quiet_status(8'h00, "gap flags after every lane's reset");
+    wait_frames(received_frames + 2);
+
+    // Lane 0's receive reset asserted just before the strobe edge of a
+    // restart, so that the lane sees live fall while the enable from the top
+    // is still high when it registers the restart, and held about 600 samples
+    // into the slot that the restart opens. The lane stays out of that slot,
+    // whatever its first sample after the release, and joins at the next
+    // restart with a new chip 0: no realignment is counted. The strobe comes
+    // late in a window, once the lane has dumped every stream of the window
+    // before: the reference solves a group for a lane when the group is
+    // kept, the design each stream once the lane has dumped it.
+    window = strobe_window(232);
+    at_time = core_fall_after(present_time(0, model.chip0[0] + 256 * window + 232));
+    plan_slot(at_time, 1, 8'hFE);
+    if (at_time - RACE_LEAD_NS < $realtime)
+      fail("bench planned the reset of lane 0 before a restart too late");
+    else
+      #(at_time - RACE_LEAD_NS - $realtime);
+    fork
+      rx_reset_pulse(0, LONG_RX_RESET, 1);
+      restart(0, 1, 1, at_time);
+    join
+    wait_live(8'h01);
+    rx_mode[0] = RX_RUN;
+    expect_taking();
+    grid_strobe_point();
+    restart(0);
     wait_frames(received_frames + 2);
     expect_no_realignment("rx_resets");
     expect_no_overwrite("rx_resets");
