@@ -395,7 +395,9 @@ include flow/checks/signoff.mk
 # Sign-off
 # -----------------------------------------------------------------------------
 # $(call signoff_level,LEVEL)
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
+# make signoff runs them with the release bars (--release): nothing may be open.
+SIGNOFF_FLAGS ?=
+signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
 
 # The full sign-off run of each level. The -run targets judge what stands,
 # without building it first.
@@ -418,9 +420,10 @@ signoff-reports:
 	cp $(HOLD_REPORT) runs/hold_buffers.rpt
 
 # make signoff builds both levels to GDS and their hand-off views, runs the
-# sign-off command on the lane and then on the top, each level whole, and then
-# the project's own checks on the final layouts and netlists. Every step runs
-# even when an earlier one failed, so that each verdict is known.
+# sign-off command on the lane and then on the top, each level whole with the
+# release bars, and then the project's own checks on the final layouts and
+# netlists. Every step runs even when an earlier one failed, so that each
+# verdict is known.
 SIGNOFF_BUILD  := lane-final lane-views top-final handoff
 SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
 SIGNOFF_OWN    := signoff-own signoff-reports bumps-current scan-shift-lane scan-shift-top xprop \
@@ -434,7 +437,7 @@ signoff:
 	@rm -f $(BUILD)/signoff/steps.txt $(BUILD)/signoff/sie_lane.log $(BUILD)/signoff/sie_top.log
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES); then verdict=pass; else verdict=FAIL; fi; \
+		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES) SIGNOFF_FLAGS=--release; then verdict=pass; else verdict=FAIL; fi; \
 		printf "%-18s %s\n" $$step $$verdict >> $(BUILD)/signoff/steps.txt; \
 	done
 	@echo "== summary"
