@@ -117,47 +117,57 @@ def bin_chips(chips, window, tap, target):
     return sample[select], chips[sample[select] - tap]
 
 
-# Lanes that receive -32,768 on every chip of one bin: lane 0, the instance
-# in which the sign-off draws its mutants, and lane 3
-FULL_SCALE_LANES = (0, 3)
+# Receive inputs (lane, antenna) that take -32,768 on every chip of one bin:
+# every antenna of lane 0, the instance in which the sign-off draws its
+# mutants, so that the clamp of each I and Q field is tested, and lane 3's
+# antenna 2
+FULL_SCALE_INPUTS = ((0, 0), (0, 1), (0, 2), (0, 3), (3, 2))
+
+
+def full_scale_bin(chips, antenna, streams):
+    """First stream of an antenna, with its window, tap and bin, whose eight
+    chips in that bin are all negative, or None."""
+    for tap in range(ref.TAPS):
+        stream = ref.TAPS * antenna + tap
+        window = stream // streams + 1
+        for target in range(ref.CHIPS):
+            samples, signs = bin_chips(chips, window, tap, target)
+            if np.all(signs < 0):
+                return stream, window, tap, target
+    return None
 
 
 def full_scale_case(streams):
-    antenna = 2
     groups = ref.group_count(streams)
+    antennas = sorted({antenna for _, antenna in FULL_SCALE_INPUTS})
     for seed in range(0x7FFF, 0, -1):
         chips = ref.pn_chips(seed, ref.WINDOW_SAMPLES * (2 * groups + 2))
-        for tap in range(8):
-            stream = 8 * antenna + tap
-            window = stream // streams + 1
-            for target in range(ref.CHIPS):
-                samples, signs = bin_chips(chips, window, tap, target)
-                if np.all(signs < 0):
-                    break
-            else:
-                continue
+        bins = {antenna: full_scale_bin(chips, antenna, streams) for antenna in antennas}
+        if all(found is not None for found in bins.values()):
             break
-        else:
-            continue
-        break
-    other = (target + 1) % ref.CHIPS
-    other_samples, other_signs = bin_chips(chips, window, tap, other)
+    else:
+        raise RuntimeError("full_scale: no seed gives every antenna an all-negative bin")
     overrides = []
-    for lane in FULL_SCALE_LANES:
+    mask = ref.MASK32 & ~(1 << (4 * 2 + 0))
+    for lane, antenna in FULL_SCALE_INPUTS:
+        stream, window, tap, target = bins[antenna]
+        samples, _ = bin_chips(chips, window, tap, target)
         overrides += [ref.Override(lane, antenna, int(n), -32768, -32768) for n in samples]
+        other_samples, other_signs = bin_chips(chips, window, tap, (target + 1) % ref.CHIPS)
         for position, (n, sign) in enumerate(zip(other_samples, other_signs)):
             value = 31767 if position == 0 else 32767
             overrides.append(ref.Override(lane, antenna, int(n), int(sign) * value,
                                           int(sign) * value))
-    couplings = [ref.Coupling(2, 0, 0, 4, 0, 0, kind=1)]
-    mask = ref.MASK32 & ~(1 << (4 * 2 + 0))
-    for lane in FULL_SCALE_LANES:
         mask &= ~(1 << (4 * lane + antenna))
+    couplings = [ref.Coupling(2, 0, 0, 4, 0, 0, kind=1)]
     config = ref.Config(seed=seed, period=1, scale=scale_word(1, 0, 0), ctrl=0xFF01)
     stimulus = ref.Stimulus(noise=100, noise_seed=0x0DDBA11, noise_mask=mask,
                             couplings=couplings, overrides=overrides)
-    text = (f"-32768 on the eight chips of bin {target} of lanes 0 and 3 stream {stream}, "
-            f"window {window}, and full scale on lane 2 antenna 0")
+    streams_text = ", ".join(f"{bins[antenna][0]} (bin {bins[antenna][3]})"
+                             for antenna in antennas)
+    text = (f"-32768 on the eight chips of one bin of streams {streams_text} "
+            f"on every antenna of lane 0 and antenna 2 of lane 3, "
+            f"and full scale on lane 2 antenna 0")
     return Case("full_scale", text, config, stimulus, frames=1,
                 windows=list(range(1, 2 * groups + 1)))
 
