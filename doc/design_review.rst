@@ -33,7 +33,8 @@ named by their plusargs.
                                                                 factor measured on the routed lanes           outline (62.4% planned), own check
    DR-7   high      top IR share unreachable with point feeds   bumps over pad footprints, wide straps        top sign-off with 158 bumps of 16 um on a
                                                                                                               50 um pitch: 1.90% (VDD) in release_1_0
-   DR-8   medium    -32,768 descrambled overflows a 19-bit bin  clamp to -32,767 at the input register        run directed (full scale)
+   DR-8   medium    -32,768 descrambled overflows a 19-bit bin  clamp to -32,767 at the input register        run directed (full scale on every antenna
+                                                                                                              of lane 0 and one of lane 3)
    DR-9   medium    smoothing starts from an unset store        first period of a lane writes c = x           run directed (mu = 7, dirty store)
    DR-10  medium    one macro offset cannot hold at both        schedule per corner                           clock schedule report (make signoff):
                     corners                                                                                   memories within 14.3/7.6/12.5 ps of plan

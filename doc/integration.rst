@@ -20,11 +20,11 @@ AHB-Lite at its west edge. Its function is given in the specification
 document (Meaux-SIE interface).
 
 The figures below come from the final layouts of run release_1_0 (commit
-34fa8f0), from their DEFs and the lane's LEF, from the project's own checks
-on them (flat timing of both levels with extracted parasitics, the clock
-schedule report and the layout figures) and from the sign-off command's
-power and IR-drop checks. The sign-off corners are SS (0.63 V, 100 C), TT
-and FF.
+b7ed783, tagged v1.0), from their DEFs and the lane's LEF, from the
+project's own checks on them (flat timing of both levels with extracted
+parasitics, the clock schedule report and the layout figures) and from the
+sign-off command's power and IR-drop checks. The sign-off corners are SS
+(0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
 =======================

@@ -13,10 +13,11 @@ figures at the slow corner of the stage reached: with ideal clocks after
 placement, with the clock tree after it, and from the sign-off run's
 extraction after routing. Hold is the worst of both modes and all corners
 that the stage times. Overflow is that of global placement up to placement
-and that of global routing (in tracks) after it, and DRC counts the router's
-violations. The area is the cell area that the placer reports, macros
-included, and for the runs taken to GDS the sign-off's cell area without
-macros.
+and that of the first global route (in tracks) after it, with, in brackets
+where it differs, what the incremental routes after the repairs left before
+detailed routing. DRC counts the router's violations. The area is the cell
+area that the placer reports, macros included, and for the runs taken to
+GDS the sign-off's cell area without macros.
 
 .. table:: Runs
 
@@ -45,5 +46,5 @@ macros.
    top_store_hub            top, global route      -3.1 ps     n/a          -6.2 ps   54         n/a   not kept
    top_store_hub            top, routing           -13.4 ps    n/a          -8.1 ps   2          0     11,970 um2
    release_1_0              lane, GDS              +66.6 ps    0 ps         +7.9 ps   0          0     7,031 um2
-   release_1_0              top, GDS               +37.8 ps    0 ps         +5.8 ps   2          0     12,084 um2
+   release_1_0              top, GDS               +37.8 ps    0 ps         +5.8 ps   2 (7)      0     12,084 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
