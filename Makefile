@@ -18,6 +18,12 @@ include flow/kit.mk
 export THREADS
 export SDC_HELPER_DIR := /opt/signoff
 
+# Speed grade that the flow builds and repairs at: the core clock period in
+# ps. One layout serves both grades (888 and 833 ps), so it is built at the
+# faster one. The constraints read the setting (constraints/sie_grade.sdc).
+CORE_PERIOD_PS ?= 833
+export CORE_PERIOD_PS
+
 LANE := $(BUILD)/sie_lane
 TOP  := $(BUILD)/sie_top
 
@@ -28,9 +34,11 @@ COMMON_SOURCES := $(RTL_DIR)/sie_pkg.sv $(sort $(wildcard $(RTL_DIR)/common/*.sv
 LANE_SOURCES   := $(COMMON_SOURCES) $(sort $(wildcard $(RTL_DIR)/lane/*.sv))
 TOP_SOURCES    := $(LANE_SOURCES) $(sort $(wildcard $(RTL_DIR)/top/*.sv))
 
-FLOW_COMMON := flow/common.tcl flow/kit.mk tools/tools.mk
-LANE_SDC    := constraints/sie_common.sdc constraints/sie_lane.func.sdc constraints/sie_lane.shift.sdc
-TOP_SDC     := constraints/sie_common.sdc constraints/sie_top.func.sdc constraints/sie_top.shift.sdc
+GRADE       := $(BUILD)/grade.txt
+FLOW_COMMON := flow/common.tcl flow/kit.mk tools/tools.mk $(GRADE)
+GRADE_SDC   := constraints/sie_common.sdc constraints/sie_grade.sdc
+LANE_SDC    := $(GRADE_SDC) constraints/sie_lane.func.sdc constraints/sie_lane.shift.sdc
+TOP_SDC     := $(GRADE_SDC) constraints/sie_top.func.sdc constraints/sie_top.shift.sdc
 
 LANE_ENV := LEVEL=sie_lane RESULTS=$(LANE) SDC_FUNC=constraints/sie_lane.func.sdc SDC_SHIFT=constraints/sie_lane.shift.sdc \
             BLOCK_LEFS= BLOCK_LIBS_SS= BLOCK_LIBS_TT= BLOCK_LIBS_FF=
@@ -51,6 +59,12 @@ FORCE:
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The grade's setting, a stage input like any file
+$(GRADE): FORCE
+	@mkdir -p $(@D)
+	@echo "CORE_PERIOD_PS=$(CORE_PERIOD_PS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # $(call run,ENV,COMMAND,LOG)
 define run
 	@echo "== $(3)"
@@ -64,13 +78,13 @@ $(LANE)/1_synth.v: $(LANE)/.1_synth.inputs
 	@rm -rf $(LANE)/stages
 	$(call run,$(LANE_ENV) SYNTH_TOP=sie_lane SYNTH_SOURCES="$(LANE_SOURCES)" SYNTH_BLACKBOXES= \
 		SYNTH_NETLIST=$@ SYNTH_STAGES=$(LANE)/stages,$(SYNTH_RUN),$(LANE)/1_synth.log)
-$(LANE)/.1_synth.inputs: $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl flow/kit.mk
+$(LANE)/.1_synth.inputs: $(LANE_SOURCES) $(LANE_SDC) tools/synth.tcl flow/kit.mk $(GRADE)
 
 $(TOP)/1_synth.v: $(TOP)/.1_synth.inputs
 	@rm -rf $(TOP)/stages
 	$(call run,$(TOP_ENV) SYNTH_TOP=sie_top SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_BLACKBOXES=sie_lane \
 		SYNTH_NETLIST=$@ SYNTH_STAGES=$(TOP)/stages,$(SYNTH_RUN),$(TOP)/1_synth.log)
-$(TOP)/.1_synth.inputs: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl flow/kit.mk
+$(TOP)/.1_synth.inputs: $(TOP_SOURCES) $(TOP_SDC) tools/synth.tcl flow/kit.mk $(GRADE)
 
 # -----------------------------------------------------------------------------
 # Outlines
@@ -93,7 +107,7 @@ $(TOP)/.outline.inputs: flow/outline.py flow/settings.py flow/sie_top.tcl $(LANE
 define stage
 $(1)/$(3).odb: $(1)/.$(3).inputs
 	$$(call run,$(2),$$(PNR_RUN) $(4),$(1)/$(3).log)
-$(1)/.$(3).inputs: $(4) $(5) $$(FLOW_COMMON) flow/$(notdir $(1)).tcl constraints/sie_common.sdc constraints/$(notdir $(1)).func.sdc \
+$(1)/.$(3).inputs: $(4) $(5) $$(FLOW_COMMON) flow/$(notdir $(1)).tcl $$(GRADE_SDC) constraints/$(notdir $(1)).func.sdc \
                    constraints/$(notdir $(1)).shift.sdc
 endef
 
@@ -171,7 +185,7 @@ $(TOP)/views/sie_top.lef: $(TOP)/views/sie_top_SS.lib
 define handoff
 $(1)/handoff/$(3).$(4).sdc: $(1)/.handoff_$(4).inputs
 	$$(call run,$(2) MODE=$(4),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(4).log)
-$(1)/.handoff_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb constraints/sie_common.sdc constraints/$(3).$(4).sdc $$(FLOW_COMMON)
+$(1)/.handoff_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb $$(GRADE_SDC) constraints/$(3).$(4).sdc $$(FLOW_COMMON)
 endef
 $(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode))))
 $(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode))))

@@ -1,9 +1,12 @@
 # =============================================================================
 # sie_common.sdc
-# Units and on-chip variation for every mode
+# Units, speed grade and on-chip variation for every mode
 # =============================================================================
 
 set_units -time ps -capacitance fF
+
+# Core clock period of the grade: core_period
+source [file join [file dirname [info script]] sie_grade.sdc]
 
 # -----------------------------------------------------------------------------
 # On-chip variation

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] sie_common.sdc]
 
-set core_period 888
 set rx_period   2034
 
 # The lane keeps 35% of the core period on each side of its boundary

@@ -12,7 +12,7 @@
 # the receive buses still count from the rx_clk port edge, so their hold is
 # timed through the top's clock wire and the lane's own tree. The core_clk
 # budgets count from a mean arrival that takes in the lanes' registers too.
-set core_period 888
+source [file join [file dirname [info script]] sie_grade.sdc]
 set lanes       8
 
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] sie_common.sdc]
 
-set core_period 888
 set rx_period   2034
 set host_period 4000
 set lanes       8
