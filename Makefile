@@ -460,3 +460,49 @@ signoff:
 		grep -h "^SIGNOFF " $(BUILD)/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off verdict"; \
 	done
 	@! grep -q " FAIL$$" $(BUILD)/signoff/steps.txt
+
+# -----------------------------------------------------------------------------
+# Setup endpoints near their limit
+# -----------------------------------------------------------------------------
+# Listed from what stands, without building it: each level from its final
+# stage with the lanes as views, and flat from the own checks' parasitics.
+# Each line holds the slack (ps), the endpoint and the start point.
+ENDPOINTS        := $(BUILD)/endpoints
+ENDPOINTS_CORNER ?= SS
+ENDPOINTS_MARGIN ?= 20
+ENDPOINTS_RUN     = CORNER=$(ENDPOINTS_CORNER) ENDPOINTS_MARGIN_PS=$(ENDPOINTS_MARGIN) ENDPOINTS_STAGE=final
+
+.PHONY: endpoints endpoints-lane endpoints-top endpoints-flat
+endpoints: endpoints-lane endpoints-top endpoints-flat
+endpoints-lane endpoints-top endpoints-flat: $(GRADE)
+endpoints-lane:
+	@mkdir -p $(ENDPOINTS)
+	$(call run,$(LANE_ENV) $(ENDPOINTS_RUN) ENDPOINTS_SOURCE=level \
+		ENDPOINTS_FILE=$(ENDPOINTS)/sie_lane_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).tsv,\
+		$(PNR_RUN) flow/checks/endpoints.tcl,$(ENDPOINTS)/sie_lane_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).log)
+endpoints-top:
+	@mkdir -p $(ENDPOINTS)
+	$(call run,$(TOP_ENV) $(ENDPOINTS_RUN) ENDPOINTS_SOURCE=level \
+		ENDPOINTS_FILE=$(ENDPOINTS)/sie_top_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).tsv,\
+		$(PNR_RUN) flow/checks/endpoints.tcl,$(ENDPOINTS)/sie_top_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).log)
+endpoints-flat:
+	@mkdir -p $(ENDPOINTS)
+	$(call run,$(FLAT_ENV) $(ENDPOINTS_RUN) ENDPOINTS_SOURCE=flat \
+		ENDPOINTS_FILE=$(ENDPOINTS)/flat_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).tsv,\
+		$(PNR_RUN) flow/checks/endpoints.tcl,$(ENDPOINTS)/flat_$(CORE_PERIOD_PS)_$(ENDPOINTS_CORNER).log)
+
+# The sorting must fail on a list with an endpoint that no class takes and a
+# line without its start point
+.PHONY: endpoint-classes-bad
+endpoint-classes-bad:
+	@mkdir -p $(BUILD)
+	@if python3 flow/checks/endpoint_classes.py bad=tests/cases/endpoints_bad.tsv > $(BUILD)/endpoints_bad.log 2>&1; then \
+		echo "the sorting passed tests/cases/endpoints_bad.tsv"; exit 1; \
+	fi
+	@grep -q "not slack, endpoint and start point" $(BUILD)/endpoints_bad.log || { echo "the sorting missed the short line"; exit 1; }
+	@head -n 2 tests/cases/endpoints_bad.tsv > $(BUILD)/endpoints_bad_class.tsv
+	@if python3 flow/checks/endpoint_classes.py bad=$(BUILD)/endpoints_bad_class.tsv > $(BUILD)/endpoints_bad_class.log 2>&1; then \
+		echo "the sorting passed an endpoint that no class takes"; exit 1; \
+	fi
+	@grep -q "FAIL  bad: no class takes u_mystery.flag" $(BUILD)/endpoints_bad_class.log || { echo "the sorting missed the unknown endpoint"; exit 1; }
+	@echo "the sorting failed on each planted fault"
