@@ -145,7 +145,9 @@ module top_coef_stream
   // ---------------------------------------------------------------------------
 
   // coef_ready reaches the output registers directly, because a beat must
-  // change at the edge right after it moved.
+  // change at the edge right after it moved. The data word takes it through
+  // one clock gate, so that the port drives a gate enable rather than the
+  // load enables of 128 registers.
   logic              load_beat;
   logic              head_valid;
   logic [BEAT_W-1:0] head_beat;
@@ -185,10 +187,17 @@ module top_coef_stream
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_beat) begin
-      coef_data <= head_beat;
-    end
+  logic data_clk;
+
+  sie_clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (load_beat),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    coef_data <= head_beat;
   end
 
   // ---------------------------------------------------------------------------
