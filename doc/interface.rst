@@ -20,7 +20,7 @@ register with no logic after it.
    ==================  =====  ======  ==========  ==========================================
    Port                Dir    Width   Clock       Function
    ==================  =====  ======  ==========  ==========================================
-   core_clk            in     1       .           core clock, 1.125 GHz (888 ps)
+   core_clk            in     1       .           core clock, 1.125 or 1.2 GHz
    core_rst_n          in     1       async       core reset, active low
    rx_clk{k}           in     1       .           receive clock of lane k, 491.52 MHz
    rx_rst_n{k}         in     1       async       receive reset of lane k, active low

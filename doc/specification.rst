@@ -16,7 +16,9 @@ transmit chain adds a pilot about 30 dB below its signal: a PN scramble common
 to all chains, times a length-32 Walsh cover unique to the chain. The block
 correlates every receive antenna against the pilots and returns 8,192
 complex coefficients per estimation period on a valid/ready stream to the
-canceller. It is built in ASAP7 for a core clock of 1.125 GHz (888 ps).
+canceller. It is built in ASAP7 in two speed grades, with a core clock of
+1.125 GHz (888 ps) or 1.2 GHz (833 ps), and one layout of each level serves
+both grades (section 6.1).
 
 The block has two levels. The lane partition ``sie_lane`` receives four
 antennas, crosses them into the core clock and folds and transforms them. It
@@ -32,10 +34,11 @@ interface document of this block (Meaux-SIE interface).
    ===========================  ===================================================
    Couplings                    32 tx x 32 rx x 8 taps = 8,192 complex
    Receive input                8 lanes x 4 antennas, 16-bit I/Q at 491.52 Msps
-   Window                       256 samples = 8 code periods = 586.4 core cycles
+   Core clock                   1.125 GHz (888 ps) or 1.2 GHz (833 ps), by grade
+   Window                       256 samples = 8 code periods (table in 6.1)
    Streams per lane             4 antennas x 8 taps = 32, S folded per window
    S                            5 (``sie_pkg::STREAMS``), set by the first synthesis
-   Sweep                        ceil(32/S) windows, 7 at S = 5 (4,105 cycles)
+   Sweep                        ceil(32/S) windows, 7 at S = 5
    Estimation period            M sweeps, M = 2 to 128
    Memories                     12 fakeram7_256x256: 8 banks, 4 coefficient store
    Cells after synthesis        22,483 per lane and 47,824 at the top (227,688 in all)
@@ -172,7 +175,8 @@ keep; a discarded set is released at once.
 A lane that has taken part since a restart offers 32 x count updates for
 each kept window, stream by stream in fold-slot order and tx from 0 to 31.
 The dump of window w ends well before window w + 1 ends, since 32 x S
-updates at one per two cycles take 320 of the window's 586 cycles at S = 5.
+updates at one per two cycles take 320 of the window's 586 cycles at S = 5
+(625 cycles at 1.2 GHz).
 
 3.2 Top
 -------
@@ -338,14 +342,18 @@ STATUS, and the lane takes part again from the next restart with a new chip 0
 The top compares the lanes' window starts. A participating lane that has
 not started a window 160 ``core_clk`` cycles after the first lane started it
 is taken out in the same way, with its lag bit set in STATUS and LAGS counting
-one (RV-3). The limit is 70 samples at 1.125 GHz and 491.52 MHz (69.9 at the
-testbench's clocks). It comes from the two bin sets: a leading lane can fold
-window w + 1 only once its dump of window w - 1 has ended, and that dump
-starts when the last lane has started window w and takes 320 cycles at
-S = 5. What the dump and the verdict's trip through the boundary registers
-leave of the window's 586 cycles is estimated at about 85 samples, and the
-limit keeps about 15 samples of that in hand. The testbench holds a lag of
-60 samples without error and takes out lanes lagging by 80 and 300. The receive clocks share one
+one (RV-3). The limit is counted in core cycles, so in samples it follows
+the grade: 69.9 samples at 1.125 GHz and 65.5 at 1.2 GHz, against samples of
+491.52 MHz (the testbench's 2,034 ps gives the same figures). It comes from
+the two bin sets: a leading lane can fold window w + 1 only once its dump of
+window w - 1 has ended, and that dump starts when the last lane has started
+window w and takes 320 cycles at S = 5. What the dump and the verdict's trip
+through the boundary registers leave of the window is estimated at about 85
+samples at 1.125 GHz, so the limit keeps about 15 samples of that in hand.
+At 1.2 GHz the dump takes the time of 131 samples instead of 140, which
+leaves about 94 samples against a limit of 65.5. At either grade the
+testbench holds a lag of 60 samples without error and takes out lanes
+lagging by 80 and 300. The receive clocks share one
 reference, so in normal operation the lanes start a window within a few
 cycles of each other.
 
@@ -357,13 +365,14 @@ cycles of each other.
    =============  ==========  ===========  ============  =======================
    Clock          Period      Setup unc.   Hold unc.     Mode
    =============  ==========  ===========  ============  =======================
-   core_clk       888 ps      30 ps        10 ps         func
+   core_clk       888, 833    30 ps        10 ps         func
    rx_clk0 to 7   2,034 ps    60 ps        10 ps         func
    hclk           4,000 ps    120 ps       10 ps         func
    scan_clk       10,000 ps   120 ps       10 ps         shift
    =============  ==========  ===========  ============  =======================
 
-The receive clocks, ``hclk`` and ``core_clk`` are asynchronous to each other.
+The core clock period is that of the speed grade (section 6.1). The receive
+clocks, ``hclk`` and ``core_clk`` are asynchronous to each other.
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and the reset synchronizers
 are bypassed. ``scan_clk`` enters one mux at the core clock root of the top,
 so it reaches every register through the core tree, the lanes' ``core_clk``
@@ -371,6 +380,36 @@ pins included. Each lane's receive domain and the ``hclk`` domain have a mux
 at their root that takes the core tree's clock in test mode. Clock gates are
 ICG cells whose test enable is ``scan_en``. Every clock mux, clock gate and
 synchronizer is behind a wrapper in ``rtl/common``.
+
+6.1 Speed grades
+----------------
+
+The block is offered at a core clock of 1.125 GHz and of 1.2 GHz. The RTL,
+the layout of each level and the testbench are the same for both. The layout
+is built and repaired at 833 ps and signed off at both periods, each grade
+with every target of this document: the same uncertainties, modes, corners,
+port budgets in nanoseconds, clock schedule and physical limits. The receive
+side does not change, so every figure counted in core cycles grows by
+1.2/1.125 at the faster grade, as the following table gives.
+
+.. table:: Figures of each grade
+
+   ==================================  ==============  ==============
+   Figure                              1.125 GHz       1.2 GHz
+   ==================================  ==============  ==============
+   core_clk period                     888 ps          833 ps
+   Window of 256 samples               586.4 cycles    625.0 cycles
+   Dump of S = 5 streams               320 cycles      320 cycles
+   Lag limit of 160 cycles             69.9 samples    65.5 samples
+   Sweep of 7 windows                  4,101.6 cycles  4,375.0 cycles
+   Sweep at the testbench's clocks     4,104.6 cycles  4,375.7 cycles
+   Lane boundary, outside share        577 ps          541 ps
+   ==================================  ==============  ==============
+
+The lane keeps 35% of the core period on each side of its boundary, so the
+top's share of a boundary path is 65% of the grade's period. The stream, slot
+strobe and configuration budgets stay in nanoseconds, so the block's own
+share of each ``core_clk`` port path is 55 ps shorter at 1.2 GHz.
 
 7 Resets
 ========
@@ -479,19 +518,28 @@ top's registers. Insertion delay is at most 595 ps through the hierarchy,
 planned as 330 ps to the lane pins and 200 ps inside a lane. Skew within a
 domain is at most 100 ps, apart from the offsets below. Offsets made of
 skipped tree stages scale with the corner, so arrivals are checked against
-their own corner's figure within 15 ps.
+their own corner's figure within 15 ps. The TT and FF figures are the SS
+offset times the ratios measured on the first clock tree of release 1.0
+(0.77 and 0.66 of the SS offset).
 
 .. table:: Clock schedule
 
    ====================================  ======  ======  ======  =============================
    Sinks                                 SS      TT      FF      Reason
    ====================================  ======  ======  ======  =============================
-   clk of the 8 bank macros              80 ps   60 ps   45 ps   macro input hold; read path
-   clk of the 4 store macros             80 ps   60 ps   45 ps   macro input hold
+   clk of the 8 bank macros              80 ps   62 ps   53 ps   macro input hold; read path
+   clk of the 4 store macros             80 ps   62 ps   53 ps   macro input hold
    ====================================  ======  ======  ======  =============================
 
 Each offset is an early arrival against the mean arrival of the other core_clk
-registers. These are the only offsets. The clock schedule report, made from
+registers. These are the only offsets. The paths from a macro are closed as
+if it arrived at the earliest allowed figure of its corner, the plan less
+15 ps (65 ps early at SS). Synthesized at 833 ps, the bank read path keeps
+about 35 ps at SS with an offset near 80 ps (run record grade_closure), so
+the SS plan stays 80 ps at both grades. A plan of more than 105 ps could not
+keep an arrival 15 ps beyond it within 120 ps. The bypass loop of the bank
+(held word, operand select, adder, sum) gains nothing from the offset and is
+closed in its logic. The clock schedule report, made from
 the sign-off layouts by ``make signoff``, gives the measured arrivals beside
 this plan (Clock schedule at sign-off, section 1).
 
@@ -519,10 +567,13 @@ count realigns them, and each realigned lane's bank is left out of that
 period, so a timing unit whose strobes wander by more than a sample costs
 estimation periods.
 
-A lane whose samples lag the first lane's by more than 70 samples, or that
-sees a gap in ``rx_valid``, is taken out until the next restart (section
-5.2). Its coefficients are not updated for the period in progress, nor for
-the next period if that starts before the lane takes part again.
+A lane whose samples lag the first lane's by more than 160 core cycles (69.9
+samples at 1.125 GHz, 65.5 at 1.2 GHz), or that sees a gap in ``rx_valid``,
+is taken out until the next restart (section 5.2). The streams already solved
+for it in the period in progress keep their new coefficients, as sections 2.5
+and 3.4 state. Its other streams are not updated for that period, and none of
+its coefficients for the next period if that starts before the lane takes
+part again.
 
 Every figure of the memories rests on the typical-only fakeram7 model, which
 the timing derates by 10% at the other corners.
