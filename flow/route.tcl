@@ -33,11 +33,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
+# The hold buffers land where the incremental routes leave a few gcell edges
+# over capacity, and an incremental route rips up only the nets around them.
+# The routes that detailed routing follows therefore come from a new global
+# route of the whole block.
 set before_hold [cell_names]
 repair_timing -hold -hold_margin $hold_margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose
 estimate_parasitics -global_routing
 record_hold_buffers 9_route $before_hold
 

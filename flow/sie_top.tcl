@@ -24,8 +24,11 @@ set north_margin     10.8
 # Store macros west to east: orientation and the channel to the next (um).
 # The two middle stores face one channel that holds the solver's store stage
 # and the stream, and the outer two face the backs of the middle ones, so the
-# read data of each store crosses at most one other store.
-set store_layout     {MY 21.6 MY 38.88 R0 21.6 R0}
+# read data of each store crosses at most one other store. Every channel is
+# 21.6 um, so that store 0 starts east of bank 4: the channel between banks 4
+# and 5 then opens into the north tier west of the stores, and the solver's
+# traffic no longer squeezes through the 4.56 um gap under store 0.
+set store_layout     {MY 21.6 MY 21.6 R0 21.6 R0}
 set macro_halo       2.0
 
 # The memories' pins are on M4 along one edge only, and global routing
@@ -109,9 +112,11 @@ set clock_balance {
     {g_lane*.u_lane/core_clk}       10    lanes
 }
 
-# Offsets planned at each corner (ps), against which the arrivals are checked
+# Offsets planned at each corner (ps), against which the arrivals are checked.
+# The TT and FF figures are 0.77 and 0.66 of the SS offset, the ratios of the
+# release 1.0 tree.
 set clock_schedule_plan {
-    macros  {SS -80  TT -60 FF -45}
+    macros  {SS -80  TT -62 FF -53}
 }
 
 # -----------------------------------------------------------------------------
