@@ -427,20 +427,14 @@ signoff-top-run:
 	@mkdir -p $(BUILD)/signoff
 	$(call signoff_level,sie_top)
 
-# The reports of the own checks are kept in runs/
-.PHONY: signoff-reports
-signoff-reports:
-	cp $(SCHEDULE_REPORT) runs/skew_schedule.rpt
-	cp $(HOLD_REPORT) runs/hold_buffers.rpt
-
 # make signoff builds both levels to GDS and their hand-off views, runs the
 # sign-off command on the lane and then on the top, each level whole with the
 # release bars, and then the project's own checks on the final layouts and
 # netlists. Every step runs even when an earlier one failed, so that each
-# verdict is known.
+# verdict is known. The reports of the own checks stay in the build folder.
 SIGNOFF_BUILD  := lane-final lane-views top-final handoff
 SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
-SIGNOFF_OWN    := signoff-own signoff-reports bumps-current scan-shift-lane scan-shift-top xprop \
+SIGNOFF_OWN    := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
                   signoff-own-bad scan-shift-bad xprop-bad
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD) $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final

@@ -98,7 +98,7 @@ $(OWN)/figures_sie_top.pass: $(TOP_LAYOUT) flow/checks/figures.tcl flow/sie_top.
 # Skew schedule and hold-buffer reports
 # -----------------------------------------------------------------------------
 # Each report judges the figures of every corner or level together, and a
-# figure that its run left out fails. make signoff copies them to runs/.
+# figure that its run left out fails.
 SCHEDULE_FIGURES = $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN)/schedule_$(corner).txt)
 HOLD_FIGURES     = sie_lane=$(OWN)/hold_sie_lane.txt sie_top=$(OWN)/hold_sie_top.txt
 OWN_LAYOUTS      = $(LANE_LAYOUT) and $(TOP_LAYOUT)
