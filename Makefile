@@ -24,6 +24,12 @@ export SDC_HELPER_DIR := /opt/signoff
 CORE_PERIOD_PS ?= 833
 export CORE_PERIOD_PS
 
+# Both grades, each by its core clock period (ps) and the suffix of its
+# sign-off configurations and hand-off constraints
+GRADE_PERIODS    := 888 833
+GRADE_SUFFIX_888 :=
+GRADE_SUFFIX_833 := _1200
+
 LANE := $(BUILD)/sie_lane
 TOP  := $(BUILD)/sie_top
 

@@ -7,6 +7,7 @@
 # judges them with the other corners against the schedule and the limits
 set figures [open $::env(SCHEDULE_FIGURES) w]
 puts $figures "corner $corner"
+puts $figures [format "period %.0f" $core_period_ps]
 
 # -----------------------------------------------------------------------------
 # Plan and scheduled sinks

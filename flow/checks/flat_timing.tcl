@@ -97,6 +97,14 @@ foreach mode [lreverse $modes] {
     set_propagated_clock [all_clocks]
 }
 
+# The run must name its grade, and the constraints must have taken its period
+set_mode func
+set core_period_ps [get_property [get_clocks core_clk] period]
+set grade [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : "unset"}]
+puts [format "figure core_clk_period_ps  %.1f" $core_period_ps]
+verdict [expr {[string is double -strict $grade] && abs($core_period_ps - $grade) < 0.5}] \
+    [format "core_clk period %.1f ps, grade %s ps" $core_period_ps $grade]
+
 # -----------------------------------------------------------------------------
 # Slack by mode
 # -----------------------------------------------------------------------------

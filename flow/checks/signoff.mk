@@ -14,6 +14,7 @@ OWN_TOP_STAGE  ?= final
 OWN_LANE_DIR   ?= $(LANE)
 OWN_TOP_DIR    ?= $(TOP)
 OWN_CORNERS    := SS TT FF
+OWN_GRADES     := $(GRADE_PERIODS)
 
 LANE_LAYOUT := $(OWN_LANE_DIR)/$(OWN_LANE_STAGE).odb
 TOP_LAYOUT  := $(OWN_TOP_DIR)/$(OWN_TOP_STAGE).odb
@@ -66,15 +67,19 @@ $(OWN)/sie_top.spef: $(TOP_LAYOUT) flow/checks/flat_timing.tcl $(FLOW_COMMON)
 		NETLIST=$(filter $(OWN)/%,$(TOP_FLAT_NETLIST)),$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN)/sie_top_extract.log)
 
 # -----------------------------------------------------------------------------
-# Flat timing and clock arrivals, one corner a session
+# Flat timing and clock arrivals, one grade and corner a session
 # -----------------------------------------------------------------------------
-define flat_corner
-$(OWN)/flat_$(1).pass: $(OWN)/sie_lane.spef $(OWN)/sie_top.spef $(FLAT_SCRIPTS) $(TOP_SDC) constraints/sie_top.flat.sdc
-	@rm -f $(OWN)/schedule_$(1).txt
-	$$(call own_check,$$(FLAT_ENV) CORNER=$(1) SCHEDULE_FIGURES=$(OWN)/schedule_$(1).txt,flow/checks/flat_timing.tcl,$(OWN)/flat_$(1).log)
+# Each run sets the grade's period for its own session only. The Makefile's
+# setting must stay that of the build, since the layout stages depend on it.
+# $(call flat_run,PERIOD,CORNER)
+define flat_run
+$(OWN)/flat_$(1)_$(2).pass: $(OWN)/sie_lane.spef $(OWN)/sie_top.spef $(FLAT_SCRIPTS) $(TOP_SDC) constraints/sie_top.flat.sdc
+	@rm -f $(OWN)/schedule_$(1)_$(2).txt
+	$$(call own_check,$$(FLAT_ENV) CORE_PERIOD_PS=$(1) CORNER=$(2) SCHEDULE_FIGURES=$(OWN)/schedule_$(1)_$(2).txt,\
+		flow/checks/flat_timing.tcl,$(OWN)/flat_$(1)_$(2).log)
 	@touch $$@
 endef
-$(foreach corner,$(OWN_CORNERS),$(eval $(call flat_corner,$(corner))))
+$(foreach period,$(OWN_GRADES),$(foreach corner,$(OWN_CORNERS),$(eval $(call flat_run,$(period),$(corner)))))
 
 # -----------------------------------------------------------------------------
 # Layout figures of each level
@@ -98,21 +103,30 @@ $(OWN)/figures_sie_top.pass: $(TOP_LAYOUT) flow/checks/figures.tcl flow/sie_top.
 # Skew schedule and hold-buffer reports
 # -----------------------------------------------------------------------------
 # Each report judges the figures of every corner or level together, and a
-# figure that its run left out fails.
-SCHEDULE_FIGURES = $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN)/schedule_$(corner).txt)
+# figure that its run left out fails. The skew schedule is reported for each
+# grade from that grade's own arrivals. Hold does not depend on the period,
+# so one hold-buffer report serves both grades.
+schedule_figures = $(foreach corner,$(OWN_CORNERS),$(corner)=$(OWN)/schedule_$(1)_$(corner).txt)
+schedule_report  = $(OWN)/skew_schedule_$(1).rpt
 HOLD_FIGURES     = sie_lane=$(OWN)/hold_sie_lane.txt sie_top=$(OWN)/hold_sie_top.txt
 OWN_LAYOUTS      = $(LANE_LAYOUT) and $(TOP_LAYOUT)
-SCHEDULE_REPORT := $(OWN)/skew_schedule.rpt
 HOLD_REPORT     := $(OWN)/hold_buffers.rpt
 
 # $(call own_report,SCRIPT,FIGURES,REPORT)
 own_report = python3 $(1) --figures $(2) --layouts "$(OWN_LAYOUTS)" --out $(3)
 
-.PHONY: skew-schedule hold-buffers
-skew-schedule:
-	@echo "== $(SCHEDULE_REPORT)"
-	@rm -f $(SCHEDULE_REPORT)
-	@$(call own_report,flow/checks/skew_schedule.py,$(SCHEDULE_FIGURES),$(SCHEDULE_REPORT))
+# $(call skew_report,PERIOD,FIGURES,REPORT)
+skew_report = $(call own_report,flow/checks/skew_schedule.py --period $(1),$(2),$(3))
+
+SCHEDULE_TARGETS := $(addprefix skew-schedule-,$(OWN_GRADES))
+
+.PHONY: skew-schedule $(SCHEDULE_TARGETS) hold-buffers
+skew-schedule: $(SCHEDULE_TARGETS)
+
+$(SCHEDULE_TARGETS): skew-schedule-%:
+	@echo "== $(call schedule_report,$*)"
+	@rm -f $(call schedule_report,$*)
+	@$(call skew_report,$*,$(call schedule_figures,$*),$(call schedule_report,$*))
 
 hold-buffers:
 	@echo "== $(HOLD_REPORT)"
@@ -123,21 +137,32 @@ hold-buffers:
 # All checks
 # -----------------------------------------------------------------------------
 # Each check runs even when an earlier one failed, and the reports come last
-OWN_STEPS := $(OWN)/figures_sie_lane.pass $(OWN)/figures_sie_top.pass \
-             $(foreach corner,$(OWN_CORNERS),$(OWN)/flat_$(corner).pass) skew-schedule hold-buffers
+OWN_FLAT  := $(foreach period,$(OWN_GRADES),$(foreach corner,$(OWN_CORNERS),$(OWN)/flat_$(period)_$(corner).pass))
+OWN_STEPS := $(OWN)/figures_sie_lane.pass $(OWN)/figures_sie_top.pass $(OWN_FLAT) $(SCHEDULE_TARGETS) hold-buffers
 
 .PHONY: signoff-own signoff-own-bad
 signoff-own:
-	@failed=0; \
-	for check in $(OWN_STEPS); do \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=$$((failed + 1)); \
-	done; \
-	echo "$$failed of $(words $(OWN_STEPS)) own checks failed"; \
-	test $$failed -eq 0
+	@mkdir -p $(OWN)
+	@rm -f $(OWN)/steps.txt
+	@for check in $(OWN_STEPS); do \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then verdict=pass; else verdict=FAIL; fi; \
+		printf "%-24s %s\n" $$(basename $$check .pass) $$verdict >> $(OWN)/steps.txt; \
+	done
+	@cat $(OWN)/steps.txt
+	@echo "$$(grep -c " FAIL$$" $(OWN)/steps.txt || true) of $(words $(OWN_STEPS)) own checks failed"
+	@! grep -q " FAIL$$" $(OWN)/steps.txt
 
 # -----------------------------------------------------------------------------
 # Planted faults
 # -----------------------------------------------------------------------------
+# The faults are timed at one grade, 833 ps by default, the period that the
+# layouts are built at. They upset hold and clock arrivals, which do not
+# depend on the period, so the other grade's runs find them alike
+# (OWN_BAD_GRADE=888).
+OWN_BAD_GRADE ?= 833
+OTHER_GRADE   := $(firstword $(filter-out $(OWN_BAD_GRADE),$(OWN_GRADES)))
+BAD           := $(OWN_BAD_GRADE)
+
 # A clock wire is given 100 times its resistance and capacitance in the top's
 # parasitics, so that its sinks are clocked late: lane 3's clock pin, where
 # flat hold into the lane and the core_clk skew must fail at SS, and bank
@@ -188,32 +213,40 @@ $(OWN_BAD)/sie_top/layout.def: $(TOP_LAYOUT) flow/checks/signoff.mk
 # Figures with gaps for the reports: store macro 2 left out of the FF
 # arrivals, the top's class of other hold buffers left out, and 7 buffers
 # too many in the top's scan class
-OWN_BAD_FIGURES := $(OWN_BAD)/schedule_FF.txt $(OWN_BAD)/hold_top_gap.txt $(OWN_BAD)/hold_top_count.txt
+OWN_BAD_FIGURES := $(OWN_BAD)/schedule_$(BAD)_FF.txt $(OWN_BAD)/hold_top_gap.txt $(OWN_BAD)/hold_top_count.txt
 
-$(OWN_BAD_FIGURES): $(OWN)/schedule_FF.txt $(OWN)/hold_sie_top.txt flow/checks/signoff.mk
+$(OWN_BAD_FIGURES): $(OWN)/schedule_$(BAD)_FF.txt $(OWN)/hold_sie_top.txt flow/checks/signoff.mk
 	@mkdir -p $(OWN_BAD)
-	@grep -v 'u_store.g_store.2..u_store.u_macro/clk' $(OWN)/schedule_FF.txt > $(OWN_BAD)/schedule_FF.txt
+	@grep -v 'u_store.g_store.2..u_store.u_macro/clk' $(OWN)/schedule_$(BAD)_FF.txt > $(OWN_BAD)/schedule_$(BAD)_FF.txt
 	@grep -v '^class other ' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_gap.txt
 	@awk '$$1 == "class" && $$2 == "scan" { $$3 += 7 } { print }' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_count.txt
 
+# Beside the planted faults, the skew report is given the other grade's TT
+# arrivals in place of this grade's, and must refuse them
 signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/top_bank5_clock.spef $(OWN_BAD)/lane_gaps.spef \
                  $(OWN_BAD)/sie_lane/layout.def $(OWN_BAD)/sie_top/layout.def $(OWN_BAD_FIGURES) $(TOP_SDC)
 	@rm -f $(OWN_BAD)/schedule_*_SS.txt $(OWN_BAD)/hold_sie_*.txt
-	$(call own_bad,$(FLAT_ENV) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_lane3_clock.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_lane3_SS.txt \
-		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane3_clock.log,"FAIL  flat func_SS hold .* at g_lane.3..u_lane/")
-	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
-		SS=$(OWN_BAD)/schedule_lane3_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_lane3.rpt),\
-		$(OWN_BAD)/skew_schedule_lane3.log,"FAIL  core_clk skew [0-9.]+ ps in func at SS")
-	$(call own_bad,$(FLAT_ENV) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_bank5_clock.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_bank5_SS.txt \
-		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_bank5_clock.log,"FAIL  flat func_SS hold .* at g_lane.5..u_bank.u_bank.u_macro/")
-	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
-		SS=$(OWN_BAD)/schedule_bank5_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_bank5.rpt),\
-		$(OWN_BAD)/skew_schedule_bank5.log,"FAIL  g_lane.5..u_bank.u_bank.u_macro/clk offset [-0-9.]+ ps at SS")
-	$(call own_bad,$(FLAT_ENV) CORNER=SS LANE_SPEF=$(OWN_BAD)/lane_gaps.spef SCHEDULE_FIGURES=$(OWN_BAD)/schedule_gaps_SS.txt \
-		$(PNR_RUN) flow/checks/flat_timing.tcl,$(OWN_BAD)/flat_lane_gaps.log,"FAIL  func: [0-9]+ driven nets without parasitics")
-	$(call own_bad,$(call own_report,flow/checks/skew_schedule.py,\
-		SS=$(OWN_BAD)/schedule_gaps_SS.txt TT=$(OWN)/schedule_TT.txt FF=$(OWN_BAD)/schedule_FF.txt,$(OWN_BAD)/skew_schedule_gaps.rpt),\
-		$(OWN_BAD)/skew_schedule_gaps.log,"FAIL  no clock arrivals at SS" "FAIL  u_store.g_store.2..u_store.u_macro/clk at FF: no arrival")
+	$(call own_bad,$(FLAT_ENV) CORE_PERIOD_PS=$(BAD) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_lane3_clock.spef \
+		SCHEDULE_FIGURES=$(OWN_BAD)/schedule_lane3_$(BAD)_SS.txt $(PNR_RUN) flow/checks/flat_timing.tcl,\
+		$(OWN_BAD)/flat_lane3_clock_$(BAD).log,"FAIL  flat func_SS hold .* at g_lane.3..u_lane/")
+	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN_BAD)/schedule_lane3_$(BAD)_SS.txt \
+		TT=$(OWN)/schedule_$(BAD)_TT.txt FF=$(OWN)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_lane3_$(BAD).rpt),\
+		$(OWN_BAD)/skew_schedule_lane3_$(BAD).log,"FAIL  core_clk skew [0-9.]+ ps in func at SS")
+	$(call own_bad,$(FLAT_ENV) CORE_PERIOD_PS=$(BAD) CORNER=SS TOP_SPEF=$(OWN_BAD)/top_bank5_clock.spef \
+		SCHEDULE_FIGURES=$(OWN_BAD)/schedule_bank5_$(BAD)_SS.txt $(PNR_RUN) flow/checks/flat_timing.tcl,\
+		$(OWN_BAD)/flat_bank5_clock_$(BAD).log,"FAIL  flat func_SS hold .* at g_lane.5..u_bank.u_bank.u_macro/")
+	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN_BAD)/schedule_bank5_$(BAD)_SS.txt \
+		TT=$(OWN)/schedule_$(BAD)_TT.txt FF=$(OWN)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_bank5_$(BAD).rpt),\
+		$(OWN_BAD)/skew_schedule_bank5_$(BAD).log,"FAIL  g_lane.5..u_bank.u_bank.u_macro/clk offset [-0-9.]+ ps at SS")
+	$(call own_bad,$(FLAT_ENV) CORE_PERIOD_PS=$(BAD) CORNER=SS LANE_SPEF=$(OWN_BAD)/lane_gaps.spef \
+		SCHEDULE_FIGURES=$(OWN_BAD)/schedule_gaps_$(BAD)_SS.txt $(PNR_RUN) flow/checks/flat_timing.tcl,\
+		$(OWN_BAD)/flat_lane_gaps_$(BAD).log,"FAIL  func: [0-9]+ driven nets without parasitics")
+	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN_BAD)/schedule_gaps_$(BAD)_SS.txt \
+		TT=$(OWN)/schedule_$(BAD)_TT.txt FF=$(OWN_BAD)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_gaps_$(BAD).rpt),\
+		$(OWN_BAD)/skew_schedule_gaps_$(BAD).log,"FAIL  no clock arrivals at SS" "FAIL  u_store.g_store.2..u_store.u_macro/clk at FF: no arrival")
+	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN)/schedule_$(BAD)_SS.txt \
+		TT=$(OWN)/schedule_$(OTHER_GRADE)_TT.txt FF=$(OWN)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_grade_$(BAD).rpt),\
+		$(OWN_BAD)/skew_schedule_grade_$(BAD).log,"FAIL  clock arrivals at TT timed at $(OTHER_GRADE) ps. not $(BAD) ps")
 	$(call own_bad,$(LANE_ENV) RESULTS=$(OWN_BAD)/sie_lane LAYOUT=$(OWN_BAD)/sie_lane/layout.def \
 		HOLD_FIGURES=$(OWN_BAD)/hold_sie_lane.txt $(PNR_RUN) flow/checks/figures.tcl,$(OWN_BAD)/figures_sie_lane.log,\
 		"FAIL  hold buffers" "FAIL  SLVT" "FAIL  utilization")
@@ -227,4 +260,4 @@ signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/top_bank5_clock.spef
 	$(call own_bad,$(call own_report,flow/checks/hold_buffers.py,\
 		sie_lane=$(OWN)/hold_sie_lane.txt sie_top=$(OWN_BAD)/hold_top_count.txt,$(OWN_BAD)/hold_buffers_count.rpt),\
 		$(OWN_BAD)/hold_buffers_count.log,"FAIL  sie_top: the classes hold [0-9]+ hold cells")
-	@echo "the own checks failed on each planted fault"
+	@echo "the own checks failed on each planted fault at $(BAD) ps"

@@ -5,6 +5,7 @@
 # =============================================================================
 
 import argparse
+import os
 import subprocess
 import sys
 from collections import defaultdict
@@ -36,6 +37,8 @@ def read_figures(path):
             try:
                 if key == "corner":
                     figures["corner"] = words[1]
+                elif key == "period":
+                    figures["period"] = int(words[1])
                 elif key == "plan":
                     figures["plan"][(words[1], words[2])] = float(words[3])
                 elif key == "expected":
@@ -74,6 +77,7 @@ def commit():
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--period", type=int, required=True, help="core clock period of the grade (ps)")
     parser.add_argument("--figures", nargs="+", required=True, metavar="CORNER=FILE")
     parser.add_argument("--layouts", default="final layouts of sie_lane and sie_top")
     parser.add_argument("--out", required=True)
@@ -101,6 +105,9 @@ def main():
             figures = None
         if figures is None or figures.get("corner") != corner:
             judge(False, f"no clock arrivals at {corner} ({path})")
+            continue
+        if figures.get("period") != args.period:
+            judge(False, f"clock arrivals at {corner} timed at {figures.get('period', 'no')} ps, not {args.period} ps ({path})")
             continue
         corners[corner] = figures
 
@@ -188,9 +195,10 @@ def main():
     # Report
     # -------------------------------------------------------------------------
     rule = "=" * 79
-    out = [rule, "skew_schedule.rpt", "Clock schedule at sign-off, by flow/checks/skew_schedule.py", rule, ""]
+    out = [rule, os.path.basename(args.out), "Clock schedule at sign-off, by flow/checks/skew_schedule.py", rule, ""]
     out += [f"Layouts  {args.layouts}",
             f"Commit   {commit()}",
+            f"Period   core_clk {args.period} ps",
             "",
             "The arrivals were measured by flow/checks/clock_schedule.tcl in flat timing",
             "of both levels with extracted parasitics, one corner a session. An arrival",
