@@ -414,30 +414,48 @@ include flow/checks/signoff.mk
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# $(call signoff_level,LEVEL)
+# Each level is signed off at both grades from its one layout: sie_lane and
+# sie_top at 888 ps, sie_lane_1200 and sie_top_1200 at 833 ps. The two runs
+# of a level go side by side on 7 threads each, so that they keep within the
+# 15 cores, and a top run reads the lane report of its own grade.
+# The timing checks of one top run took at most 14 GB on 6 threads, about
+# 2 GB a session, so two runs on 7 threads fit side by side in the 47 GB.
+# The other checks of a top run were not measured side by side, and
+# SIGNOFF_JOBS=1 SIGNOFF_THREADS=14 runs the two one after the other.
 # make signoff runs them with the release bars (--release): nothing may be open.
-SIGNOFF_FLAGS ?=
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
+SIGNOFF_FLAGS   ?=
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
+LANE_SIGNOFFS   := $(foreach period,$(GRADE_PERIODS),sie_lane$(GRADE_SUFFIX_$(period)))
+TOP_SIGNOFFS    := $(foreach period,$(GRADE_PERIODS),sie_top$(GRADE_SUFFIX_$(period)))
+SIGNOFF_RUNS    := $(addprefix signoff-run-,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS))
 
-# The full sign-off run of each level. The -run targets judge what stands,
-# without building it first.
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* 2>&1 | tee $(BUILD)/signoff/$*.log
+
+# The full sign-off runs of each level. The -run targets judge what stands,
+# without building it first. A run's output is printed when it ends, and its
+# log in build/signoff follows it meanwhile.
+SIGNOFF_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target
+
 .PHONY: signoff-lane signoff-top signoff-lane-run signoff-top-run
 signoff-lane: lane-final
 	@$(MAKE) --no-print-directory signoff-lane-run
 signoff-top: top-final
 	@$(MAKE) --no-print-directory signoff-top-run
 signoff-lane-run:
-	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,sie_lane)
+	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(LANE_SIGNOFFS))
 signoff-top-run:
-	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,sie_top)
+	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(TOP_SIGNOFFS))
 
 # make signoff builds both levels to GDS and their hand-off views, runs the
-# sign-off command on the lane and then on the top, each level whole with the
-# release bars, and then the project's own checks on the final layouts and
-# netlists. Every step runs even when an earlier one failed, so that each
-# verdict is known. The reports of the own checks stay in the build folder.
+# sign-off command on both grades of the lane and then of the top, each run
+# whole with the release bars, and then the project's own checks at both
+# periods on the final layouts and netlists. Every step runs even when an
+# earlier one failed, so that each verdict is known. The reports of the own
+# checks stay in the build folder.
 SIGNOFF_BUILD  := lane-final lane-views top-final handoff
 SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
 SIGNOFF_OWN    := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
@@ -448,7 +466,7 @@ SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=fin
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/steps.txt $(BUILD)/signoff/sie_lane.log $(BUILD)/signoff/sie_top.log
+	@rm -f $(BUILD)/signoff/steps.txt $(foreach run,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS),$(BUILD)/signoff/$(run).log)
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES) SIGNOFF_FLAGS=--release; then verdict=pass; else verdict=FAIL; fi; \
@@ -456,7 +474,7 @@ signoff:
 	done
 	@echo "== summary"
 	@cat $(BUILD)/signoff/steps.txt
-	@for level in sie_lane sie_top; do \
-		grep -h "^SIGNOFF " $(BUILD)/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off verdict"; \
+	@for run in $(LANE_SIGNOFFS) $(TOP_SIGNOFFS); do \
+		grep -h "^SIGNOFF " $(BUILD)/signoff/$$run.log 2>/dev/null || echo "$$run: no sign-off verdict"; \
 	done
 	@! grep -q " FAIL$$" $(BUILD)/signoff/steps.txt
