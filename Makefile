@@ -177,7 +177,8 @@ $(LANE)/views/sie_lane.lef: $(LANE)/views/sie_lane_SS.lib
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# and grade.
 # The top's views are written as the lane's are, one corner a session.
 define top_views
 $(TOP)/views/sie_top_$(1).lib: $(TOP)/.views_$(1).inputs
@@ -187,21 +188,26 @@ endef
 $(foreach corner,SS TT FF,$(eval $(call top_views,$(corner))))
 $(TOP)/views/sie_top.lef: $(TOP)/views/sie_top_SS.lib
 
-# $(call handoff,DIR,ENV,LEVEL,MODE)
+# $(call handoff,DIR,ENV,LEVEL,MODE,PERIOD)
+# Each grade's constraints are resolved in a session of their own at the
+# grade's period, and named after its sign-off configuration.
 define handoff
-$(1)/handoff/$(3).$(4).sdc: $(1)/.handoff_$(4).inputs
-	$$(call run,$(2) MODE=$(4),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(4).log)
-$(1)/.handoff_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb $$(GRADE_SDC) constraints/$(3).$(4).sdc $$(FLOW_COMMON)
+$(1)/handoff/$(3)$(GRADE_SUFFIX_$(5)).$(4).sdc: $(1)/.handoff_$(5)_$(4).inputs
+	$$(call run,$(2) MODE=$(4) CORE_PERIOD_PS=$(5) HANDOFF_NAME=$(3)$(GRADE_SUFFIX_$(5)),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(5)_$(4).log)
+$(1)/.handoff_$(5)_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb $$(GRADE_SDC) constraints/$(3).$(4).sdc $$(FLOW_COMMON)
 endef
-$(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode))))
-$(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode))))
+$(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode),$(period)))))
+$(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode),$(period)))))
+
+# $(call handoff_sdc,DIR,LEVEL)
+handoff_sdc = $(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(1)/handoff/$(2)$(GRADE_SUFFIX_$(period)).$(mode).sdc))
 
 LANE_HANDOFF := $(LANE)/final.gds $(LANE)/final.v $(LANE)/views/sie_lane.lef \
                 $(foreach corner,SS TT FF,$(LANE)/views/sie_lane_$(corner).lib) \
-                $(foreach mode,func shift,$(LANE)/handoff/sie_lane.$(mode).sdc)
+                $(call handoff_sdc,$(LANE),sie_lane)
 TOP_HANDOFF  := $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/sie_top.lef \
                 $(foreach corner,SS TT FF,$(TOP)/views/sie_top_$(corner).lib) \
-                $(foreach mode,func shift,$(TOP)/handoff/sie_top.$(mode).sdc)
+                $(call handoff_sdc,$(TOP),sie_top)
 
 .PHONY: handoff
 handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)

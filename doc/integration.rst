@@ -498,6 +498,8 @@ top.
    Timing        NAME_SS.lib, NAME_TT.lib, NAME_FF.lib   Liberty of the final layout at each corner
    Netlist       final.v                                 final netlist with scan and repair cells
    Parasitics    NAME.spef                               one extraction, which serves every corner
-   Constraints   NAME.func.sdc, NAME.shift.sdc           both modes, with the port budgets resolved
-                                                         against the layout's clock tree
+   Constraints   NAME.func.sdc, NAME.shift.sdc           both modes at 1.125 GHz (888 ps), with the port
+                                                         budgets resolved against the layout's clock tree
+   Constraints   NAME_1200.func.sdc,                     both modes at 1.2 GHz (833 ps), resolved alike
+                 NAME_1200.shift.sdc
    ============  ======================================  ==================================================
