@@ -298,12 +298,30 @@ $(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # -----------------------------------------------------------------------------
-.PHONY: early early-lane early-top
-early: early-lane early-top
+# Both grades' constraints are judged on the one placed layout of each level.
+# $(call early_run,CONFIGURATION,DEF)
+early_run = signoff run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early
+
+.PHONY: early early-lane early-top early-lane-1200 early-top-1200 early-lane-grades early-top-grades
+early: early-lane-grades early-top-grades
 early-lane: $(LANE)/7_place.odb
-	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
+	$(call early_run,sie_lane,$(LANE)/7_place.def)
+early-lane-1200: $(LANE)/7_place.odb
+	$(call early_run,sie_lane_1200,$(LANE)/7_place.def)
 early-top: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
-	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
+	$(call early_run,sie_top,$(TOP)/7_place.def)
+early-top-1200: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+	$(call early_run,sie_top_1200,$(TOP)/7_place.def)
+
+# An early run times one mode after the other in a single session, so the
+# two grades of a level go side by side once the layout stands. Each run's
+# output is printed whole when it ends.
+EARLY_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j 2 --output-sync=target
+
+early-lane-grades: $(LANE)/7_place.odb
+	@$(EARLY_SIDE_BY_SIDE) early-lane early-lane-1200
+early-top-grades: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+	@$(EARLY_SIDE_BY_SIDE) early-top early-top-1200
 
 # -----------------------------------------------------------------------------
 # Stage reports of the lane at the slow and fast corners
@@ -368,23 +386,37 @@ ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Sign-off of the sources of each level: lock, design description, testbench,
-# mutants and, since the RTL freeze, coverage
-CI_FUNCTION := lock,design,bench,mutants,coverage
+# mutants and, since the RTL freeze, coverage. The 1.2 GHz grade repeats the
+# checks whose limits differ between the grades, and leaves out mutants and
+# coverage, which the grade does not change.
+CI_FUNCTION       := lock,design,bench,mutants,coverage
+CI_FUNCTION_GRADE := lock,design,bench
 
-.PHONY: function-lane function-top
+# $(call function_run,CONFIGURATION,CHECKS)
+function_run = signoff run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(BUILD)/signoff/$(1).function
+
+.PHONY: function-lane function-top function-lane-1200 function-top-1200
 function-lane:
-	signoff run signoff/sie_lane.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_lane.function
+	$(call function_run,sie_lane,$(CI_FUNCTION))
 function-top:
-	signoff run signoff/sie_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_top.function
+	$(call function_run,sie_top,$(CI_FUNCTION))
+function-lane-1200:
+	$(call function_run,sie_lane_1200,$(CI_FUNCTION_GRADE))
+function-top-1200:
+	$(call function_run,sie_top_1200,$(CI_FUNCTION_GRADE))
 
 # Three streams run at the same time, and in each the targets run in turn,
 # even after one has failed. The function checks of the top take longest, so
-# that stream gets the most of the 15 cores. The flow takes the lane's views
-# from its placed layout, so that no lane stage after placement runs in CI.
+# that stream gets the most of the 15 cores. The lane stream, which ends
+# first, then takes the 1.2 GHz grade's function checks of both levels
+# (about 3.5 minutes on 4 threads). The flow takes the lane's views from its
+# placed layout, so that no lane stage after placement runs in CI. Each
+# verdict line gives the target's time.
 CI_STREAMS      := top lane flow
 CI_top          := function-top
-CI_lane         := function-lane
-CI_flow         := ci-flow equiv early-lane early-top scan-shift-lane scan-shift-top xprop scan-shift-bad xprop-bad
+CI_lane         := function-lane function-lane-1200 function-top-1200
+CI_flow         := ci-flow equiv early-lane-grades early-top-grades scan-shift-lane scan-shift-top xprop \
+                   scan-shift-bad xprop-bad
 CI_THREADS_top  := 8
 CI_THREADS_lane := 4
 CI_THREADS_flow := 3
@@ -406,9 +438,10 @@ ci:
 $(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
 	@for target in $(CI_$*); do \
 		echo "== $$target" >> $(CI_LOGS)/$*.log; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory THREADS=$(CI_THREADS_$*) LANE_VIEW_STAGE=7_place $$target >> $(CI_LOGS)/$*.log 2>&1; \
 		then verdict=pass; else verdict=FAIL; fi; \
-		printf "%-16s %s\n" $$target $$verdict | tee -a $(CI_LOGS)/$*.verdicts; \
+		printf "%-20s %5d s  %s\n" $$target $$(( $$(date +%s) - start )) $$verdict | tee -a $(CI_LOGS)/$*.verdicts; \
 	done
 
 # Own simulation checks
