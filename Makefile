@@ -24,6 +24,12 @@ export SDC_HELPER_DIR := /opt/signoff
 CORE_PERIOD_PS ?= 833
 export CORE_PERIOD_PS
 
+# Both grades, each by its core clock period (ps) and the suffix of its
+# sign-off configurations and hand-off constraints
+GRADE_PERIODS    := 888 833
+GRADE_SUFFIX_888 :=
+GRADE_SUFFIX_833 := _1200
+
 LANE := $(BUILD)/sie_lane
 TOP  := $(BUILD)/sie_top
 
@@ -171,7 +177,8 @@ $(LANE)/views/sie_lane.lef: $(LANE)/views/sie_lane_SS.lib
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
-# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode.
+# GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode
+# and grade.
 # The top's views are written as the lane's are, one corner a session.
 define top_views
 $(TOP)/views/sie_top_$(1).lib: $(TOP)/.views_$(1).inputs
@@ -181,21 +188,26 @@ endef
 $(foreach corner,SS TT FF,$(eval $(call top_views,$(corner))))
 $(TOP)/views/sie_top.lef: $(TOP)/views/sie_top_SS.lib
 
-# $(call handoff,DIR,ENV,LEVEL,MODE)
+# $(call handoff,DIR,ENV,LEVEL,MODE,PERIOD)
+# Each grade's constraints are resolved in a session of their own at the
+# grade's period, and named after its sign-off configuration.
 define handoff
-$(1)/handoff/$(3).$(4).sdc: $(1)/.handoff_$(4).inputs
-	$$(call run,$(2) MODE=$(4),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(4).log)
-$(1)/.handoff_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb $$(GRADE_SDC) constraints/$(3).$(4).sdc $$(FLOW_COMMON)
+$(1)/handoff/$(3)$(GRADE_SUFFIX_$(5)).$(4).sdc: $(1)/.handoff_$(5)_$(4).inputs
+	$$(call run,$(2) MODE=$(4) CORE_PERIOD_PS=$(5) HANDOFF_NAME=$(3)$(GRADE_SUFFIX_$(5)),$$(PNR_RUN) flow/handoff.tcl,$(1)/handoff_$(5)_$(4).log)
+$(1)/.handoff_$(5)_$(4).inputs: flow/handoff.tcl flow/$(3).tcl $(1)/final.odb $$(GRADE_SDC) constraints/$(3).$(4).sdc $$(FLOW_COMMON)
 endef
-$(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode))))
-$(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode))))
+$(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(eval $(call handoff,$(LANE),$(LANE_ENV),sie_lane,$(mode),$(period)))))
+$(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(eval $(call handoff,$(TOP),$(TOP_ENV),sie_top,$(mode),$(period)))))
+
+# $(call handoff_sdc,DIR,LEVEL)
+handoff_sdc = $(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(1)/handoff/$(2)$(GRADE_SUFFIX_$(period)).$(mode).sdc))
 
 LANE_HANDOFF := $(LANE)/final.gds $(LANE)/final.v $(LANE)/views/sie_lane.lef \
                 $(foreach corner,SS TT FF,$(LANE)/views/sie_lane_$(corner).lib) \
-                $(foreach mode,func shift,$(LANE)/handoff/sie_lane.$(mode).sdc)
+                $(call handoff_sdc,$(LANE),sie_lane)
 TOP_HANDOFF  := $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/sie_top.lef \
                 $(foreach corner,SS TT FF,$(TOP)/views/sie_top_$(corner).lib) \
-                $(foreach mode,func shift,$(TOP)/handoff/sie_top.$(mode).sdc)
+                $(call handoff_sdc,$(TOP),sie_top)
 
 .PHONY: handoff
 handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
@@ -286,12 +298,30 @@ $(LANE)/.equiv.inputs: tools/equiv.sh $(LANE)/6_scan_stitch.odb $(LANE_SOURCES)
 # -----------------------------------------------------------------------------
 # Early sign-off of constraints and taps
 # -----------------------------------------------------------------------------
-.PHONY: early early-lane early-top
-early: early-lane early-top
+# Both grades' constraints are judged on the one placed layout of each level.
+# $(call early_run,CONFIGURATION,DEF)
+early_run = signoff run signoff/$(1).toml -j $(THREADS) --early $(2) --out $(BUILD)/signoff/$(1).early
+
+.PHONY: early early-lane early-top early-lane-1200 early-top-1200 early-lane-grades early-top-grades
+early: early-lane-grades early-top-grades
 early-lane: $(LANE)/7_place.odb
-	signoff run signoff/sie_lane.toml -j $(THREADS) --early $(LANE)/7_place.def --out $(BUILD)/signoff/sie_lane.early
+	$(call early_run,sie_lane,$(LANE)/7_place.def)
+early-lane-1200: $(LANE)/7_place.odb
+	$(call early_run,sie_lane_1200,$(LANE)/7_place.def)
 early-top: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
-	signoff run signoff/sie_top.toml -j $(THREADS) --early $(TOP)/7_place.def --out $(BUILD)/signoff/sie_top.early
+	$(call early_run,sie_top,$(TOP)/7_place.def)
+early-top-1200: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+	$(call early_run,sie_top_1200,$(TOP)/7_place.def)
+
+# An early run times one mode after the other in a single session, so the
+# two grades of a level go side by side once the layout stands. Each run's
+# output is printed whole when it ends.
+EARLY_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j 2 --output-sync=target
+
+early-lane-grades: $(LANE)/7_place.odb
+	@$(EARLY_SIDE_BY_SIDE) early-lane early-lane-1200
+early-top-grades: $(TOP)/7_place.odb $(LANE)/views/sie_lane_TT.lib $(LANE)/views/sie_lane_FF.lib
+	@$(EARLY_SIDE_BY_SIDE) early-top early-top-1200
 
 # -----------------------------------------------------------------------------
 # Stage reports of the lane at the slow and fast corners
@@ -356,23 +386,37 @@ ci-flow: $(LANE)/check_6_scan_stitch.pass check-bad-layout
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Sign-off of the sources of each level: lock, design description, testbench,
-# mutants and, since the RTL freeze, coverage
-CI_FUNCTION := lock,design,bench,mutants,coverage
+# mutants and, since the RTL freeze, coverage. The 1.2 GHz grade repeats the
+# checks whose limits differ between the grades, and leaves out mutants and
+# coverage, which the grade does not change.
+CI_FUNCTION       := lock,design,bench,mutants,coverage
+CI_FUNCTION_GRADE := lock,design,bench
 
-.PHONY: function-lane function-top
+# $(call function_run,CONFIGURATION,CHECKS)
+function_run = signoff run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(BUILD)/signoff/$(1).function
+
+.PHONY: function-lane function-top function-lane-1200 function-top-1200
 function-lane:
-	signoff run signoff/sie_lane.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_lane.function
+	$(call function_run,sie_lane,$(CI_FUNCTION))
 function-top:
-	signoff run signoff/sie_top.toml -j $(THREADS) --only $(CI_FUNCTION) --out $(BUILD)/signoff/sie_top.function
+	$(call function_run,sie_top,$(CI_FUNCTION))
+function-lane-1200:
+	$(call function_run,sie_lane_1200,$(CI_FUNCTION_GRADE))
+function-top-1200:
+	$(call function_run,sie_top_1200,$(CI_FUNCTION_GRADE))
 
 # Three streams run at the same time, and in each the targets run in turn,
 # even after one has failed. The function checks of the top take longest, so
-# that stream gets the most of the 15 cores. The flow takes the lane's views
-# from its placed layout, so that no lane stage after placement runs in CI.
+# that stream gets the most of the 15 cores. The lane stream, which ends
+# first, then takes the 1.2 GHz grade's function checks of both levels
+# (about 3.5 minutes on 4 threads). The flow takes the lane's views from its
+# placed layout, so that no lane stage after placement runs in CI. Each
+# verdict line gives the target's time.
 CI_STREAMS      := top lane flow
 CI_top          := function-top
-CI_lane         := function-lane
-CI_flow         := ci-flow equiv early-lane early-top scan-shift-lane scan-shift-top xprop scan-shift-bad xprop-bad
+CI_lane         := function-lane function-lane-1200 function-top-1200
+CI_flow         := ci-flow equiv early-lane-grades early-top-grades scan-shift-lane scan-shift-top xprop \
+                   scan-shift-bad xprop-bad
 CI_THREADS_top  := 8
 CI_THREADS_lane := 4
 CI_THREADS_flow := 3
@@ -394,9 +438,10 @@ ci:
 $(addprefix ci-stream-,$(CI_STREAMS)): ci-stream-%:
 	@for target in $(CI_$*); do \
 		echo "== $$target" >> $(CI_LOGS)/$*.log; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory THREADS=$(CI_THREADS_$*) LANE_VIEW_STAGE=7_place $$target >> $(CI_LOGS)/$*.log 2>&1; \
 		then verdict=pass; else verdict=FAIL; fi; \
-		printf "%-16s %s\n" $$target $$verdict | tee -a $(CI_LOGS)/$*.verdicts; \
+		printf "%-20s %5d s  %s\n" $$target $$(( $$(date +%s) - start )) $$verdict | tee -a $(CI_LOGS)/$*.verdicts; \
 	done
 
 # Own simulation checks
@@ -408,39 +453,51 @@ include flow/checks/signoff.mk
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# $(call signoff_level,LEVEL)
+# Each level is signed off at both grades from its one layout: sie_lane and
+# sie_top at 888 ps, sie_lane_1200 and sie_top_1200 at 833 ps. The two runs
+# of a level go side by side on 7 threads each, so that they keep within the
+# 15 cores, and a top run reads the lane report of its own grade.
+# The timing checks of one top run took at most 14 GB on 6 threads, about
+# 2 GB a session, so two runs on 7 threads fit side by side in the 47 GB.
+# The other checks of a top run were not measured side by side, and
+# SIGNOFF_JOBS=1 SIGNOFF_THREADS=14 runs the two one after the other.
 # make signoff runs them with the release bars (--release): nothing may be open.
-SIGNOFF_FLAGS ?=
-signoff_level = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1) 2>&1 | tee $(BUILD)/signoff/$(1).log
+SIGNOFF_FLAGS   ?=
+SIGNOFF_JOBS    ?= 2
+SIGNOFF_THREADS ?= 7
+LANE_SIGNOFFS   := $(foreach period,$(GRADE_PERIODS),sie_lane$(GRADE_SUFFIX_$(period)))
+TOP_SIGNOFFS    := $(foreach period,$(GRADE_PERIODS),sie_top$(GRADE_SUFFIX_$(period)))
+SIGNOFF_RUNS    := $(addprefix signoff-run-,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS))
 
-# The full sign-off run of each level. The -run targets judge what stands,
-# without building it first.
+.PHONY: $(SIGNOFF_RUNS)
+$(SIGNOFF_RUNS): signoff-run-%:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$* 2>&1 | tee $(BUILD)/signoff/$*.log
+
+# The full sign-off runs of each level. The -run targets judge what stands,
+# without building it first. A run's output is printed when it ends, and its
+# log in build/signoff follows it meanwhile.
+SIGNOFF_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target
+
 .PHONY: signoff-lane signoff-top signoff-lane-run signoff-top-run
 signoff-lane: lane-final
 	@$(MAKE) --no-print-directory signoff-lane-run
 signoff-top: top-final
 	@$(MAKE) --no-print-directory signoff-top-run
 signoff-lane-run:
-	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,sie_lane)
+	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(LANE_SIGNOFFS))
 signoff-top-run:
-	@mkdir -p $(BUILD)/signoff
-	$(call signoff_level,sie_top)
-
-# The reports of the own checks are kept in runs/
-.PHONY: signoff-reports
-signoff-reports:
-	cp $(SCHEDULE_REPORT) runs/skew_schedule.rpt
-	cp $(HOLD_REPORT) runs/hold_buffers.rpt
+	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(TOP_SIGNOFFS))
 
 # make signoff builds both levels to GDS and their hand-off views, runs the
-# sign-off command on the lane and then on the top, each level whole with the
-# release bars, and then the project's own checks on the final layouts and
-# netlists. Every step runs even when an earlier one failed, so that each
-# verdict is known.
+# sign-off command on both grades of the lane and then of the top, each run
+# whole with the release bars, and then the project's own checks at both
+# periods on the final layouts and netlists. Every step runs even when an
+# earlier one failed, so that each verdict is known. The reports of the own
+# checks stay in the build folder.
 SIGNOFF_BUILD  := lane-final lane-views top-final handoff
 SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
-SIGNOFF_OWN    := signoff-own signoff-reports bumps-current scan-shift-lane scan-shift-top xprop \
+SIGNOFF_OWN    := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
                   signoff-own-bad scan-shift-bad xprop-bad
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD) $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final
@@ -448,7 +505,7 @@ SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=fin
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/steps.txt $(BUILD)/signoff/sie_lane.log $(BUILD)/signoff/sie_top.log
+	@rm -f $(BUILD)/signoff/steps.txt $(foreach run,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS),$(BUILD)/signoff/$(run).log)
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES) SIGNOFF_FLAGS=--release; then verdict=pass; else verdict=FAIL; fi; \
@@ -456,8 +513,8 @@ signoff:
 	done
 	@echo "== summary"
 	@cat $(BUILD)/signoff/steps.txt
-	@for level in sie_lane sie_top; do \
-		grep -h "^SIGNOFF " $(BUILD)/signoff/$$level.log 2>/dev/null || echo "$$level: no sign-off verdict"; \
+	@for run in $(LANE_SIGNOFFS) $(TOP_SIGNOFFS); do \
+		grep -h "^SIGNOFF " $(BUILD)/signoff/$$run.log 2>/dev/null || echo "$$run: no sign-off verdict"; \
 	done
 	@! grep -q " FAIL$$" $(BUILD)/signoff/steps.txt
 
