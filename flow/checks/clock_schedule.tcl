@@ -119,5 +119,21 @@ foreach mode {func shift} {
         puts [format "%s %s skew %.1f ps at %s over %d registers" $mode $domain [expr {$high - $low}] $corner [llength $arrivals]]
     }
 }
+# -----------------------------------------------------------------------------
+# Read paths of the scheduled macros
+# -----------------------------------------------------------------------------
+# The worst setup slack of the paths that start at each scheduled macro, which
+# the report moves to the earliest arrival that the plan allows
+set_mode func
+foreach name [dict keys $scheduled] {
+    set path [lindex [find_timing_paths -scenes func_$corner -path_delay max \
+                          -from [[get_pins $name] instance] -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        puts $figures "reads func $name none"
+        continue
+    }
+    puts $figures [format "reads func %s %.2f" $name [get_property $path slack]]
+}
+
 set_mode func
 close $figures

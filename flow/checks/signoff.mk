@@ -211,13 +211,17 @@ $(OWN_BAD)/sie_top/layout.def: $(TOP_LAYOUT) flow/checks/signoff.mk
 		$(basename $(TOP_LAYOUT)).def > $@
 
 # Figures with gaps for the reports: store macro 2 left out of the FF
-# arrivals, the top's class of other hold buffers left out, and 7 buffers
-# too many in the top's scan class
-OWN_BAD_FIGURES := $(OWN_BAD)/schedule_$(BAD)_FF.txt $(OWN_BAD)/hold_top_gap.txt $(OWN_BAD)/hold_top_count.txt
+# arrivals, bank macro 0's read paths given 1 ps of slack at SS, the top's
+# class of other hold buffers left out, and 7 buffers too many in the top's
+# scan class
+OWN_BAD_FIGURES := $(OWN_BAD)/schedule_$(BAD)_FF.txt $(OWN_BAD)/reads_figures_$(BAD)_SS.txt \
+                   $(OWN_BAD)/hold_top_gap.txt $(OWN_BAD)/hold_top_count.txt
 
-$(OWN_BAD_FIGURES): $(OWN)/schedule_$(BAD)_FF.txt $(OWN)/hold_sie_top.txt flow/checks/signoff.mk
+$(OWN_BAD_FIGURES): $(OWN)/schedule_$(BAD)_FF.txt $(OWN)/schedule_$(BAD)_SS.txt $(OWN)/hold_sie_top.txt flow/checks/signoff.mk
 	@mkdir -p $(OWN_BAD)
 	@grep -v 'u_store.g_store.2..u_store.u_macro/clk' $(OWN)/schedule_$(BAD)_FF.txt > $(OWN_BAD)/schedule_$(BAD)_FF.txt
+	@awk '$$1 == "reads" && index($$3, "g_lane[0].u_bank.u_bank.u_macro") { $$4 = "1.00" } { print }' \
+		$(OWN)/schedule_$(BAD)_SS.txt > $(OWN_BAD)/reads_figures_$(BAD)_SS.txt
 	@grep -v '^class other ' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_gap.txt
 	@awk '$$1 == "class" && $$2 == "scan" { $$3 += 7 } { print }' $(OWN)/hold_sie_top.txt > $(OWN_BAD)/hold_top_count.txt
 
@@ -244,6 +248,9 @@ signoff-own-bad: $(OWN_BAD)/top_lane3_clock.spef $(OWN_BAD)/top_bank5_clock.spef
 	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN_BAD)/schedule_gaps_$(BAD)_SS.txt \
 		TT=$(OWN)/schedule_$(BAD)_TT.txt FF=$(OWN_BAD)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_gaps_$(BAD).rpt),\
 		$(OWN_BAD)/skew_schedule_gaps_$(BAD).log,"FAIL  no clock arrivals at SS" "FAIL  u_store.g_store.2..u_store.u_macro/clk at FF: no arrival")
+	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN_BAD)/reads_figures_$(BAD)_SS.txt \
+		TT=$(OWN)/schedule_$(BAD)_TT.txt FF=$(OWN)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_reads_$(BAD).rpt),\
+		$(OWN_BAD)/skew_schedule_reads_$(BAD).log,"FAIL  g_lane.0..u_bank.u_bank.u_macro/clk read paths -[0-9.]+ ps at SS")
 	$(call own_bad,$(call skew_report,$(BAD),SS=$(OWN)/schedule_$(BAD)_SS.txt \
 		TT=$(OWN)/schedule_$(OTHER_GRADE)_TT.txt FF=$(OWN)/schedule_$(BAD)_FF.txt,$(OWN_BAD)/skew_schedule_grade_$(BAD).rpt),\
 		$(OWN_BAD)/skew_schedule_grade_$(BAD).log,"FAIL  clock arrivals at TT timed at $(OTHER_GRADE) ps. not $(BAD) ps")

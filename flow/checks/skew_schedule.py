@@ -27,7 +27,7 @@ SERVES = {
 
 def read_figures(path):
     figures = {"plan": {}, "expected": {}, "sinks": defaultdict(dict), "domains": defaultdict(dict),
-               "insertion": {}, "unclocked": {}, "shared": {}, "groups": {}, "kinds": {}}
+               "insertion": {}, "unclocked": {}, "shared": {}, "groups": {}, "kinds": {}, "reads": {}}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
             words = line.split()
@@ -52,6 +52,8 @@ def read_figures(path):
                     mode, domain, count = words[1], words[2], int(words[3])
                     values = [float(word) for word in words[4:7]] if count else [None] * 3
                     figures["domains"][mode][domain] = (count, *values)
+                elif key == "reads":
+                    figures["reads"][words[2]] = None if words[3] == "none" else float(words[3])
                 elif key == "insertion":
                     figures[key][words[1]] = float(words[2])
                 elif key in ("unclocked", "shared"):
@@ -139,6 +141,7 @@ def main():
         counts.append(f"{kind:<8} {found:>5} {want if want is not None else '-':>8}  {verdict}")
 
     offsets = []
+    reads = []
     for name in sinks:
         for corner in CORNERS:
             figures = corners.get(corner)
@@ -155,6 +158,18 @@ def main():
             ok = abs(error) <= PLAN_TOLERANCE and abs(offset) <= OFFSET_LIMIT
             verdict = judge(ok, f"{name} offset {offset:.1f} ps at {corner}, plan {target:.0f} ps")
             offsets.append((name, corner, target, arrival, offset, error, verdict))
+
+            # The read paths as if the macro arrived at the earliest figure
+            # that the plan allows, the plan less the tolerance
+            slack = figures["reads"].get(name)
+            if slack is None:
+                judge(False, f"{name} at {corner}: no read path slack")
+                reads.append((name, corner, None, None, None, "FAIL no read path"))
+                continue
+            earliest = target + PLAN_TOLERANCE
+            budget = slack - (earliest - offset)
+            reads.append((name, corner, slack, earliest, budget,
+                          judge(budget >= 0, f"{name} read paths {budget:.1f} ps at {corner} from {earliest:.0f} ps")))
 
     # -------------------------------------------------------------------------
     # Insertion delay and skew by domain
@@ -229,6 +244,16 @@ def main():
     for name, corner, target, arrival, offset, error, verdict in offsets:
         out.append(f"{name:<40} {corner:<6} {number(target, 0):>5} {number(arrival, 1):>8} "
                    f"{number(offset, 1):>7} {number(error, 1):>6}  {verdict}")
+
+    out += ["", "The paths that start at a scheduled macro are judged as if it arrived at",
+            f"the earliest figure that the plan allows, the plan less {PLAN_TOLERANCE} ps: the worst",
+            "setup slack of its paths, less the time by which its arrival lies earlier",
+            "than that figure.", ""]
+    out.append(f"{'Sink':<40} {'Corner':<6} {'Slack':>6} {'Earliest':>8} {'Budget':>7}  Verdict")
+    out.append("-" * 79)
+    for name, corner, slack, earliest, budget, verdict in reads:
+        out.append(f"{name:<40} {corner:<6} {number(slack, 1):>6} {number(earliest, 0):>8} "
+                   f"{number(budget, 1):>7}  {verdict}")
 
     out += ["", "2  Insertion delay", "",
             "The largest late arrival at a core_clk register, macros included, is held",
