@@ -47,4 +47,10 @@ GDS the sign-off's cell area without macros.
    top_store_hub            top, routing           -13.4 ps    n/a          -8.1 ps   2          0     11,970 um2
    release_1_0              lane, GDS              +66.6 ps    0 ps         +7.9 ps   0          0     7,031 um2
    release_1_0              top, GDS               +37.8 ps    0 ps         +5.8 ps   2 (7)      0     12,084 um2
+   grade_first_timing       top, GDS at 833 ps     -17.2 ps    -161.6 ps    not run   n/a        n/a   12,084 um2
+   grade_closure            top, GDS at 833 ps     +26.0 ps    0 ps         +8.2 ps   0 (0)      0     11,964 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
+
+The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
+sign-off command's timing group. The grade_closure row gives the own flat
+timing of both levels at 833 ps and the flow's cell area of the top.
