@@ -99,3 +99,58 @@ the canceller's registers within 50 ps of it (RV-5). The early stream clock
 is removed, the schedule holds only the macro offsets, and the integration
 notes state the mean arrival and the clock-to-output from the port at each
 corner.
+
+3 Review of the 1.2 GHz speed grade
+===================================
+
+The plan's section on the 1.2 GHz grade was reviewed against the statement
+of work, the released project and the reports of a clean build of release
+1.0 at 888 ps, and found SG-1 to SG-4. Reading release 1.0 at 833 ps found
+four more cases (GR-1 to GR-4). Each case below has its fix and the test or
+run that covers it. The runs grade_first_timing and grade_closure are run
+records, and release_1_1 is the release run.
+
+.. table:: Cases of the speed grade
+
+   =====  ========  ==========================================  ============================================  ==========================================
+   No.    Severity  Failing case                                Fix                                           Covered by
+   =====  ========  ==========================================  ============================================  ==========================================
+   SG-1   high      synthesis at 833 ps grows the top past the  planned size 64,000 cells, ceiling 96,000;    size check of sie_top and sie_top_1200
+                    size ceiling of 48,000 cells                every RTL change states its cell count        (release_1_1); the one RTL change saves 225
+                                                                                                              cells (48,057 standard cells at 833 ps)
+   SG-2   high      bank 0's sum register at -13.9 ps at        macro offset planned at 80 ps at SS, macro    grade_first_timing (bank loop by start
+                    833 ps; the one-cycle bypass gains nothing  paths closed at the plan less 15 ps;          point: operand select -13.9 ps, macro
+                    from the macro offset                       synthesis at 833 ps                           +5.6 ps); grade_closure (select +38.1 ps,
+                                                                                                              macro +44.9 ps); clock schedule report
+                                                                                                              (read budgets, worst +33.2 ps at SS);
+                                                                                                              timing of sie_top_1200 (release_1_1)
+   SG-3   medium    FF offsets scaled at 0.56 of SS, one macro  TT and FF plans at 0.77 and 0.66 of SS, in    clock schedule report at SS, TT and FF:
+                    12.5 ps off at FF in release 1.0            the specification (section 8.3)               every memory within 8.0, 6.9 and 5.7 ps
+                                                                                                              of its plan
+   SG-4   medium    lag limit stated as 70 samples, 65.5 at     the specification states 69.9 and 65.5        run lag at 833 ps (60 samples held, 80 and
+                    1.2 GHz                                     samples (sections 5.2 and 6.1)                300 taken out) in the bench of sie_top_1200
+   GR-1   medium    section 9 says a lane taken out is not      section 9 states that the streams already     reading of sections 2.5, 3.4 and 9
+                    updated for the period in progress, 2.5     solved keep their new coefficients
+                    and 3.4 say solved streams keep theirs
+   GR-2   low       the bench's reference solves a lane's       none in this release: the testbench is        listed weakness (README); runs rx_resets
+                    group at the keep, the design each stream   locked                                        at 850 ps fails on it (probe)
+                    once dumped
+   GR-3   high      coef_ready reaches the load enables of the  the data word is loaded through one clock     grade_first_timing (-17.2 ps at 833 ps,
+                    128 stream data registers, -17.2 ps at      gate, which coef_ready enables                38 endpoints); grade_closure (+16.7 ps in
+                    833 ps                                                                                    the top's own list); bench at 888 ps
+   GR-4   medium    the solver spreads through the north tier   store channels of 21.6 um so that the bank    grade_closure (five solver regions, each
+                    and the bank-row channel between banks 4    channel opens into the north tier; a global   worse); global route without overflow
+                    and 5; 7 gcell edges over before detailed   route of the whole block after hold repair    before detailed routing
+                    routing
+   =====  ========  ==========================================  ============================================  ==========================================
+
+The stream change keeps every latency that the specification states: the
+beat still changes at the edge after it moved. No RTL change of this release
+touches a stated latency, so none needed a second reading.
+
+The testbench is that of release 1.0 and is locked for this release. Three
+of its runs fail at 833 ps on assumptions of the bench (a clock generator
+that rounds 416.5 ps, actions placed by frame arrival in core cycles, and a
+status read before the hclk synchronizer settles), as ``signoff/pending``
+states with the figures. The design behaves as specified in each of them,
+which probes on copies of the bench outside the project showed.

@@ -11,7 +11,7 @@ Meaux-SIE integration notes
 =======
 
 Meaux-SIE is delivered as one hard macro, ``sie_top``, built in ASAP7 for a
-core clock of 1.125 GHz and supplied from one 0.7 V rail pair (VDD, VSS). It
+core clock of 1.125 GHz or 1.2 GHz (two speed grades of one layout) and supplied from one 0.7 V rail pair (VDD, VSS). It
 contains eight placements of one lane layout, ``sie_lane``, and twelve
 fakeram7_256x256 memories. It takes eight receive buses at its south edge,
 sends coefficients to the canceller at its east edge and is configured over
@@ -19,11 +19,14 @@ AHB-Lite at its west edge. Its function is given in the specification
 (Meaux-SIE specification) and its ports and registers in the interface
 document (Meaux-SIE interface).
 
-The figures below come from the final layouts of run release_1_0 (commit
-b7ed783, tagged v1.0), from their DEFs and the lane's LEF, from the
-project's own checks on them (flat timing of both levels with extracted
-parasitics, the clock schedule report and the layout figures) and from the
-sign-off command's power and IR-drop checks. The sign-off corners are SS
+The layouts of release 1.1 are built and repaired at 833 ps and serve both
+grades. The clock and timing figures of section 5 come from the project's own
+checks on those layouts (run grade_closure: flat timing of both levels with
+extracted parasitics at each grade's period, the clock schedule report and
+the layout figures). The pin, power and IR-drop figures of sections 3 and 4
+are those of the final layouts of run release_1_0 (commit b7ed783, tagged
+v1.0), from their DEFs, the lane's LEF and the sign-off command's power and
+IR-drop checks, until the release 1.1 run restates them. The sign-off corners are SS
 (0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
@@ -229,7 +232,7 @@ synchronized inside the block.
    ============  ===========  ====================  =====================================
    Clock         Frequency    Pin                   Source at the chip
    ============  ===========  ====================  =====================================
-   core_clk      1.125 GHz    north, x = 255.1      front-end PLL
+   core_clk      1.2 GHz      north, x = 255.1      front-end PLL (1.125 GHz grade too)
    rx_clk{k}     491.52 MHz   south, under lane k   receive front-end group of lane k
    hclk          250 MHz      west, y = 314.9       SoC fabric
    scan_clk      100 MHz      north, x = 254.9      test controller, shift mode only
@@ -245,17 +248,19 @@ registers outside the scheduled memories. The figures of the final layouts,
 timed flat, are given in the following table, in functional mode but for
 the scan_clk row.
 
-.. table:: Clock tree, release_1_0 (ps)
+.. table:: Clock tree, grade_closure (ps)
 
    ==================================  =====  =====  =====  ============
    Figure                              SS     TT     FF     Limit
    ==================================  =====  =====  =====  ============
-   Largest core_clk insertion delay    434.7  340.6  292.1  595 at SS
-   core_clk skew                       39.8   34.2   34.2   100
-   rx_clk skew, worst lane             14.8   12.5   11.2   100
-   hclk skew                           7.5    7.4    7.7    100
-   scan_clk skew, shift mode           41.2   34.5   34.2   100
+   Largest core_clk insertion delay    464.3  361.8  309.9  595 at SS
+   core_clk skew                       47.6   40.1   38.7   100
+   rx_clk skew, worst lane             14.3   12.5   12.1   100
+   hclk skew                           3.2    3.1    3.2    100
+   scan_clk skew, shift mode           47.6   41.4   39.2   100
    ==================================  =====  =====  =====  ============
+
+The arrivals do not depend on the period, so the table serves both grades.
 
 5.3 Clock schedule
 ------------------
@@ -265,40 +270,43 @@ every macro input with the tree instead of buffers and gives the bank read
 path its time (the specification, section 8.3). These are the only offsets,
 and every other register, the stream's included, is on the common tree. The
 tree is built with the memories 75 ps early against the top's registers at
-SS, and the offset scales with the cells at the other corners. The plan and
-the offsets measured against the mean arrival of the other ``core_clk``
-registers are given in the following table. Each memory must lie within
-15 ps of the plan for its own corner.
+SS, and the offset scales with the cells at the other corners. The TT and FF
+plans are 0.77 and 0.66 of the SS plan, the ratios measured on the release
+1.0 tree. The plan and the offsets measured against the mean arrival of the
+other ``core_clk`` registers are given in the following table. Each memory
+must lie within 15 ps of the plan for its own corner, and the paths from a
+memory are closed as if it arrived at the plan less 15 ps.
 
-.. table:: Memory clock offsets, release_1_0 (ps, early)
+.. table:: Memory clock offsets, grade_closure (ps, early)
 
    ===================================  ============  ============  ============
    Sinks                                SS            TT            FF
    ===================================  ============  ============  ============
-   clk of the 8 bank macros, plan       80            60            45
-   clk of the 4 store macros, plan      80            60            45
-   all 12 macros, mean                  78.8          60.8          51.6
-   all 12 macros, range                 65.7 to 86.8  52.4 to 66.5  45.8 to 57.5
-   largest distance from the plan       14.3          7.6           12.5
+   clk of the 8 bank macros, plan       80            62            53
+   clk of the 4 store macros, plan      80            62            53
+   all 12 macros, range                 76.0 to 88.0  59.0 to 68.9  49.4 to 58.7
+   largest distance from the plan       8.0           6.9           5.7
    ===================================  ============  ============  ============
 
 5.4 Flat timing
 ---------------
 
 Both levels were timed together with extracted parasitics and the
-constraints of section 5.5. The worst slacks are given in the following
-table. The total negative slack is 0 in every case.
+constraints of section 5.5, at each grade's period. The worst slacks are
+given in the following table. The total negative slack is 0 in every case.
+Hold and shift mode do not depend on the core period.
 
-.. table:: Worst slack across the hierarchy, release_1_0 (ps)
+.. table:: Worst slack across the hierarchy, grade_closure (ps)
 
-   ==============  =======  =======  =======
-   Check           SS       TT       FF
-   ==============  =======  =======  =======
-   func, setup     16.6     142.1    210.1
-   func, hold      24.8     14.1     6.0
-   shift, setup    6,945.1  7,219.9  7,372.5
-   shift, hold     24.8     14.1     6.0
-   ==============  =======  =======  =======
+   =========================  =======  =======  =======
+   Check                      SS       TT       FF
+   =========================  =======  =======  =======
+   func, setup, 888 ps        81.0     187.2    243.9
+   func, setup, 833 ps        26.0     132.2    188.9
+   func, hold                 30.2     18.2     8.2
+   shift, setup               6,835.4  7,144.1  7,317.7
+   shift, hold                30.2     18.2     8.5
+   =========================  =======  =======  =======
 
 5.5 Port timing
 ---------------
@@ -335,15 +343,20 @@ and the latest and earliest time at which a stream output changes, are given
 in the following table at each corner. All times count from the rising edge
 at the block's ``core_clk`` pin.
 
-.. table:: core_clk at the stream port, release_1_0 (ps from the core_clk pin edge)
+.. table:: core_clk at the stream port, grade_closure (ps from the core_clk pin edge)
 
    ======  ============  ================  =====================  =====================
    Corner  Mean arrival  Canceller window  Latest output          Earliest output
    ======  ============  ================  =====================  =====================
-   SS      391.6         341.6 to 441.6    745.6 (coef_data[53])  539.5 (coef_data[106])
-   TT      303.8         253.8 to 353.8    552.5 (coef_data[53])  406.8 (coef_data[106])
-   FF      257.3         207.3 to 307.3    446.1 (coef_data[53])  334.0 (coef_data[106])
+   SS      417.0         367.0 to 467.0    777.6 (coef_data[6])   588.7 (coef_data[99])
+   TT      326.2         276.2 to 376.2    574.7 (coef_data[6])   445.0 (coef_data[99])
+   FF      277.6         227.6 to 327.6    463.8 (coef_data[6])   365.1 (coef_data[99])
    ======  ============  ================  =====================  =====================
+
+These times do not depend on the period, so the table holds for both grades.
+At SS the latest output follows the mean arrival by 360.6 ps, which leaves
+42.4 ps of the stream's budget at 833 ps (833 less 400 and the 30 ps of
+setup uncertainty) and 97.4 ps at 888 ps.
 
 The chip must clock the canceller's capturing registers, and the register
 that drives ``coef_ready``, within 50 ps of the mean arrival at every corner,
@@ -352,7 +365,7 @@ block's ``core_clk`` pin. The path from the ``coef_*`` pins to those
 registers, setup included, must then fit in the 400 ps budget less any lead
 of the canceller's clock over the mean arrival. Hold at the canceller is met
 when the wire from the pins covers the hold time of its registers, because
-the earliest output follows the mean arrival by 147.9, 103.0 and 76.7 ps at
+the earliest output follows the mean arrival by 171.7, 118.8 and 87.5 ps at
 SS, TT and FF, more than the 50 ps of the window. The top's Liberty views
 carry these arcs at each corner for chip timing.
 

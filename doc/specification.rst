@@ -41,7 +41,7 @@ interface document of this block (Meaux-SIE interface).
    Sweep                        ceil(32/S) windows, 7 at S = 5
    Estimation period            M sweeps, M = 2 to 128
    Memories                     12 fakeram7_256x256: 8 banks, 4 coefficient store
-   Cells after synthesis        22,483 per lane and 47,824 at the top (227,688 in all)
+   Cells after synthesis        22,522 per lane and 48,057 at the top (228,233 in all)
    ===========================  ===================================================
 
 The statement of work estimates 25,000 cells per lane, 16,000 at the top and
@@ -51,8 +51,8 @@ corrected to its measured count, about three times the estimate: most of it
 is the solver's six scale multipliers, which handle three accumulators of I
 and Q per cycle, and the eight 256-bit read-modify-write pipelines of the
 banks. Neither level is padded or cut to reach an estimate. The counts are
-standard cells: the synthesis report's 47,844 at the top also counts the
-eight lane and twelve memory instances.
+standard cells, synthesized at 833 ps: the synthesis report's 48,077 at the
+top also counts the eight lane and twelve memory instances.
 
 2 Function
 ==========
