@@ -454,17 +454,21 @@ include flow/checks/signoff.mk
 # Sign-off
 # -----------------------------------------------------------------------------
 # Each level is signed off at both grades from its one layout: sie_lane and
-# sie_top at 888 ps, sie_lane_1200 and sie_top_1200 at 833 ps. The two runs
-# of a level go side by side on 7 threads each, so that they keep within the
-# 15 cores, and a top run reads the lane report of its own grade.
-# The timing checks of one top run took at most 14 GB on 6 threads, about
-# 2 GB a session, so two runs on 7 threads fit side by side in the 47 GB.
-# The other checks of a top run were not measured side by side, and
-# SIGNOFF_JOBS=1 SIGNOFF_THREADS=14 runs the two one after the other.
+# sie_top at 888 ps, sie_lane_1200 and sie_top_1200 at 833 ps, and a top run
+# reads the lane report of its own grade. The two lane runs go side by side on
+# 7 threads each, so that they keep within the 15 cores. The two top runs go
+# one after the other on 8 threads: side by side on 7 threads each they
+# outgrew the 47 GB of memory about four minutes in: the kernel stopped the
+# main process of each (9.0 and 9.3 GB), with timing sessions of 1.2 to
+# 2.2 GB and synthesis runs of 3.5 to 7.8 GB standing. One top run on 8
+# threads passed whole at release 1.0.
 # make signoff runs them with the release bars (--release): nothing may be open.
-SIGNOFF_FLAGS   ?=
-SIGNOFF_JOBS    ?= 2
-SIGNOFF_THREADS ?= 7
+SIGNOFF_FLAGS        ?=
+SIGNOFF_LANE_JOBS    ?= 2
+SIGNOFF_LANE_THREADS ?= 7
+SIGNOFF_TOP_JOBS     ?= 1
+SIGNOFF_TOP_THREADS  ?= 8
+SIGNOFF_THREADS      ?= 8
 LANE_SIGNOFFS   := $(foreach period,$(GRADE_PERIODS),sie_lane$(GRADE_SUFFIX_$(period)))
 TOP_SIGNOFFS    := $(foreach period,$(GRADE_PERIODS),sie_top$(GRADE_SUFFIX_$(period)))
 SIGNOFF_RUNS    := $(addprefix signoff-run-,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS))
@@ -477,7 +481,7 @@ $(SIGNOFF_RUNS): signoff-run-%:
 # The full sign-off runs of each level. The -run targets judge what stands,
 # without building it first. A run's output is printed when it ends, and its
 # log in build/signoff follows it meanwhile.
-SIGNOFF_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target
+SIGNOFF_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k --output-sync=target
 
 .PHONY: signoff-lane signoff-top signoff-lane-run signoff-top-run
 signoff-lane: lane-final
@@ -485,9 +489,11 @@ signoff-lane: lane-final
 signoff-top: top-final
 	@$(MAKE) --no-print-directory signoff-top-run
 signoff-lane-run:
-	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(LANE_SIGNOFFS))
+	@$(SIGNOFF_SIDE_BY_SIDE) -j $(SIGNOFF_LANE_JOBS) SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) \
+		$(addprefix signoff-run-,$(LANE_SIGNOFFS))
 signoff-top-run:
-	@$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-run-,$(TOP_SIGNOFFS))
+	@$(SIGNOFF_SIDE_BY_SIDE) -j $(SIGNOFF_TOP_JOBS) SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) \
+		$(addprefix signoff-run-,$(TOP_SIGNOFFS))
 
 # make signoff builds both levels to GDS and their hand-off views, runs the
 # sign-off command on both grades of the lane and then of the top, each run
