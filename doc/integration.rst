@@ -23,10 +23,10 @@ The layouts of release 1.1 are built and repaired at 833 ps and serve both
 grades. The clock and timing figures of section 5 come from the project's own
 checks on those layouts (run grade_closure: flat timing of both levels with
 extracted parasitics at each grade's period, the clock schedule report and
-the layout figures). The pin, power and IR-drop figures of sections 3 and 4
-are those of the final layouts of run release_1_0 (commit b7ed783, tagged
-v1.0), from their DEFs, the lane's LEF and the sign-off command's power and
-IR-drop checks, until the release 1.1 run restates them. The sign-off corners are SS
+the layout figures). The pin, power, IR-drop and scan figures of sections 3, 4
+and 7 are those of the final layouts of run release_1_1 (commit 80f91a2,
+tagged v1.1), from their DEFs, the lane's LEF, the sign-off command's power
+and IR-drop checks and the scan shift simulation. The sign-off corners are SS
 (0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
@@ -130,16 +130,16 @@ and their span is given in y. The spans are from the final DEF.
 
 The lane's pins face the top's own logic and are not seen at the chip. They
 are placed as in the following table, on M5, with spans in x from the lane
-origin taken from the lane's LEF of run release_1_0.
+origin taken from the lane's LEF of run release_1_1.
 
 .. table:: Pin map of sie_lane
 
    ==============  ==============================================  =====  ==================
    Group           Pins                                            Edge   Span (um)
    ==============  ==============================================  =====  ==================
-   Receive         rx_clk, rx_rst_n, rx_valid, rx_data[127:0]      south  30.4 to 47.1
+   Receive         rx_clk, rx_rst_n, rx_valid, rx_data[127:0]      south  24.9 to 40.3
    Chains          scan_in[3:0], scan_out[3:0]                     south  0.8 to 43.4
-   Core and top    core_clk, core_reset, code_*, ctl_*, dump_*,    north  4.7 to 49.1
+   Core and top    core_clk, core_reset, code_*, ctl_*, dump_*,    north  0.5 to 57.1
                    stat_*, scan_mode, scan_en
    Supply          VDD, VSS                                        face   M6 straps
    ==============  ==============================================  =====  ==================
@@ -174,7 +174,7 @@ The top's grid is fed from bump pads over its M9 straps, as a bump grid above
 the block would feed it. The feed is given in the following table. The
 strap and bump figures are those of the final top grid, from which the
 sign-off configuration's feed points are generated, and the powers are
-those of run release_1_0.
+those of run release_1_1 at each grade.
 
 .. table:: Power feed
 
@@ -190,29 +190,33 @@ those of run release_1_0.
    VDD bump centres      x = 9.36 + 50i (i = 0 to 10), y = 33 + 50j (j = 0 to 7)
    VSS bump centres      x = 56.16 + 50i (i = 0 to 9), y = 58 + 50j (j = 0 to 6)
    Memory current        9 mW per macro, 12.9 mA at 0.7 V, 154 mA for the twelve
-   Lane power            14.7 mW on the workload at TT
-   Block power           292.1 mW on the workload at TT, memories and lanes
-                         included
+   Lane power            14.6 mW (888 ps) and 14.8 mW (833 ps) on the workload
+                         at TT
+   Block power           291.8 mW (888 ps) and 296.0 mW (833 ps) on the workload at
+                         TT, memories and lanes included
    ====================  ============================================================
 
 Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
 at the top, because the drops of the two levels add. Each level is analysed
 with ideal supplies at its own boundary (the lane at its M6 pins, the top at
 the bump feed points), with every memory taken at 9 mW. The drops measured
-in run release_1_0 are given in the following table.
+in run release_1_1 are given in the following table, at each grade.
 
 .. table:: Static IR drop
 
-   ========  =====  ===============  ===============  ======================================
-   Level     Share  VDD              VSS              Run
-   ========  =====  ===============  ===============  ======================================
-   sie_lane  0.5%   0.23% (1.6 mV)   0.22% (1.6 mV)   release_1_0
-   sie_top   2.5%   1.90% (13.3 mV)  1.83% (12.8 mV)  release_1_0
-   Sum       3.0%   2.13%            2.05%            release_1_0
-   ========  =====  ===============  ===============  ======================================
+   ============  =====  ===============  ===============  =====================================
+   Level         Share  VDD              VSS              Run
+   ============  =====  ===============  ===============  =====================================
+   sie_lane      0.5%   0.22% (1.5 mV)   0.24% (1.7 mV)   release_1_1, sie_lane (888 ps)
+   sie_top       2.5%   1.32% (9.3 mV)   1.82% (12.8 mV)  release_1_1, sie_top (888 ps)
+   Sum           3.0%   1.54%            2.06%            release_1_1, 888 ps
+   sie_lane      0.5%   0.23% (1.6 mV)   0.25% (1.7 mV)   release_1_1, sie_lane_1200 (833 ps)
+   sie_top       2.5%   1.37% (9.6 mV)   1.85% (13.0 mV)  release_1_1, sie_top_1200 (833 ps)
+   Sum           3.0%   1.60%            2.10%            release_1_1, 833 ps
+   ============  =====  ===============  ===============  =====================================
 
 The worst VDD drop of the top is at a clock buffer near the store macros,
-at (382.5, 308.6), and the worst VSS drop at the bank macro of lane 0, near
+at (341.9, 303.8), and the worst VSS drop at the bank macro of lane 0, near
 (27.4, 260.1). The drop from the package to the
 bumps is the chip's and is not included. A chip bump map that differs from
 the one above must be analysed again.
@@ -420,9 +424,10 @@ signed-off mode.
 The block has 34 chains, and chain c enters at ``scan_in[c]`` and leaves at
 ``scan_out[c]``. Every scan flop passes its inverted output to the next, so
 a chain of odd length returns its input inverted. The lengths are given in
-the following table, traced through the final DEFs of run release_1_0. The
-scan shift simulation of ``make signoff`` has not yet been run on these
-layouts.
+the following table, traced through the final DEFs of run release_1_1, and
+each chain was shifted through by the scan shift simulation of ``make
+signoff`` in that run (4 chains of the lane and 34 of the top, each with
+its length and polarity).
 
 .. table:: Scan chains
 

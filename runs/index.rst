@@ -49,6 +49,10 @@ GDS the sign-off's cell area without macros.
    release_1_0              top, GDS               +37.8 ps    0 ps         +5.8 ps   2 (7)      0     12,084 um2
    grade_first_timing       top, GDS at 833 ps     -17.2 ps    -161.6 ps    not run   n/a        n/a   12,084 um2
    grade_closure            top, GDS at 833 ps     +26.0 ps    0 ps         +8.2 ps   0 (0)      0     11,964 um2
+   release_1_1              lane, GDS at 888 ps    +91.8 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_1              lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_1              top, GDS at 888 ps     +90.8 ps    0 ps         +7.0 ps   0 (0)      0     11,964 um2
+   release_1_1              top, GDS at 833 ps     +35.8 ps    0 ps         +7.0 ps   0 (0)      0     11,964 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
