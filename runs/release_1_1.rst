@@ -34,6 +34,12 @@ have the same SHA-256. They are the layouts of run grade_closure (commit
 17061b5), built again with the later commits, which changed no input of the
 flow.
 
+CI (``.ci/run`` with an empty HOME, in a clean clone of commit 80f91a2, run
+after the release run) passed 13 of 13 targets in 17 minutes 22 seconds,
+the lock, design and bench checks of the 1.2 GHz grade among them (the
+grade's open bench items give SIGNOFF OPEN there, without the release
+bars).
+
 The figures in ``runs/signoff.csv`` were renewed just before this run
 (commit 80f91a2) with ``--record``: from whole runs of both lane grades and
 from the figure checks of both top grades on the main build. The record
