@@ -37,7 +37,7 @@ flow.
 CI (``.ci/run`` with an empty HOME, in a clean clone of commit 80f91a2, run
 after the release run) passed 13 of 13 targets in 17 minutes 22 seconds,
 the lock, design and bench checks of the 1.2 GHz grade among them (the
-grade's open bench items give SIGNOFF OPEN there, without the release
+grade's bench items stand open there: SIGNOFF PARTIAL, open: bench, without the release
 bars).
 
 The figures in ``runs/signoff.csv`` were renewed just before this run
