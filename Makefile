@@ -395,6 +395,14 @@ CI_FUNCTION_GRADE := lock,design,bench
 # $(call function_run,CONFIGURATION,CHECKS)
 function_run = signoff run signoff/$(1).toml -j $(THREADS) --only $(2) --out $(BUILD)/signoff/$(1).function
 
+# The function checks run the testbench at each grade's core period, and CI
+# runs it once more at a period between the grades
+CI_BENCH_PERIOD_NS := 0.857
+
+.PHONY: bench-between
+bench-between:
+	@$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(CI_BENCH_PERIOD_NS)
+
 .PHONY: function-lane function-top function-lane-1200 function-top-1200
 function-lane:
 	$(call function_run,sie_lane,$(CI_FUNCTION))
@@ -409,12 +417,13 @@ function-top-1200:
 # even after one has failed. The function checks of the top take longest, so
 # that stream gets the most of the 15 cores. The lane stream, which ends
 # first, then takes the 1.2 GHz grade's function checks of both levels
-# (about 3.5 minutes on 4 threads). The flow takes the lane's views from its
+# (about 3.5 minutes on 4 threads) and the top-level testbench at a core
+# period between the grades. The flow takes the lane's views from its
 # placed layout, so that no lane stage after placement runs in CI. Each
 # verdict line gives the target's time.
 CI_STREAMS      := top lane flow
 CI_top          := function-top
-CI_lane         := function-lane function-lane-1200 function-top-1200
+CI_lane         := function-lane function-lane-1200 function-top-1200 bench-between
 CI_flow         := ci-flow equiv early-lane-grades early-top-grades scan-shift-lane scan-shift-top xprop \
                    scan-shift-bad xprop-bad
 CI_THREADS_top  := 8

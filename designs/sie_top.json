@@ -166,9 +166,10 @@
    "+test=probes",
    "+test=align +rx_phase_ns=0",
    "+test=gaps",
-   "+test=lag"
+   "+test=lag",
+   "+test=leave"
   ],
-  "timescale": "1ns/1ps"
+  "timescale": "1ns/1fs"
  },
  "spec": "doc/specification.rst",
  "model": "model/sie_model.py",

@@ -260,6 +260,49 @@ of the testbench (DR-2). An update with ``first`` to a word of a final group tha
 solver has not yet read increments OVERWRITE. When the solver has handled
 ceil(32/S) final groups since the last frame, a frame becomes due.
 
+3.5 Solver overrun
+------------------
+
+The solver keeps up only while a window leaves it enough cycles between
+dumps. The figures that decide this are given in the following table, in
+core cycles at S = 5.
+
+.. table:: Solver and dump figures
+
+   ==============================  ======  ==========================================
+   Figure                          Cycles  Origin
+   ==============================  ======  ==========================================
+   Full group, solver              485     160 coefficient words at one every three
+                                           cycles, and about 5 to fill and drain the
+                                           read pipeline
+   Short group, solver             197     64 coefficient words, likewise
+   Full window's dump              323     64 x S + 3, no bank read by the solver
+   Short window's dump             131     64 x 2 + 3
+   ==============================  ======  ==========================================
+
+The solver can take group g once its dump in the last sweep of a period has
+ended, and its accumulators take the first updates of the next period 7
+windows later.
+Until then the solver has had 7 + g windows less the dumps in them, and must
+have handled groups 0 to g. With a window of W core cycles the last group
+is the tightest:
+
+::
+
+   13 W - 12 x 323 - 131  >=  6 x 485 + 197,   so W >= 547
+
+A window of 256 samples lasts 520.7 ns, so the solver falls behind once the
+core period is above about 0.952 ns, at either grade, and OVERWRITE counts
+from there. The grades keep windows of 586.4 and 625 cycles.
+
+Past that point the count follows from the same sums. At a core period of
+1.1 ns (473.4 cycles a window) the solver has read only part of group 3 when
+its first updates arrive, and none of group 4 when group 4's arrive, so
+every accumulator of groups 4, 5 and 6 is overwritten. A period whose last
+sweep starts with the solver idle, and which runs with the first sweep
+after it at 1.1 ns, therefore adds at least 3,072 to OVERWRITE
+(2 x 1,280 + 512).
+
 4 Memories
 ==========
 
@@ -356,6 +399,42 @@ testbench holds a lag of 60 samples without error and takes out lanes
 lagging by 80 and 300. The receive clocks share one
 reference, so in normal operation the lanes start a window within a few
 cycles of each other.
+
+5.3 Status latency
+------------------
+
+A gap sets its STATUS bit through registers in three clock domains. The
+path is given edge by edge in the following table, counted from the first
+rising ``rx_clk{k}`` edge at which ``rx_valid{k}`` is low. Each crossing
+enters a two-stage synchronizer, whose first stage may miss the first edge
+of its clock after the input changes, so a crossing can take one edge more
+than the table gives.
+
+.. table:: Path of a gap to STATUS
+
+   ===========  =====  ======================================================
+   Clock        Edge   Register
+   ===========  =====  ======================================================
+   rx_clk{k}    1      valid register of rx_capture takes the low
+   rx_clk{k}    2      gap flag of rx_capture flips
+   core_clk     1, 2   synchronizer into the lane's core side
+   core_clk     3      ``stat_gap`` pulse at the lane boundary
+   core_clk     4      top's register of ``stat_gap``
+   core_clk     5      second register on the way to cfg_cdc
+   core_clk     6      gap toggle beside cfg_cdc
+   hclk         1, 2   synchronizer into the ``hclk`` domain
+   hclk         3      edge register, after which a read returns the bit
+   ===========  =====  ======================================================
+
+A STATUS read returns the bit when its address phase ends at a later
+``hclk`` edge, and the register holds it from that edge on. With the extra
+edge at each crossing, that is at most one ``rx_clk`` period, seven
+``core_clk`` periods and four ``hclk`` periods after the first edge: 23.9 ns
+at 1.2 GHz and 24.3 ns at 1.125 GHz. A lag take-out passes the last two
+``core_clk`` edges and the ``hclk`` edges of the same path. An overflow flag
+takes the path of a gap without the edge register. None of these registers
+is clocked in shift mode, so only time in functional mode counts toward the
+bound.
 
 6 Clocks and modes
 ==================

@@ -148,3 +148,42 @@ xprop-bad:
 		$(call rtl_sources,$(XPROP_BAD)/gap,$(LANE_SOURCES)) $(RTL_CELLS) $(XPROP_BENCH) tb/xprop/tb_xprop_lane.sv,\
 		unknown at .*: tb_xprop_lane.dut.stat_gap$$)
 	@echo "the reset-state check failed on each planted fault"
+
+# -----------------------------------------------------------------------------
+# Top-level testbench at one core period
+# -----------------------------------------------------------------------------
+# Every run that the design description lists for the bench, on the RTL at
+# BENCH_PERIOD_NS, each in a log of its own. A run passes when the last line
+# that the bench prints is BENCH PASS and no line holds ERROR. Lines that
+# the simulator adds after the run carry its command name and are skipped.
+BENCH_PERIOD_NS ?= 0.857
+BENCH_DESIGN    := designs/sie_top.json
+BENCH_LOGS       = $(CHECKS)/bench_$(BENCH_PERIOD_NS)
+
+# $(call bench_list,EXPRESSION): a list of the design description, one a line
+bench_list = python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join($(1)))'
+
+BENCH_TOP        = $(shell $(call bench_list,[d["bench"]["top"]]))
+BENCH_INC        = $(shell $(call bench_list,d["inc"] + d["bench"]["inc"]))
+BENCH_FILES      = $(shell $(call bench_list,d["files"] + d["bench"]["files"]))
+
+.PHONY: bench
+bench:
+	@rm -rf $(BENCH_LOGS)
+	@mkdir -p $(BENCH_LOGS)
+	@$(call bench_list,d["bench"]["plusargs"]) > $(BENCH_LOGS)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+		log=$(BENCH_LOGS)/$$(echo "$$plusargs" | tr -d '+' | tr ' ' ',').log; \
+		SIM=$(SIM) THREADS=$(THREADS) $(SIM_RUN) $(addprefix -i ,$(BENCH_INC)) $(BENCH_TOP) $$log \
+			$(RTL_CELLS) $(MEMORY_MODEL) $(BENCH_FILES) $$plusargs +period_ns=$(BENCH_PERIOD_NS) < /dev/null || true; \
+		last=$$(grep -v "^$(SIM): " $$log | grep -v '^[[:space:]]*$$' | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q ERROR $$log; then \
+			echo "pass  $$plusargs"; \
+		else \
+			echo "FAIL  $$plusargs: $$(grep -m 1 -E 'ERROR|BENCH FAIL' $$log || echo "$$last")"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done < $(BENCH_LOGS)/runs.txt; \
+	echo "bench at $(BENCH_PERIOD_NS) ns: $$failed of $$(wc -l < $(BENCH_LOGS)/runs.txt) runs failed, logs in $(BENCH_LOGS)"; \
+	test $$failed -eq 0

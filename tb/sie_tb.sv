@@ -6,7 +6,7 @@
 module sie_tb;
 
   timeunit 1ns;
-  timeprecision 1ps;
+  timeprecision 1fs;
 
   import sie_tb_pkg::*;
 
@@ -30,9 +30,27 @@ module sie_tb;
     return longint'($realtime / core_period_ns);
   endfunction
 
+  // Each edge is placed by its count of half periods since the period was
+  // last set, so that no rounding builds up and a new period takes effect
+  // from the next edge
   initial begin
+    real    origin;
+    real    half;
+    longint edges;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) core_period_ns = 0.888;
-    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    origin = 0.0;
+    half = core_period_ns / 2.0;
+    edges = 0;
+    forever begin
+      if (core_period_ns / 2.0 != half) begin
+        origin = $realtime;
+        half = core_period_ns / 2.0;
+        edges = 0;
+      end
+      edges++;
+      #(origin + real'(edges) * half - $realtime);
+      core_clk = ~core_clk;
+    end
   end
 
   initial forever #(HCLK_PERIOD_NS / 2.0) hclk = ~hclk;
@@ -381,7 +399,6 @@ module sie_tb;
         end else begin
           rx_data[lane] = model.next_sample(lane, model.sent[lane] - align[lane]);
           rx_valid[lane] = 1'b1;
-          try_commit();
         end
         RX_POISON, RX_POISON_ONCE: begin
           rx_data[lane] = {8{16'h8000}};
@@ -653,18 +670,123 @@ module sie_tb;
 
   event window_committed;
 
+  // Rising core_clk edges since the start, and the count at the last release
+  // of core_rst_n
+  longint core_edges = 0;
+  longint release_edges = 0;
+  longint lag_until_edge = 0;
+
+  // A lane flips stat_window for the start of window w at the third rising
+  // core_clk edge after the rx_clk edge that follows the capture of the
+  // window's first sample. The bench follows this for every lane taking part.
+  localparam int FLIP_EDGES = 3;
+
+  bit     flip_armed [8];
+  int     armed_window [8];
+  int     flip_left [8];
+  int     flip_window [8];
+  int     flipped [8];
+  longint flip_edge [8];
+
+  // A receive reset takes its lane out of the live state at the fourth rising
+  // core_clk edge after it is asserted, or at the third after the first
+  // rising rx_clk edge that follows it, whichever comes first.
+  localparam int LIVE_EDGES    = 4;
+  localparam int LIVE_RX_EDGES = 3;
+
+  int     live_left [8];
+  bit     live_by_rx [8];
+  int     live_rx_left [8];
+  bit     live_rx_armed [8];
+  bit     live_race [8];
+
+  initial foreach (flipped[lane]) begin
+    flip_armed[lane] = 0;
+    flip_left[lane] = 0;
+    flipped[lane] = 0;
+    flip_edge[lane] = 0;
+    live_left[lane] = 0;
+    live_rx_armed[lane] = 0;
+    live_rx_left[lane] = 0;
+    live_race[lane] = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (live_left[lane] > 0) begin
+        live_left[lane]--;
+        if (live_rx_left[lane] > 0) begin
+          live_rx_left[lane]--;
+          if (live_rx_left[lane] == 0 && live_left[lane] > 0) begin
+            live_left[lane] = 0;
+            live_by_rx[lane] = 1;
+          end
+        end
+        if (live_left[lane] == 0) begin
+          live_rx_armed[lane] = 0;
+          live_rx_left[lane] = 0;
+          if (trace_slots)
+            $display("%0t: lane %0d leaves the live state at core edge %0d", $time, lane,
+                     core_edges);
+          if (live_race[lane]) begin
+            model.lane_takes_back(lane, core_edges);
+          end else begin
+            model.lane_leaves_live(lane, core_edges);
+            flipped[lane] = 0;
+          end
+        end
+      end
+      if (flip_left[lane] > 0) begin
+        flip_left[lane]--;
+        if (flip_left[lane] == 0) begin
+          flipped[lane] = flip_window[lane];
+          flip_edge[lane] = core_edges;
+        end
+      end
+    end
+    try_commit();
+  end
+
+  function automatic void clear_flips();
+    foreach (flipped[lane]) begin
+      flip_armed[lane] = 0;
+      flip_left[lane] = 0;
+      flipped[lane] = 0;
+    end
+  endfunction
+
+  // A window is kept once every lane taking part has started the next one.
+  // Its dump starts DUMP_START_EDGES after the last of those flips, on the
+  // banks' ready phase, which falls on an odd count of edges from the release
+  // of core_rst_n.
   function automatic void try_commit();
     int window;
     bit ready;
+    longint latest, start;
     if (!commit_enable || !model.slot_open || model.taking == 0) return;
     if (model.errors > 0) fail("reference reported an error");
-    window = model.committed + 1;
-    ready = 1;
-    for (int lane = 0; lane < 8; lane++) begin
-      if (!model.taking[lane]) continue;
-      if (model.sent[lane] < model.chip0[lane] + 256 * (window + 1) + 64) ready = 0;
-    end
-    if (ready) begin
+    model.settle_solves(core_edges);
+    forever begin
+      window = model.committed + 1;
+      ready = 1;
+      latest = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (!model.taking[lane]) continue;
+        if (flipped[lane] < window + 1) ready = 0;
+        else if (flip_edge[lane] > latest) latest = flip_edge[lane];
+      end
+      if (!ready) break;
+      start = latest + DUMP_START_EDGES;
+      if ((start - release_edges) % 2 == 0) start++;
+
+      // A lane taken out by its lag holds back the keep until the top takes
+      // it out, which the reference does not follow to the edge. Such a dump
+      // start is unknown until lag_until_edge.
+      if (core_edges < lag_until_edge) start = -lag_until_edge;
+      model.dump_edge = start;
+      if (trace_slots)
+        $display("%0t: window %0d kept, dump from core edge %0d", $time, window, start);
       model.keep(window);
       model.committed = window;
       -> window_committed;
@@ -698,9 +820,24 @@ module sie_tb;
 
   for (genvar lane = 0; lane < 8; lane++) begin : capture_watch
     always @(posedge rx_clk[lane]) begin
+      longint position;
+      if (live_rx_armed[lane]) begin
+        live_rx_armed[lane] = 0;
+        live_rx_left[lane] = LIVE_RX_EDGES;
+      end
+      if (flip_armed[lane]) begin
+        flip_armed[lane] = 0;
+        flip_left[lane] = FLIP_EDGES;
+        flip_window[lane] = armed_window[lane];
+      end
       if (rx_valid[lane] && rx_mode[lane] == RX_RUN) begin
         capture_time[lane] = $realtime;
         capture_count[lane] = model.sent[lane] - 1;
+        position = capture_count[lane] - model.chip0[lane];
+        if (model.slot_open && model.taking[lane] && position >= 256 && position % 256 == 0) begin
+          flip_armed[lane] = 1;
+          armed_window[lane] = int'(position / 256);
+        end
       end
     end
   end
@@ -1076,6 +1213,7 @@ module sie_tb;
       rule_fresh[lane] = 0;
       restart_offset[lane] = 0;
     end
+    clear_flips();
     commit_enable = 1;
     $display("%0t: restart %0d lands lane 0 at %0d, chip 0 kept on %02h, realigned on %02h, new on %02h",
              $time, slots_issued, landing_low[0], kept_lanes, realigned,
@@ -1127,9 +1265,10 @@ module sie_tb;
   endtask
 
   // Restart every lane. Without at_time the strobe lands every lane going on
-  // taking part on chip 0 or one sample after it (before it for two pulses,
-  // whose second then lands at most one sample after). SLOTLEN then returns
-  // to next_length.
+  // taking part within one sample of chip 0, since lanes that joined at
+  // different restarts can stand two samples apart on the slot grid (before
+  // it for two pulses, whose second then lands at most one sample after).
+  // SLOTLEN then returns to next_length.
   task automatic restart(input bit near_boundary, input int high_cycles = 1,
                          input int pulses = 1, input real at_time = 0.0,
                          input longint next_length = SLOTLEN_RESET);
@@ -1140,7 +1279,7 @@ module sie_tb;
     request.pulses = pulses;
     request.at_time = at_time;
     request.next_length = next_length;
-    request.low = pulses > 1 ? -1 : 0;
+    request.low = -1;
     request.high = pulses > 1 ? 0 : 1;
     request.bisect = 0;
     carry_out_restart(request);
@@ -1177,6 +1316,7 @@ module sie_tb;
     end
     model.committed = 0;
     model.slot_open = 1;
+    clear_flips();
     commit_enable = 1;
     for (int lane = 0; lane < 8; lane++) begin
       if (!joining[lane]) continue;
@@ -1269,6 +1409,14 @@ module sie_tb;
     live_known |= lanes;
   endtask
 
+  function automatic void assert_rx_reset(input int lane, input bit before_strobe = 0);
+    rx_rst_n[lane] = 1'b0;
+    live_race[lane] = before_strobe;
+    live_left[lane] = LIVE_EDGES;
+    live_by_rx[lane] = 0;
+    live_rx_armed[lane] = 1;
+  endfunction
+
   task automatic core_reset_pulse(input int length);
     commit_enable = 0;
     model.slot_open = 0;
@@ -1282,6 +1430,8 @@ module sie_tb;
     rule_fresh = '1;
     repeat (length) @(negedge core_clk);
     core_rst_n = 1'b1;
+    release_edges = core_edges;
+    clear_flips();
     model.core_reset();
     foreach (rx_mode[lane]) begin
       rx_mode[lane] = RX_POISON_ONCE;
@@ -1295,16 +1445,16 @@ module sie_tb;
     frame_start_cycle.delete();
   endtask
 
-  // A receive reset of length rx_clk cycles. With before_strobe, it is
-  // asserted at once, just ahead of a strobe edge, and the core side sees the
-  // lane leave only after the restart: the reference takes it out then.
+  // A receive reset of length rx_clk cycles. The reference takes the lane out
+  // when it leaves the live state. With before_strobe, it is asserted at once,
+  // just ahead of a strobe edge, and the core side sees the lane leave only
+  // after the restart: the reference takes it out of the slot then.
   task automatic rx_reset_pulse(input int lane, input int length = 4,
                                 input bit before_strobe = 0);
-    if (model.taking[lane] && !before_strobe) model.lane_leaves(lane);
     live_known[lane] = 0;
     rule_fresh[lane] = 1;
     if (!before_strobe) @(negedge rx_clk[lane]);
-    rx_rst_n[lane] = 1'b0;
+    assert_rx_reset(lane, before_strobe);
     rx_mode[lane] = RX_POISON;
     repeat (length) @(negedge rx_clk[lane]);
     rx_rst_n[lane] = 1'b1;
@@ -1373,6 +1523,8 @@ module sie_tb;
     rx_rst_n = '1;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
+    release_edges = core_edges;
+    clear_flips();
     model.core_reset();
     foreach (rx_mode[lane]) begin
       rx_mode[lane] = RX_OFF;
@@ -1429,7 +1581,32 @@ module sie_tb;
   // Status helpers
   // ===========================================================================
 
+  // Time from which STATUS holds every flag that the bench has caused
+  real status_due_ns = 0.0;
+
+  // A gap or an overflow that the bench causes now is taken by a rising
+  // rx_clk edge within one and a half periods, since a lane drives its bus at
+  // the falling edge. The flag then reads in STATUS within one rx_clk, seven
+  // core_clk and four hclk periods of that edge.
+  function automatic void note_status_event();
+    real due;
+    due = $realtime + 2.5 * RX_PERIOD_NS + 7.0 * core_period_ns + 4.0 * HCLK_PERIOD_NS;
+    if (due > status_due_ns) status_due_ns = due;
+  endfunction
+
+  // No register on a flag's path is clocked in shift mode, so the time spent
+  // there is added, with one hclk period, the longest, for the phase of the
+  // edge that the flag was waiting for
+  function automatic void note_shift_mode(input real entered);
+    if (status_due_ns > entered) status_due_ns += $realtime - entered + HCLK_PERIOD_NS;
+  endfunction
+
+  task automatic wait_status_due();
+    if ($realtime < status_due_ns) #(status_due_ns - $realtime);
+  endtask
+
   task automatic expect_status(input logic [31:0] expected, input string what);
+    wait_status_due();
     expect_register(REG_STATUS, expected, what);
   endtask
 
@@ -1446,6 +1623,7 @@ module sie_tb;
   `include "sie_tb_runs.svh"
   `include "sie_tb_align.svh"
   `include "sie_tb_probes.svh"
+  `include "sie_tb_leave.svh"
 
   // ===========================================================================
   // Watchdog and dispatch
@@ -1472,7 +1650,7 @@ module sie_tb;
     $display("sie_tb: test %s, S = %0d, core clock %0.3f ns", test_name, STREAMS,
              core_period_ns);
     #1;
-    if (!(test_name inside {"workload", "directed", "strobes", "rx_resets", "resets", "config", "stream", "align", "gaps", "lag", "probes"})) begin
+    if (!(test_name inside {"workload", "directed", "strobes", "rx_resets", "resets", "config", "stream", "align", "gaps", "lag", "probes", "leave"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1565,6 +1743,14 @@ module sie_tb;
     #1;
     if (test_name == "probes") begin
       run_probes();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #1;
+    if (test_name == "leave") begin
+      run_leave();
       finish_run();
     end
   end

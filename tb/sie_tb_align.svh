@@ -97,6 +97,8 @@
       if (taken_out) begin
         if (model.taking[lane]) model.lane_leaves(lane);
         rule_fresh[lane] = 1;
+        lag_until_edge = core_edges
+                         + longint'((periods + 512) * RX_PERIOD_NS / core_period_ns);
       end
       rx_stop[lane] = periods;
     end
@@ -111,6 +113,7 @@
   task automatic expect_status_bits(input bit [7:0] gaps, input bit [7:0] lags,
                                     input string what);
     logic [31:0] value;
+    wait_status_due();
     ahb_read(REG_STATUS, value);
     if (value[7:0] !== 8'h00) fail($sformatf("%s: overflow flags %02h", what, value[7:0]));
     if (value[15:8] !== gaps)

@@ -160,6 +160,23 @@ package sie_tb_pkg;
     shortint  value_q;
   } override_t;
 
+  // A lane's stream solved at a keep, with the edge at which its last final
+  // update leaves the lane and the values that it replaced
+  typedef struct {
+    int      lane;
+    int      stream;
+    int      period;
+    longint  last_edge;
+    bit      was_known;
+    shortint old_i [32];
+    shortint old_q [32];
+  } solve_entry_t;
+
+  // Edges of the dump of a kept window, counted from its first update
+  localparam int DUMP_START_EDGES = 53;
+  localparam int STREAM_EDGES     = 64;
+  localparam int LAST_UPDATE_EDGE = 62;
+
   class sie_tb_reference;
 
     // -------------------------------------------------------------------------
@@ -229,6 +246,15 @@ package sie_tb_pkg;
     // -------------------------------------------------------------------------
     sie_tb_snapshot history [$];
     int           errors;
+
+    // -------------------------------------------------------------------------
+    // Streams solved at a keep that a receive reset can still take back
+    // -------------------------------------------------------------------------
+    solve_entry_t solves [$];
+    longint       dump_edge;
+    int           kept_group;
+    bit           kept_final;
+    longint       left_edge [LANES];
 
     function new();
       errors = 0;
@@ -475,6 +501,8 @@ package sie_tb_pkg;
       committed = 0;
       slot_open = 0;
       history.delete();
+      solves.delete();
+      dump_edge = 0;
     endfunction
 
     // The next kept window starts a period
@@ -492,6 +520,51 @@ package sie_tb_pkg;
       banks[lane] = 0;
     endfunction
 
+    // A lane that leaves the live state at live_edge loses each stream whose
+    // last final update had not left it by then. Its solved values are taken
+    // back, in the frames not yet shown too, and the lane is stale and not
+    // loaded for that period.
+    function void lane_leaves_live(int lane, longint live_edge);
+      lane_takes_back(lane, live_edge);
+      lane_leaves(lane);
+    endfunction
+
+    function void lane_takes_back(int lane, longint live_edge);
+      int index;
+      bit lost;
+      lost = 0;
+      left_edge[lane] = live_edge;
+      foreach (solves[position]) begin
+        if (solves[position].lane != lane) continue;
+        if (solves[position].last_edge < 0 && -solves[position].last_edge > live_edge) begin
+          fail($sformatf("reference: lane %0d left in a dump whose start a lag held back", lane));
+          continue;
+        end
+        if (solves[position].last_edge <= live_edge) continue;
+        lost = 1;
+        for (int tx = 0; tx < 32; tx++) begin
+          index = coef_index(lane, solves[position].stream, tx);
+          coef_i[index] = solves[position].old_i[tx];
+          coef_q[index] = solves[position].old_q[tx];
+          foreach (history[frame]) begin
+            if (history[frame].period < solves[position].period) continue;
+            history[frame].coef_i[index] = solves[position].old_i[tx];
+            history[frame].coef_q[index] = solves[position].old_q[tx];
+            history[frame].stale[lane] = 1;
+            if (!solves[position].was_known) history[frame].known[lane] = 0;
+          end
+        end
+        if (!solves[position].was_known) known[lane] = 0;
+      end
+      if (lost) loaded[lane] = 0;
+      solves = solves.find(entry) with (entry.lane != lane);
+    endfunction
+
+    // Solves whose last update has left every lane can no longer be lost
+    function void settle_solves(longint now_edge);
+      solves = solves.find(entry) with (entry.last_edge > now_edge || -entry.last_edge > now_edge);
+    endfunction
+
     function void keep(int window);
       bit first, last;
       longint out_i [32];
@@ -503,6 +576,8 @@ package sie_tb_pkg;
       end
       first = sweep == 0;
       last = sweep == sweeps - 1;
+      kept_group = group;
+      kept_final = last;
       if (last && group == 0) period_scale = core_scale;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!taking[lane]) continue;
@@ -540,12 +615,24 @@ package sie_tb_pkg;
 
     function void solve_group(int solved_group);
       int stream, index, mu;
+      solve_entry_t entry;
       mu = (period_scale >> 24) & 7;
       for (int lane = 0; lane < LANES; lane++) begin
         if (!banks[lane]) continue;
         for (int slot = 0; slot < STREAMS; slot++) begin
           stream = solved_group * STREAMS + slot;
           if (stream > 31) break;
+          entry.lane = lane;
+          entry.stream = stream;
+          entry.period = periods;
+          entry.last_edge = dump_edge < 0 ? dump_edge
+                            : dump_edge + STREAM_EDGES * slot + LAST_UPDATE_EDGE;
+          entry.was_known = known[lane];
+          for (int tx = 0; tx < 32; tx++) begin
+            entry.old_i[tx] = coef_i[coef_index(lane, stream, tx)];
+            entry.old_q[tx] = coef_q[coef_index(lane, stream, tx)];
+          end
+          solves.push_back(entry);
           for (int tx = 0; tx < 32; tx++) begin
             index = coef_index(lane, stream, tx);
             if (updates[index] != sweeps)

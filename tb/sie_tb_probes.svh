@@ -8,11 +8,11 @@
   // ===========================================================================
 
   // The count is kept in 8-bit chunks, each taking the carry of the one below,
-  // so it is followed here until its third chunk has counted. With the core
-  // clock this much slower the banks leave the solver few cycles, and most
+  // so it is followed here until its third chunk has counted. At this core
+  // period the banks leave the solver few cycles of each window, and most
   // first updates of a period meet a word that it has not read yet.
-  localparam real    OVERWRITE_SLOWDOWN = 1.45;
-  localparam longint OVERWRITE_TARGET   = 64'h1_0100;
+  localparam real    OVERWRITE_CORE_NS = 1.3;
+  localparam longint OVERWRITE_TARGET  = 64'h1_0100;
 
   task automatic overwrite_past_chunks();
     longint previous, value;
@@ -20,7 +20,7 @@
     commit_enable = 0;
     unchecked_frames = 1;
     saved_period = core_period_ns;
-    core_period_ns = core_period_ns * OVERWRITE_SLOWDOWN;
+    core_period_ns = OVERWRITE_CORE_NS;
     $display("%0t: core clock period %0.3f ns", $time, core_period_ns);
     waiting_for = "OVERWRITE past its third chunk";
     previous = 0;
@@ -49,6 +49,7 @@
 
   task automatic expect_overflow_flags(input bit [7:0] expected, input string what);
     logic [31:0] value;
+    wait_status_due();
     ahb_read(REG_STATUS, value);
     if (value[7:0] !== expected)
       fail($sformatf("%s: overflow flags %02h, expected %02h", what, value[7:0], expected));
@@ -61,8 +62,11 @@
     core_period_ns = OVERFLOW_CORE_NS;
     $display("%0t: core clock period %0.3f ns", $time, core_period_ns);
     wait_samples(0, model.sent[0] + 200);
+
+    // Every FIFO has overflowed by now, and each flag reads in STATUS within
+    // the latency at the slow period
+    note_status_event();
     core_period_ns = saved_period;
-    repeat (40) @(negedge core_clk);
     expect_overflow_flags(8'hFF, "after the core clock fell behind the receive clocks");
     ahb_write(REG_STATUS, 32'h0000_00FF);
     expect_overflow_flags(8'hFF, "overflow flags cleared while the lanes hold them");

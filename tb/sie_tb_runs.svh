@@ -21,6 +21,7 @@
 
   task automatic expect_quiet_status(input bit [7:0] gaps, input string what);
     logic [31:0] value;
+    wait_status_due();
     ahb_read(REG_STATUS, value);
     if (value[7:0] !== 8'h00) fail($sformatf("%s: overflow flags %02h", what, value[7:0]));
     if (value[15:8] !== gaps)
@@ -30,6 +31,7 @@
 
   // Lanes stop for a number of samples, each at its own clock
   task automatic pause_lanes(input bit [7:0] lanes, input int samples);
+    note_status_event();
     for (int lane = 0; lane < 8; lane++) begin
       if (lanes[lane]) pause_left[lane] = samples;
     end
@@ -298,7 +300,7 @@
       rx_mode[lane] = RX_RUN;
     end
 
-    // Lane 7 joins at the next restart, and every gap flag is clear
+    // Every lane goes on at the next restart, and every gap flag is clear
     grid_strobe_point();
     restart(0);
     ahb_write(REG_STATUS, 32'h0000_FF00);
@@ -445,7 +447,9 @@
     settle_configuration();
     wait_live(8'hFF);
     cold_restart();
-    repeat (1800) @(negedge core_clk);
+
+    // Long enough for the guard window and a sweep, had the lanes taken part
+    wait_samples(0, model.sent[0] + 256 * (GROUPS + 2));
     read_counter(REG_SWEEPS, value);
     if (value != 0) fail("sweeps counted without CTRL.run");
     configure(REG_CTRL, model.case_ctrl);
@@ -485,12 +489,17 @@
 
   // With scan_clk still, shift mode must pass none of the other clocks to a
   // register. Every output is held while a frame streams at full ready and
-  // core_clk, the receive clocks and hclk run on.
+  // core_clk, the receive clocks and hclk run on, for SHIFT_STILL_HCLK cycles
+  // of the slowest of them.
+  localparam real SHIFT_STILL_HCLK = 10.0;
+
   task automatic shift_mode_still();
     logic [197:0] outputs;
+    real entered;
     while (!coef_valid) @(negedge core_clk);
     ready_mode = READY_ALWAYS;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_OFF;
+    note_status_event();
 
     // The stopped buses are a gap, which takes every lane out at once
     for (int lane = 0; lane < 8; lane++) begin
@@ -505,12 +514,13 @@
     // Entered in the high phase of core_clk, so that no mux makes a rising edge
     @(posedge core_clk);
     #0.1;
+    entered = $realtime;
     shift_still = 1;
     scan_mode = 1'b1;
     scan_en = 1'b1;
     coef_ready = 1'b1;
     outputs = {coef_valid, coef_last, coef_data, cfg_hreadyout, cfg_hresp, cfg_hrdata, scan_out};
-    repeat (40) begin
+    repeat ($rtoi($ceil(SHIFT_STILL_HCLK * HCLK_PERIOD_NS / core_period_ns))) begin
       @(negedge core_clk);
       if ({coef_valid, coef_last, coef_data, cfg_hreadyout, cfg_hresp, cfg_hrdata, scan_out}
           !== outputs) begin
@@ -529,35 +539,68 @@
     scan_mode = 1'b0;
     scan_en = 1'b0;
     shift_still = 0;
+    note_shift_mode(entered);
     ahb_hold = 0;
     foreach (rx_mode[lane]) rx_mode[lane] = RX_RUN;
   endtask
 
-  // With the core clock OVERRUN_SLOWDOWN slower, banks are busy for a larger
-  // share of each window and the solver falls behind on the last groups.
-  // OVERWRITE must then count without ever falling, and a write clears it,
-  // also one in the first cycle after an hclk reset, while the crossing is
-  // not yet up. Frames are taken without a value check.
-  localparam real OVERRUN_SLOWDOWN = 1.12;
+  // The solver falls behind once a window is shorter than about 547 core
+  // cycles, a core period above about 0.952 ns, at either grade. The overrun
+  // step runs a period's final sweep and the first sweep of the next at a
+  // fixed period inside that point, where nothing may be overwritten, and
+  // then at one past it, where every accumulator of groups 4 to 6 is
+  // overwritten. OVERWRITE must never fall, and a write clears it, also one
+  // in the first cycle after an hclk reset, while the crossing is not yet up.
+  // Frames are taken without a value check.
+  localparam real    OVERRUN_INSIDE_NS = 0.92;
+  localparam real    OVERRUN_PAST_NS   = 1.1;
+  localparam longint OVERRUN_MINIMUM   = 3072;
 
-  task automatic overrun();
-    longint previous, value;
-    int first_period;
-    unchecked_frames = 1;
-    ready_mode = READY_ALWAYS;
-    restart(0);
-    core_period_ns = core_period_ns * OVERRUN_SLOWDOWN;
+  task automatic set_core_period(input real period);
+    core_period_ns = period;
     $display("%0t: core clock period %0.3f ns", $time, core_period_ns);
-    first_period = model.periods;
-    previous = 0;
-    while (model.periods < first_period + 3 && previous < 600) begin
+  endtask
+
+  // OVERWRITE read until the schedule reaches a position within a period
+  task automatic follow_overwrite(input int period, input int position, inout longint previous);
+    longint value;
+    waiting_for = $sformatf("period %0d position %0d", period, position);
+    while (model.periods < period
+           || (model.periods == period && model.position_in_period() < position)) begin
       read_counter(REG_OVERWRITE, value);
       if (value < previous)
         fail($sformatf("OVERWRITE fell from %0d to %0d", previous, value));
       previous = value;
     end
+    waiting_for = "";
+  endtask
+
+  task automatic overrun();
+    longint previous, value;
+    int period;
+    unchecked_frames = 1;
+    ready_mode = READY_ALWAYS;
+    restart(0);
+
+    // The banks of the lanes that rejoin at the restart are left out of the
+    // period in progress, so the first final sweep that the solver meets
+    // whole is that of the next period
+    set_core_period(OVERRUN_INSIDE_NS);
+    period = model.periods + 2;
+    previous = 0;
+    follow_overwrite(period, GROUPS, previous);
     $display("%0t: OVERWRITE %0d", $time, previous);
-    if (previous == 0) fail("no accumulator overwritten with the core clock slowed");
+    if (previous != 0)
+      fail($sformatf("%0d accumulators overwritten at %0.3f ns, inside the overrun point",
+                     previous, core_period_ns));
+
+    // Counted once the first sweep after the final sweep has been dumped
+    set_core_period(OVERRUN_PAST_NS);
+    follow_overwrite(period + 1, GROUPS + 1, previous);
+    $display("%0t: OVERWRITE %0d", $time, previous);
+    if (previous < OVERRUN_MINIMUM)
+      fail($sformatf("OVERWRITE reads %0d at %0.3f ns, expected at least %0d", previous,
+                     core_period_ns, OVERRUN_MINIMUM));
 
     // Traffic stops at a restart without CTRL.run
     configure(REG_CTRL, model.case_ctrl & ~32'h1);
@@ -611,6 +654,7 @@
     // Every lane left at the gap of shift mode and takes part again from
     // the restart that starts the overrun
     shift_mode_still();
+    wait_status_due();
     ahb_read(REG_STATUS, value);
     if (value[15:8] !== 8'hFF)
       fail($sformatf("gap flags %02h after the buses stopped for shift mode, expected ff",
