@@ -154,3 +154,44 @@ that rounds 416.5 ps, actions placed by frame arrival in core cycles, and a
 status read before the hclk synchronizer settles), as ``signoff/pending``
 states with the figures. The design behaves as specified in each of them,
 which probes on copies of the bench outside the project showed.
+
+4 Review of the testbench for every core period
+===============================================
+
+The plan's section on a testbench for every core period was reviewed
+against the statement of work, the plan and release 1.1 (specification,
+testbench, reference model, solver RTL and the rows of the three runs that
+failed at 833 ps), and found TB-1 to TB-3. The first run of the release 1.1
+bench at 833, 857 and 888 ps is run record bench_first_run, and release_1_2
+is the release run.
+
+.. table:: Cases of the testbench for every core period
+
+   =====  ========  ==========================================  ============================================  ==========================================
+   No.    Severity  Failing case                                Fix                                           Covered by
+   =====  ========  ==========================================  ============================================  ==========================================
+   TB-1   high      a lane taken out by a gap after window 3    the reference keeps a window when the last    runs rx_resets and leave at 833, 857 and
+                    was kept still finishes its dump, so        lane starts the next, and solves the streams  888 ps (bench_first_run: rx_resets failed
+                    streams 10 to 14 are solved; the            of a lane taken out by a gap or lag           at 833 and 857 ps with 1,792 of 2,048
+                    reference kept no window and failed         (specification, section 3.4)                  beats different; passes now)
+   TB-2   high      a receive reset 0 to 3 edges after a        the solver delays each lane's live state by   run leave (resets at every edge from four
+                    stream's last update loses that stream,     four registers, so that it meets the final    before to four after a last update): on
+                    which section 3.4 counts as solved          updates of the same edge; the rule and its    the release 1.1 solver 32 of 2,048 beats
+                                                                edges are stated in section 3.4               of frame 4 differ (stream 19, lanes 4 to
+                                                                                                              7), at 833 and 888 ps; passes now
+   TB-3   medium    STATUS read in the first hclk cycle after   the specification states the latency from a   runs stream and gaps at 833, 857 and 888
+                    shift mode, while the gap flags are still   gap to its STATUS flag in edges of each       ps (section 5.3); a gap flag that never
+                    in the crossing                             clock, counted in functional mode only        flips fails both at 833 and 888 ps
+                                                                (section 5.3); the bench reads after it
+   TB-4   low       with the solver more than a period behind,  none in this release: it needs a core         run stream asserts the bound of section
+                    a period's end clears the stream limits of  period past 0.952 ns, outside both grades,    3.5 only for a period that starts with
+                    groups of the next period already kept, so  and OVERWRITE still counts; listed as a       the solver idle (3,701 at 1.1 ns against
+                    those streams are skipped and OVERWRITE     weakness                                      3,072 at 833 ps)
+                    undercounts
+   =====  ========  ==========================================  ============================================  ==========================================
+
+The solver change of TB-2 is a change of function: its failing run is
+leave, it adds 32 registers, and synthesis gives 47,958 standard cells at
+the top at 833 ps against 48,057 before, since the mapping moved. It was
+read once against the specification by a reader who had not written it.
+

@@ -246,9 +246,42 @@ update, so a strobe that discards the following window cannot let it read a
 word early. For each lane that took part when the group was kept, each
 stream of the group and each octet, it reads the two bank words of tx 8o to
 8o+7, reads the coefficient word, computes eight coefficients and writes the
-word once (DR-15). A lane that leaves the live state during the period loses
-the streams that it had not finished dumping, and is marked stale and not
-loaded for that period.
+word once (DR-15).
+
+A lane that leaves during a period is marked stale and not loaded for that
+period, unless all 32 of its streams were already finished. A gap or a lag
+leaves the lane live and takes it out of the windows that follow only, so
+the lane finishes the dump of a window already kept and every stream of it
+is solved. A receive reset stops the dump. A stream whose last final update
+left the lane no later than the edge at which the lane left the live state
+is finished and solved, although its bank writes that update four edges
+later, and the lane's other streams are lost. The solver delays each lane's
+live state by four registers, so that it meets the final updates that
+crossed the lane's boundary at the same edge.
+
+These events fall on rising ``core_clk`` edges as the following table gives.
+It is exact in zero-delay simulation, where every clock edge is at a known
+time, and the testbench's reference follows it.
+
+.. table:: Edges of the keep, the dump and a receive reset
+
+   ================================  ============================================================
+   Event                             Rising core_clk edge
+   ================================  ============================================================
+   Lane starts window w              third after the rx_clk edge that follows the capture of
+                                     the window's first sample (``stat_window`` flips)
+   Window w - 1 kept                 when the last participating lane has started window w
+   First update of its dump, D       53 after that start, moved to the next edge if it falls
+                                     on an even count of edges after core_rst_n rises
+   Update i of stream slot m         D + 64m + 2i, the last (i = 31) at D + 64m + 62
+   Lane leaves the live state        fourth after rx_rst_n falls, or third after the first
+                                     rising rx_clk edge that follows, whichever is earlier
+   Bank writes an update             fourth after the update moves
+   ================================  ============================================================
+
+A lag holds the keep of a window back until the top takes the lagging lane
+out, 160 cycles after the first lane started the next window, so the dump of
+that window starts later than the table gives.
 
 Each scale unit is a pipeline of nine stages, and the coefficient store's
 port is registered. The solver writes one coefficient word every three
@@ -648,11 +681,10 @@ estimation periods.
 
 A lane whose samples lag the first lane's by more than 160 core cycles (69.9
 samples at 1.125 GHz, 65.5 at 1.2 GHz), or that sees a gap in ``rx_valid``,
-is taken out until the next restart (section 5.2). The streams already solved
-for it in the period in progress keep their new coefficients, as sections 2.5
-and 3.4 state. Its other streams are not updated for that period, and none of
-its coefficients for the next period if that starts before the lane takes
-part again.
+is taken out until the next restart (section 5.2). It finishes the dump of
+a window already kept, and those streams are solved (section 3.4). Its other
+streams are not updated for that period, and none of its coefficients for
+the next period if that starts before the lane takes part again.
 
 Every figure of the memories rests on the typical-only fakeram7 model, which
 the timing derates by 10% at the other corners.

@@ -79,7 +79,13 @@ module top_solver
   // Bank progress, registered on its way from each bank
   // ---------------------------------------------------------------------------
 
+  // The live state takes as many edges as a final update from the lane to
+  // the solver, so that an update that left its lane while it was live is
+  // counted even when the lane leaves before the bank writes it.
+  localparam int LIVE_DELAY = 4;
+
   logic [LANES-1:0]      final_seen;
+  logic [LANES-1:0]      live_delay [LIVE_DELAY];
   logic [LANES-1:0]      live_seen;
   logic [LANES-1:0]      first_seen;
   logic [RAM_ADDR_W-1:0] first_word [LANES];
@@ -87,12 +93,17 @@ module top_solver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       final_seen <= '0;
+      live_delay <= '{default: '0};
       live_seen  <= '0;
       first_seen <= '0;
     end else begin
-      final_seen <= bank_final_stream;
-      live_seen  <= live;
-      first_seen <= bank_update_valid & bank_update_first;
+      final_seen    <= bank_final_stream;
+      live_delay[0] <= live;
+      for (int stage = 1; stage < LIVE_DELAY; stage++) begin
+        live_delay[stage] <= live_delay[stage-1];
+      end
+      live_seen     <= live_delay[LIVE_DELAY-1];
+      first_seen    <= bank_update_valid & bank_update_first;
     end
   end
 
