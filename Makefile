@@ -417,13 +417,14 @@ function-top-1200:
 # even after one has failed. The function checks of the top take longest, so
 # that stream gets the most of the 15 cores. The lane stream, which ends
 # first, then takes the 1.2 GHz grade's function checks of both levels
-# (about 3.5 minutes on 4 threads) and the top-level testbench at a core
-# period between the grades. The flow takes the lane's views from its
-# placed layout, so that no lane stage after placement runs in CI. Each
+# (about 3.5 minutes on 4 threads), the top-level testbench at a core
+# period between the grades and the unit testbenches. The flow takes the
+# lane's views from its placed layout, so that no lane stage after placement
+# runs in CI. Each
 # verdict line gives the target's time.
 CI_STREAMS      := top lane flow
 CI_top          := function-top
-CI_lane         := function-lane function-lane-1200 function-top-1200 bench-between
+CI_lane         := function-lane function-lane-1200 function-top-1200 bench-between unit
 CI_flow         := ci-flow equiv early-lane-grades early-top-grades scan-shift-lane scan-shift-top xprop \
                    scan-shift-bad xprop-bad
 CI_THREADS_top  := 8

@@ -1,6 +1,6 @@
 # =============================================================================
 # checks.mk
-# Scan shift and reset-state simulations of both levels
+# Scan shift, reset-state, bench and unit simulations
 # =============================================================================
 
 BUILD   ?= build
@@ -186,4 +186,38 @@ bench:
 		fi; \
 	done < $(BENCH_LOGS)/runs.txt; \
 	echo "bench at $(BENCH_PERIOD_NS) ns: $$failed of $$(wc -l < $(BENCH_LOGS)/runs.txt) runs failed, logs in $(BENCH_LOGS)"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Unit testbenches
+# -----------------------------------------------------------------------------
+# The lane's file list names its sources from the project root, and those of
+# the top units from tb/top, so each bench runs from that folder. A bench
+# passes when the simulator exits 0 and its log holds the pass line.
+UNIT_LOGS  := $(abspath $(CHECKS)/unit)
+UNIT_PASS  := 1 passed, 0 failed
+UNIT_RUNS  := .:tb_lane:tb/lane/tb_lane.f \
+              tb/top:tb_bank_rmw:bank_rmw.f \
+              tb/top:tb_coef_scale:coef_scale.f \
+              tb/top:tb_solver:solver.f \
+              tb/top:tb_code_gen:code_gen.f
+
+.PHONY: unit
+unit:
+	@rm -rf $(UNIT_LOGS)
+	@mkdir -p $(UNIT_LOGS)
+	@failed=0; \
+	for run in $(UNIT_RUNS); do \
+		IFS=: read -r folder bench list <<< "$$run"; \
+		log=$(UNIT_LOGS)/$$bench.log; \
+		start=$$(date +%s); \
+		if (cd $$folder && SIM=$(SIM) THREADS=$(THREADS) $(abspath $(SIM_RUN)) $$bench $$log $$list < /dev/null) \
+			&& grep -q "$(UNIT_PASS)" $$log; then \
+			echo "pass  $$bench ($$(( $$(date +%s) - start )) s)"; \
+		else \
+			echo "FAIL  $$bench: $$(grep -m 1 -E 'ERROR|FATAL' $$log || tail -n 1 $$log)"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "unit testbenches: $$failed of $(words $(UNIT_RUNS)) failed, logs in $(UNIT_LOGS)"; \
 	test $$failed -eq 0

@@ -47,6 +47,8 @@ module tb_lane;
   logic                      code_verdict_keep;
   logic                      ctl_enable;
   logic                      ctl_restart;
+  logic [SLOT_W-1:0]         ctl_slot_length;
+  logic                      ctl_leave;
   logic                      dump_valid;
   logic                      dump_ready;
   logic [DUMP_ADDR_W-1:0]    dump_addr;
@@ -56,6 +58,7 @@ module tb_lane;
   logic [SAMPLE_COUNT_W-1:0] stat_chip0;
   logic                      stat_overflow;
   logic                      stat_gap;
+  logic                      stat_realign;
   logic                      stat_window;
   logic                      stat_live;
   logic                      scan_mode;
@@ -217,6 +220,17 @@ module tb_lane;
   int  pattern_checks  = 0;
   bit  resetting       = 1'b0;
 
+  // Chip 0 grid of the slot, kept by the lane's own pop count
+  int  slot_length       = 1100;
+  int  popped            = 0;
+  bit  grid_known        = 1'b0;
+  int  grid_base         = 0;
+  bit  joined            = 1'b0;
+  bit  realign_expected  = 1'b0;
+  int  realigns_expected = 0;
+  int  kept_offsets [int];
+  int  realigned_offsets [int];
+
   task automatic fail(string message);
     errors++;
     if (errors <= 20) begin
@@ -307,6 +321,38 @@ module tb_lane;
     code_verdict_keep  <= verdict_keep;
   endtask
 
+  // Chip 0 of a new slot. The first sample popped after the lane registers
+  // the restart is chip 0, unless the lane already holds a grid and that
+  // sample is within one of the grid's count; further off, the lane realigns.
+  task automatic place_chip0(int first);
+    int offset;
+    joined           = slot_on && stat_live;
+    realign_expected = 1'b0;
+    if (!joined) begin
+      slot_on    = 1'b0;
+      grid_known = 1'b0;
+      return;
+    end
+    c0 = first;
+    if (grid_known) begin
+      offset = (first - grid_base) % slot_length;
+      if (offset == slot_length - 1) begin
+        offset = -1;
+      end
+      if (offset >= -1 && offset <= 1) begin
+        c0 = first - offset;
+        kept_offsets[offset] = 1;
+      end else begin
+        realign_expected = 1'b1;
+        realigns_expected++;
+        realigned_offsets[(offset > slot_length / 2) ? offset - slot_length : offset] = 1;
+      end
+    end
+    grid_base  = c0;
+    grid_known = 1'b1;
+    c0_known   = 1'b1;
+  endtask
+
   task automatic send_guard(bit verdict_valid, bit verdict_keep);
     code_toggle        <= ~code_toggle;
     code_pn            <= SEED;
@@ -327,6 +373,24 @@ module tb_lane;
     ctl_restart <= 1'b0;
     flip        = stat_window != window_seen;
     window_seen = stat_window;
+    if (dut.core_hold) begin
+      popped = 0;
+    end else if (dut.pop) begin
+      popped++;
+    end
+
+    // The lane registers the restart one edge after it is driven, flags a
+    // realignment one edge later and flips for the guard window two edges
+    // after the registration, which this block sees one edge later still
+    if (cycle == restart_cycle + 1) begin
+      place_chip0(popped);
+    end
+    if (cycle == restart_cycle + 3 && stat_realign != realign_expected) begin
+      fail($sformatf("stat_realign %0b after a restart, want %0b (chip 0 at %0d)", stat_realign, realign_expected, c0));
+    end
+    if (cycle == restart_cycle + 4 && joined && slot_on && !flip) begin
+      fail("no guard window flip two edges after the lane registered the restart");
+    end
 
     // Slot restart, the guard descriptor carrying the verdict on the window
     // that the lane has just ended when the test asks for it
@@ -345,15 +409,18 @@ module tb_lane;
       restart_cycle   = cycle;
       window_index    = -1;
       slot_on         = ctl_enable;
+      joined          = 1'b0;
       c0_known        = 1'b0;
     // Lane started a window: send the next descriptor and the verdict on
     // the window before the one just ended. Flips within three cycles of a
     // restart belong to the old slot.
     end else if (flip && slot_on && cycle > restart_cycle + 3) begin
       window_index++;
-      if (window_index == 0) begin
-        c0       = int'(stat_chip0);
-        c0_known = 1'b1;
+      if (window_index == 0 && cycle != restart_cycle + 4) begin
+        fail($sformatf("guard window flipped %0d edges after the restart was driven, want 4", cycle - restart_cycle));
+      end
+      if (window_index == 1 && stat_chip0 != SAMPLE_COUNT_W'(c0)) begin
+        fail($sformatf("stat_chip0 %0d, chip 0 at %0d", stat_chip0, c0));
       end
       if (!group_plan.exists(window_index + 1)) begin
         group_plan[window_index + 1] = window_index % G;
@@ -419,9 +486,24 @@ module tb_lane;
         fail("dump_valid high while the lane is not live");
       end
       expected.delete();
-      slot_on = 1'b0;
+      slot_on    = 1'b0;
+      grid_known = 1'b0;
     end
     live_previous = stat_live;
+  end
+
+  // Status pulses, one cycle each
+  int gaps_seen     = 0;
+  int gaps_expected = 0;
+  int realigns_seen = 0;
+
+  always @(posedge core_clk) begin
+    if (stat_gap) begin
+      gaps_seen++;
+    end
+    if (stat_realign) begin
+      realigns_seen++;
+    end
   end
 
   // ===========================================================================
@@ -518,6 +600,67 @@ module tb_lane;
     end
   endtask
 
+  // Restart placed near the next expected chip 0, and its first window checked
+  task automatic restart_near_chip0(int offset);
+    int target;
+    target = grid_base + slot_length + offset - 1;
+    while (popped < target) @(posedge core_clk);
+    restart_slot();
+    wait_window(2);
+    wait_drained();
+  endtask
+
+  // The lane compares its count with the slot length as it stands, so a new
+  // length is only given well before the count reaches either length
+  task automatic set_slot_length(int length);
+    if (!grid_known || popped - grid_base > ((length < slot_length) ? length : slot_length) - 50) begin
+      fail("slot length changed too late in the slot");
+    end
+    slot_length     = length;
+    ctl_slot_length = SLOT_W'(length);
+  endtask
+
+  // A gap or a lag take-out in mid-window. The lane leaves at once, finishes
+  // the dump of the window already kept, and takes part again from the next
+  // restart with a new chip 0.
+  task automatic leave_check(bit by_gap);
+    int flips;
+    int gaps_before;
+    restart_slot();
+    wait_window(3);
+    wait_core(100 + $urandom_range(200));
+    if (expected.size() == 0) fail("no dump in progress at the take-out");
+    gaps_before = gaps_seen;
+    if (by_gap) begin
+      @(posedge rx_clk);
+      gap_request = 1'b1;
+      gaps_expected++;
+    end else begin
+      @(posedge core_clk);
+      ctl_leave <= 1'b1;
+      @(posedge core_clk);
+      ctl_leave <= 1'b0;
+    end
+    slot_on    = 1'b0;
+    grid_known = 1'b0;
+    wait_core(20);
+    if (gaps_seen - gaps_before != (by_gap ? 1 : 0)) begin
+      fail($sformatf("%0d stat_gap cycles for %0d gaps", gaps_seen - gaps_before, by_gap));
+    end
+    flips = 0;
+    for (int index = 0; index < 1400; index++) begin
+      logic previous_window;
+      previous_window = stat_window;
+      @(posedge core_clk);
+      if (stat_window != previous_window) flips++;
+    end
+    if (flips != 0) fail($sformatf("lane started %0d windows after it left the slot", flips));
+    wait_drained();
+    restart_slot();
+    wait_window(3);
+    wait_drained();
+  endtask
+
   // ===========================================================================
   // Test sequence
   // ===========================================================================
@@ -539,6 +682,8 @@ module tb_lane;
     code_verdict_keep  = 1'b0;
     ctl_enable         = 1'b1;
     ctl_restart        = 1'b0;
+    ctl_slot_length    = SLOT_W'(slot_length);
+    ctl_leave          = 1'b0;
     dump_ready         = 1'b0;
     scan_mode          = 1'b0;
     scan_en            = 1'b0;
@@ -551,7 +696,7 @@ module tb_lane;
     core_reset <= 1'b0;
     wait_live();
     if ($isunknown({dump_valid, dump_addr, dump_first, dump_last, stat_chip0,
-                    stat_overflow, stat_gap, stat_window, stat_live, scan_out})) begin
+                    stat_overflow, stat_gap, stat_realign, stat_window, stat_live, scan_out})) begin
       fail("control output unknown after reset");
     end
     rx_on = 1'b1;
@@ -711,15 +856,36 @@ module tb_lane;
     sweep_check(1'b0);
     sweep_check(1'b1);
 
-    // Gap flag
-    $display("%0t test: gap and overflow flags", $time);
-    if (stat_gap || stat_overflow) fail("status flag set in normal traffic");
-    @(posedge rx_clk);
-    gap_request = 1'b1;
-    wait_core(20);
-    if (!stat_gap) fail("gap not flagged");
+    // Restarts on either side of the expected chip 0, and a new slot length
+    $display("%0t test: chip 0 alignment", $time);
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        restart_near_chip0(offset);
+      end
+    end
+    set_slot_length(1300);
+    restart_near_chip0(0);
+    set_slot_length(1100);
+    restart_near_chip0(1);
+    foreach (kept_offsets[offset]) $display("chip 0 kept with the restart %0d samples off", offset);
+    foreach (realigned_offsets[offset]) begin
+      if (offset >= -3 && offset <= 3) $display("chip 0 realigned with the restart %0d samples off", offset);
+    end
+    for (int offset = -1; offset <= 1; offset++) begin
+      if (!kept_offsets.exists(offset)) fail($sformatf("no restart landed %0d samples off chip 0", offset));
+    end
+    if (!realigned_offsets.exists(-2) && !realigned_offsets.exists(2)) fail("no restart landed two samples off chip 0");
+
+    // Gap and lag take-outs
+    $display("%0t test: gap and lag take-outs", $time);
+    if (gaps_seen != 0 || stat_overflow) fail("status flag set in normal traffic");
+    leave_check(1'b1);
+    leave_check(1'b0);
+    if (gaps_seen != gaps_expected) fail($sformatf("%0d stat_gap cycles for %0d gaps", gaps_seen, gaps_expected));
+    if (realigns_seen != realigns_expected) fail($sformatf("%0d stat_realign cycles for %0d realignments", realigns_seen, realigns_expected));
 
     // Overflow, with the core clock slower than the receive clock
+    $display("%0t test: overflow flag", $time);
     core_half = 1500;
     wait_core(100);
     core_half = CORE_HALF;
@@ -736,9 +902,10 @@ module tb_lane;
     if (checked < 3000) fail($sformatf("only %0d updates checked", checked));
     $display("updates checked %0d, windows kept %0d, S %0d", checked, kept_windows, S);
     if (errors != 0) begin
-      $fatal(1, "FAIL: %0d errors", errors);
+      $display("0 passed, 1 failed");
+      $fatal(1, "tb_lane: %0d errors", errors);
     end
-    $display("PASS");
+    $display("1 passed, 0 failed");
     $finish;
   end
 

@@ -9,7 +9,7 @@ module tb_code_gen;
 
   import sie_pkg::*;
 
-  localparam int SAMPLES = 64;
+  localparam int SAMPLES = WINDOW_SAMPLES;
   localparam int PERIOD_LOG2 = 1;
   localparam int SWEEPS = 1 << PERIOD_LOG2;
 
@@ -20,6 +20,7 @@ module tb_code_gen;
   logic [LANES-1:0] cfg_lane_enable = '1;
   logic [PN_W-1:0] cfg_seed = 15'h1234;
   logic [LANES-1:0] live_in = '1;
+  logic [LANES-1:0] gap_in = '0;
 
   always #0.5 clk = ~clk;
 
@@ -28,6 +29,7 @@ module tb_code_gen;
   // ---------------------------------------------------------------------------
 
   logic [LANES-1:0]    enable;
+  logic [LANES-1:0]    leave;
   logic                restart;
   logic                desc_toggle;
   logic [PN_W-1:0]     desc_pn;
@@ -45,8 +47,12 @@ module tb_code_gen;
   logic [31:0]         sweeps;
   logic [31:0]         slots;
   logic [31:0]         discards;
+  logic [31:0]         realigns;
+  logic [31:0]         lags;
   logic [LANES-1:0]    port_window;
   logic [LANES-1:0]    port_live;
+  logic [LANES-1:0]    port_gap;
+  logic [LANES-1:0]    port_realign;
 
   top_code_gen dut (
     .clk                (clk),
@@ -58,7 +64,10 @@ module tb_code_gen;
     .cfg_seed           (cfg_seed),
     .live               (port_live),
     .window             (port_window),
+    .gap                (port_gap),
+    .realign            (port_realign),
     .enable             (enable),
+    .leave              (leave),
     .restart            (restart),
     .desc_toggle        (desc_toggle),
     .desc_pn            (desc_pn),
@@ -75,7 +84,9 @@ module tb_code_gen;
     .final_group        (final_group),
     .sweeps             (sweeps),
     .slots              (slots),
-    .discards           (discards)
+    .discards           (discards),
+    .realigns           (realigns),
+    .lags               (lags)
   );
 
   // Common sample timing at 491.52 / 1125 samples per cycle
@@ -91,11 +102,14 @@ module tb_code_gen;
   end
 
   int errors;
+  int leave_cycles;
   int verdict_discards_pending;
   logic pause_lane0 = 1'b0;
+  logic pause_lane5 = 1'b0;
 
   // Keep record of every lane: stream, count, first and last of each kept window
   int kept_stream [LANES][$];
+  int kept_count  [LANES][$];
   int kept_first  [LANES][$];
   int kept_last   [LANES][$];
 
@@ -120,11 +134,13 @@ module tb_code_gen;
     logic                code_verdict_keep;
     logic                ctl_enable;
     logic                ctl_restart;
+    logic [SLOT_W-1:0]   ctl_slot_length;
+    logic                ctl_leave;
     logic                stat_window;
     logic                stat_live;
+    logic                stat_gap;
     logic [31:0]         chip0_unused;
     logic                overflow_unused;
-    logic                gap_unused;
 
     top_lane_port u_port (
       .clk                (clk),
@@ -140,6 +156,8 @@ module tb_code_gen;
       .desc_verdict_keep  (desc_verdict_keep),
       .restart            (restart),
       .enable             (enable[lane]),
+      .slot_length        (SLOT_W'(SLOT_SAMPLES)),
+      .leave              (leave[lane]),
       .core_reset         (core_reset),
       .code_toggle        (code_toggle),
       .code_pn            (code_pn),
@@ -152,14 +170,18 @@ module tb_code_gen;
       .code_verdict_keep  (code_verdict_keep),
       .ctl_enable         (ctl_enable),
       .ctl_restart        (ctl_restart),
+      .ctl_slot_length    (ctl_slot_length),
+      .ctl_leave          (ctl_leave),
       .stat_chip0         ('0),
       .stat_overflow      (1'b0),
-      .stat_gap           (1'b0),
+      .stat_gap           (stat_gap),
+      .stat_realign       (1'b0),
       .stat_window        (stat_window),
       .stat_live          (stat_live),
       .chip0              (chip0_unused),
       .overflow           (overflow_unused),
-      .gap                (gap_unused),
+      .gap                (port_gap[lane]),
+      .realign            (port_realign[lane]),
       .window             (port_window[lane]),
       .live               (port_live[lane])
     );
@@ -180,30 +202,54 @@ module tb_code_gen;
     logic                verdict_keep_q;
     logic                enable_q;
     logic                restart_q;
+    logic                leave_q;
+    logic                guard_start;
     logic [3:0]          delay_line;
     int                  backlog;
 
     logic                next_valid;
     logic [PN_W-1:0]     next_pn;
     int                  next_stream;
+    int                  next_count;
     logic                next_first;
     logic                next_last;
     logic                next_guard;
     logic                part;
+    logic                in_guard;
     int                  position;
     int                  window_index;
     logic                fold;
     int                  fold_stream;
+    int                  fold_count;
     logic                fold_first;
     logic                fold_last;
     logic                pending;
     int                  pending_stream;
+    int                  pending_count;
     logic                pending_first;
     logic                pending_last;
     logic [PN_W-1:0]     seed;
 
     assign stat_live = live_in[lane] & rst_n;
 
+    // Descriptor of a window that the lane starts
+    task automatic take_descriptor(input int index);
+      if (!next_valid) begin
+        $error("lane %0d starts window %0d without a descriptor", lane, index);
+        errors++;
+      end else if (next_pn !== pn_after(seed, index)) begin
+        $error("lane %0d window %0d PN %h, expected %h", lane, index, next_pn, pn_after(seed, index));
+        errors++;
+      end
+      if ((index == 0) != next_guard) begin
+        $error("lane %0d window %0d guard flag %0b", lane, index, next_guard);
+        errors++;
+      end
+    endtask
+
+    // The guard window starts two edges after the restart is registered,
+    // whatever the samples, and chip 0 is the first sample popped after that.
+    // A gap or a lag take-out ends the lane's part in the slot at once.
     always @(posedge clk) begin
       automatic logic new_descriptor;
       automatic logic pop;
@@ -218,8 +264,10 @@ module tb_code_gen;
       verdict_keep_q  <= code_verdict_keep;
       enable_q        <= ctl_enable;
       restart_q       <= ctl_restart;
+      leave_q         <= ctl_leave;
       toggle_seen     <= toggle_q;
       delay_line      <= {delay_line[2:0], arrival};
+      stat_gap        <= gap_in[lane] & stat_live;
 
       if (core_reset || !stat_live) begin
         next_valid  <= 1'b0;
@@ -227,23 +275,26 @@ module tb_code_gen;
         pending     <= 1'b0;
         fold        <= 1'b0;
         stat_window <= 1'b0;
+        guard_start <= 1'b0;
         backlog     = 0;
         position    <= 0;
       end else begin
         new_descriptor = (toggle_q != toggle_seen);
-        if (delay_line[lane % 4] && !(lane == 0 && pause_lane0)) begin
+        if (delay_line[lane % 4] && !(lane == 0 && pause_lane0) && !(lane == 5 && pause_lane5)) begin
           backlog = backlog + 1;
         end
-        pop = (backlog > 0) && !restart_q;
+        pop = (backlog > 0) && !restart_q && !guard_start;
         if (pop) begin
           backlog = backlog - 1;
         end
+        guard_start <= restart_q;
 
         // Verdict on the pending window, before a restart drops it
         if (pending && new_descriptor && verdict_valid_q) begin
           pending <= 1'b0;
           if (verdict_keep_q) begin
             kept_stream[lane].push_back(pending_stream);
+            kept_count[lane].push_back(pending_count);
             kept_first[lane].push_back(pending_first);
             kept_last[lane].push_back(pending_last);
           end
@@ -255,13 +306,18 @@ module tb_code_gen;
           next_valid  <= 1'b1;
           next_pn     <= pn_q;
           next_stream <= stream_q;
+          next_count  <= count_q;
           next_first  <= first_q;
           next_last   <= last_q;
           next_guard  <= guard_q;
         end
 
-        if (restart_q) begin
+        if (leave_q || gap_in[lane]) begin
+          part <= 1'b0;
+          fold <= 1'b0;
+        end else if (restart_q) begin
           part         <= stat_live & enable_q;
+          in_guard     <= 1'b1;
           position     <= 0;
           fold         <= 1'b0;
           window_index <= 0;
@@ -269,23 +325,24 @@ module tb_code_gen;
           if (!new_descriptor) begin
             next_valid <= 1'b0;
           end
-        end else if (pop && part) begin
-          position <= (position + 1) % SAMPLES;
-          if (position == 0) begin
+        end else if (guard_start) begin
+          if (part) begin
             stat_window <= ~stat_window;
-            if (!next_valid) begin
-              $error("lane %0d starts window %0d without a descriptor", lane, window_index);
-              errors++;
-            end else if (next_pn !== pn_after(seed, window_index)) begin
-              $error("lane %0d window %0d PN %h, expected %h", lane, window_index, next_pn, pn_after(seed, window_index));
-              errors++;
-            end
-            if ((window_index == 0) != next_guard) begin
-              $error("lane %0d window %0d guard flag %0b", lane, window_index, next_guard);
-              errors++;
-            end
+            take_descriptor(0);
+            window_index <= 1;
+          end
+          if (!new_descriptor) begin
+            next_valid <= 1'b0;
+          end
+        end else if (pop && part) begin
+          in_guard <= 1'b0;
+          position <= (position + 1) % SAMPLES;
+          if (position == 0 && !in_guard) begin
+            stat_window <= ~stat_window;
+            take_descriptor(window_index);
             fold         <= next_valid & ~next_guard;
             fold_stream  <= next_stream;
+            fold_count   <= next_count;
             fold_first   <= next_first;
             fold_last    <= next_last;
             window_index <= window_index + 1;
@@ -300,6 +357,7 @@ module tb_code_gen;
             end
             pending        <= 1'b1;
             pending_stream <= fold_stream;
+            pending_count  <= fold_count;
             pending_first  <= fold_first;
             pending_last   <= fold_last;
             fold           <= 1'b0;
@@ -340,6 +398,7 @@ module tb_code_gen;
   initial begin
     errors = 0;
     finals = 0;
+    leave_cycles = 0;
     phase = 0;
     verdict_discards_pending = 0;
     repeat (20) @(negedge clk);
@@ -357,7 +416,8 @@ module tb_code_gen;
       repeat (SAMPLES * 7) @(posedge clk);
     end
 
-    // The same with lane 0 starting its guard window late, as after a gap
+    // The same with lane 0's samples held up for 40 cycles after the strobe,
+    // a lag within the limit
     for (int offset = 0; offset <= 16; offset++) begin
       wait (g_lane[0].position == SAMPLES - 4 && g_lane[0].window_index > 2);
       repeat (offset) @(negedge clk);
@@ -376,6 +436,19 @@ module tb_code_gen;
       end
     end
     repeat (SAMPLES * 3 * 40) @(posedge clk);
+    if (lags != 0) begin
+      $error("%0d lanes taken out for a lag within the limit", lags);
+      errors++;
+    end
+
+    // Lane 5 lags past the limit in mid-slot, then has a gap in a later
+    // slot, and each time the others run on
+    leave_check(1'b0);
+    leave_check(1'b1);
+    if (lags != 1 || leave_cycles != 1) begin
+      $error("LAGS %0d and %0d ctl_leave cycles at lane 5, expected one of each", lags, leave_cycles);
+      errors++;
+    end
 
     // Lane 5 leaves and comes back at a later restart
     live_in[5] = 1'b0;
@@ -397,15 +470,56 @@ module tb_code_gen;
     $finish;
   end
 
+  // Take-out of lane 5 for a lag or a gap in mid-window, and its return at
+  // the next restart
+  always @(posedge clk) begin
+    if (g_lane[5].ctl_leave) begin
+      leave_cycles++;
+    end
+  end
+
+  task automatic leave_check(input bit by_gap);
+    automatic int lags_before = lags;
+    wait (g_lane[5].position == SAMPLES / 2 && g_lane[5].window_index > 2);
+    @(negedge clk);
+    if (by_gap) begin
+      gap_in[5] = 1'b1;
+      @(negedge clk);
+      gap_in[5] = 1'b0;
+      repeat (10) @(negedge clk);
+    end else begin
+      pause_lane5 = 1'b1;
+      repeat (LAG_CYCLES + 2 * SAMPLES) @(negedge clk);
+      pause_lane5 = 1'b0;
+    end
+    if (taking_part != ~(LANES'(1) << 5)) begin
+      $error("taking part %b after lane 5 %s", taking_part, by_gap ? "had a gap" : "lagged");
+      errors++;
+    end
+    if (lags - lags_before != (by_gap ? 0 : 1)) begin
+      $error("LAGS went from %0d to %0d", lags_before, lags);
+      errors++;
+    end
+    repeat (SAMPLES * 3 * 4) @(posedge clk);
+    strobe_at(1);
+    repeat (SAMPLES * 3 * 4) @(posedge clk);
+    if (taking_part != '1) begin
+      $error("taking part %b after the restart", taking_part);
+      errors++;
+    end
+  endtask
+
   // Every lane that took part throughout keeps the same windows, and they
   // follow the group schedule with no group lost or repeated.
   task automatic check_schedule();
     for (int n = 0; n < kept_stream[0].size(); n++) begin
       automatic int group = n % GROUPS;
       automatic int sweep = (n / GROUPS) % SWEEPS;
-      if (kept_stream[0][n] != group * STREAMS || kept_first[0][n] != (sweep == 0) || kept_last[0][n] != (sweep == SWEEPS - 1)) begin
-        $error("kept window %0d: stream %0d first %0d last %0d, expected group %0d sweep %0d",
-               n, kept_stream[0][n], kept_first[0][n], kept_last[0][n], group, sweep);
+      automatic int count = (LANE_STREAMS - group * STREAMS < STREAMS) ? LANE_STREAMS - group * STREAMS : STREAMS;
+      if (kept_stream[0][n] != group * STREAMS || kept_count[0][n] != count
+          || kept_first[0][n] != (sweep == 0) || kept_last[0][n] != (sweep == SWEEPS - 1)) begin
+        $error("kept window %0d: stream %0d count %0d first %0d last %0d, expected group %0d sweep %0d",
+               n, kept_stream[0][n], kept_count[0][n], kept_first[0][n], kept_last[0][n], group, sweep);
         errors++;
         break;
       end
@@ -414,7 +528,8 @@ module tb_code_gen;
       if (lane == 5) begin
         continue;
       end
-      if (kept_stream[lane] != kept_stream[0] || kept_first[lane] != kept_first[0] || kept_last[lane] != kept_last[0]) begin
+      if (kept_stream[lane] != kept_stream[0] || kept_count[lane] != kept_count[0]
+          || kept_first[lane] != kept_first[0] || kept_last[lane] != kept_last[0]) begin
         $error("lane %0d kept %0d windows, lane 0 kept %0d, or they differ", lane, kept_stream[lane].size(), kept_stream[0].size());
         errors++;
       end
