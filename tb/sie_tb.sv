@@ -1380,6 +1380,10 @@ module sie_tb;
 
   // Wait for the schedule to reach a position within a period, mid-window
   task automatic wait_period_position(input int period, input int position);
+    if (model.periods > period
+        || (model.periods == period && model.position_in_period() > position))
+      fail($sformatf("bench reached period %0d position %0d late, at period %0d position %0d",
+                     period, position, model.periods, model.position_in_period()));
     waiting_for = $sformatf("period %0d position %0d", period, position);
     while (model.periods < period
            || (model.periods == period && model.position_in_period() < position))

@@ -227,7 +227,7 @@
     wait_frames(1);
 
     // Every lane reset at each write pointer value, then a restart
-    wait_period_position(1, 2);
+    wait_next_position(2);
     for (int phase = 0; phase < 8; phase++) begin
       fork
         rx_reset_at(0, phase);
@@ -248,7 +248,7 @@
     // Even lanes pause for 37 samples, then odd lanes. Each gap takes its
     // lane out at once and sets its flag once, so a written flag stays clear.
     // The lanes take part again from the next restart.
-    wait_period_position(1, 9);
+    wait_next_position(9);
     for (int lane = 0; lane < 8; lane += 2) model.lane_leaves(lane);
     pause_lanes(8'h55, 37);
     repeat (64) @(negedge rx_clk[0]);
@@ -351,6 +351,7 @@
 
   task automatic run_resets();
     logic [31:0] value;
+    int period;
     int unsigned other_scale;
     watchdog_us = 110.0;
     power_on("traffic");
@@ -372,7 +373,8 @@
 
     // hresetn alone, with a write attempted during it and one at hclk edge 1
     // after it, both refused, and a read in the first cycle after it ends
-    wait_period_position(1, 3);
+    wait_next_position(3);
+    period = model.periods;
     hreset_pulse(1, REG_CTRL, model.case_ctrl);
     expect_register(REG_CTRL, CTRL_RESET, "CTRL written at hclk edge 1 after hresetn");
     configure(REG_CTRL, model.case_ctrl);
@@ -383,11 +385,11 @@
     configure(REG_SEED, model.case_seed);
     configure(REG_PERIOD, model.case_period);
     configure(REG_SCALE, model.case_scale);
-    wait_frames(2);
-    expect_register(REG_FRAMES, 32'd2, "FRAMES kept through hresetn");
+    wait_frames(period + 1);
+    expect_register(REG_FRAMES, 32'(period + 1), "FRAMES kept through hresetn");
 
     // core_rst_n alone, just after a SCALE write; the registers are sent again
-    wait_period_position(2, 4);
+    wait_next_position(4);
     other_scale = (2 << 24) | (8 << 16) | 5;
     configure(REG_SCALE, other_scale);
     repeat (2) @(negedge hclk);
@@ -402,7 +404,7 @@
     wait_frames(1);
 
     // Every reset together, with SEED and PERIOD of 0
-    wait_period_position(1, 5);
+    wait_next_position(5);
     fork
       core_reset_pulse(16);
       hreset_pulse(2, REG_SCALE, model.case_scale);
@@ -435,6 +437,7 @@
 
   task automatic run_config();
     longint value;
+    int period;
     watchdog_us = 100.0;
     power_on("traffic");
     expect_register(REG_ID, ID_VALUE, "identifier");
@@ -457,8 +460,9 @@
     restart(0);
     wait_frames(1);
 
-    // Period 1: SEED and SCALE written early, lane 6 out and back in
-    wait_period_position(1, 2);
+    // SEED and SCALE written early in a period, lane 6 out and back in
+    wait_next_position(2);
+    period = model.periods;
     configure(REG_SEED, 32'h2C61);
     configure(REG_SCALE, (3 << 24) | (9 << 16) | 5);
     settle_configuration();
@@ -472,11 +476,11 @@
     restart(0);
 
     // Written after the first final group: both wait for period 2
-    wait_period_position(1, 12);
+    wait_period_position(period, 12);
     configure(REG_SCALE, (1 << 24) | (8 << 16) | 2);
     configure(REG_PERIOD, 32'd2);
-    wait_frames(2);
-    wait_frames(3);
+    wait_frames(period + 1);
+    wait_frames(period + 2);
     expect_no_realignment("config");
     expect_no_overwrite("config");
     expect_quiet_status(8'h00, "config");
