@@ -161,9 +161,10 @@ which probes on copies of the bench outside the project showed.
 The plan's section on a testbench for every core period was reviewed
 against the statement of work, the plan and release 1.1 (specification,
 testbench, reference model, solver RTL and the rows of the three runs that
-failed at 833 ps), and found TB-1 to TB-3. The first run of the release 1.1
-bench at 833, 857 and 888 ps is run record bench_first_run, and release_1_2
-is the release run.
+failed at 833 ps), and found TB-1 to TB-3. Probing the overrun found TB-4,
+and running the bench at eleven core periods from 833 to 888 ps found TB-5.
+The first run of the release 1.1 bench at 833, 857 and 888 ps is run record
+bench_first_run, and release_1_2 is the release run.
 
 .. table:: Cases of the testbench for every core period
 
@@ -188,10 +189,17 @@ is the release run.
                     groups of the next period already kept, so  and OVERWRITE still counts; listed as a       the solver idle (3,701 at 1.1 ns against
                     those streams are skipped and OVERWRITE     weakness                                      3,072 at 833 ps)
                     undercounts
+   TB-5   medium    steps placed at a schedule position after   a step whose position has passed fails the    runs resets, config and rx_resets at 833
+                    a frame ran late at every period since      run, and the runs wait for the next           to 888 ps in eleven steps (commit
+                    release 1.0; at 838 and 845 ps a SCALE      occurrence of the position                    c43a0e0, after the release commit)
+                    write or hresetn met the first final
+                    group, and every beat of a frame differed
    =====  ========  ==========================================  ============================================  ==========================================
 
 The solver change of TB-2 is a change of function: its failing run is
 leave, it adds 32 registers, and synthesis gives 47,958 standard cells at
 the top at 833 ps against 48,057 before, since the mapping moved. It was
-read once against the specification by a reader who had not written it.
+read once against the specification by a reader who had not written it,
+who found no fault and asked for the rule to be stated for the live state
+rather than for the period, which the specification now does.
 

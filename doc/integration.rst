@@ -19,14 +19,15 @@ AHB-Lite at its west edge. Its function is given in the specification
 (Meaux-SIE specification) and its ports and registers in the interface
 document (Meaux-SIE interface).
 
-The layouts of release 1.1 are built and repaired at 833 ps and serve both
-grades. The clock and timing figures of section 5 come from the project's own
-checks on those layouts (run grade_closure: flat timing of both levels with
-extracted parasitics at each grade's period, the clock schedule report and
-the layout figures). The pin, power, IR-drop and scan figures of sections 3, 4
-and 7 are those of the final layouts of run release_1_1 (commit 80f91a2,
-tagged v1.1), from their DEFs, the lane's LEF, the sign-off command's power
-and IR-drop checks and the scan shift simulation. The sign-off corners are SS
+The layouts of release 1.2 are built and repaired at 833 ps and serve both
+grades. The lane's layout is that of release 1.1; the top was built again
+for the solver change of release 1.2. Every figure below comes from run
+release_1_2 (commit fecbea3): the clock and timing figures of section 5
+from the project's own checks (flat timing of both levels with extracted
+parasitics at each grade's period, the clock schedule report and the layout
+figures), and the pin, power, IR-drop and scan figures of sections 3, 4 and
+7 from the final DEFs, the lane's LEF, the sign-off command's power and
+IR-drop checks and the scan shift simulation. The sign-off corners are SS
 (0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
@@ -45,8 +46,8 @@ the lower left corner, and every coordinate below is in um from it.
    ==========  ===================  ===================  ===========
    Level       Die (um)             Core (um)            Utilization
    ==========  ===================  ===================  ===========
-   sie_lane    57.672 x 201.150     56.592 x 200.070     62.7%
-   sie_top     513.648 x 401.760    509.328 x 397.440    68.7%
+   sie_lane    57.672 x 201.150     56.592 x 200.070     62.9%
+   sie_top     513.648 x 401.760    509.328 x 397.440    68.5%
    ==========  ===================  ===================  ===========
 
 2.2 Lanes and memories
@@ -130,7 +131,7 @@ and their span is given in y. The spans are from the final DEF.
 
 The lane's pins face the top's own logic and are not seen at the chip. They
 are placed as in the following table, on M5, with spans in x from the lane
-origin taken from the lane's LEF of run release_1_1.
+origin taken from the lane's LEF of run release_1_2.
 
 .. table:: Pin map of sie_lane
 
@@ -174,7 +175,7 @@ The top's grid is fed from bump pads over its M9 straps, as a bump grid above
 the block would feed it. The feed is given in the following table. The
 strap and bump figures are those of the final top grid, from which the
 sign-off configuration's feed points are generated, and the powers are
-those of run release_1_1 at each grade.
+those of run release_1_2 at each grade.
 
 .. table:: Power feed
 
@@ -192,7 +193,7 @@ those of run release_1_1 at each grade.
    Memory current        9 mW per macro, 12.9 mA at 0.7 V, 154 mA for the twelve
    Lane power            14.6 mW (888 ps) and 14.8 mW (833 ps) on the workload
                          at TT
-   Block power           291.8 mW (888 ps) and 296.0 mW (833 ps) on the workload at
+   Block power           291.9 mW (888 ps) and 296.2 mW (833 ps) on the workload at
                          TT, memories and lanes included
    ====================  ============================================================
 
@@ -200,23 +201,23 @@ Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
 at the top, because the drops of the two levels add. Each level is analysed
 with ideal supplies at its own boundary (the lane at its M6 pins, the top at
 the bump feed points), with every memory taken at 9 mW. The drops measured
-in run release_1_1 are given in the following table, at each grade.
+in run release_1_2 are given in the following table, at each grade.
 
 .. table:: Static IR drop
 
    ============  =====  ===============  ===============  =====================================
    Level         Share  VDD              VSS              Run
    ============  =====  ===============  ===============  =====================================
-   sie_lane      0.5%   0.22% (1.5 mV)   0.24% (1.7 mV)   release_1_1, sie_lane (888 ps)
-   sie_top       2.5%   1.32% (9.3 mV)   1.82% (12.8 mV)  release_1_1, sie_top (888 ps)
-   Sum           3.0%   1.54%            2.06%            release_1_1, 888 ps
-   sie_lane      0.5%   0.23% (1.6 mV)   0.25% (1.7 mV)   release_1_1, sie_lane_1200 (833 ps)
-   sie_top       2.5%   1.37% (9.6 mV)   1.85% (13.0 mV)  release_1_1, sie_top_1200 (833 ps)
-   Sum           3.0%   1.60%            2.10%            release_1_1, 833 ps
+   sie_lane      0.5%   0.22% (1.5 mV)   0.24% (1.7 mV)   release_1_2, sie_lane (888 ps)
+   sie_top       2.5%   1.31% (9.2 mV)   1.83% (12.8 mV)  release_1_2, sie_top (888 ps)
+   Sum           3.0%   1.53%            2.07%            release_1_2, 888 ps
+   sie_lane      0.5%   0.23% (1.6 mV)   0.25% (1.7 mV)   release_1_2, sie_lane_1200 (833 ps)
+   sie_top       2.5%   1.35% (9.5 mV)   1.85% (13.0 mV)  release_1_2, sie_top_1200 (833 ps)
+   Sum           3.0%   1.58%            2.10%            release_1_2, 833 ps
    ============  =====  ===============  ===============  =====================================
 
 The worst VDD drop of the top is at a clock buffer near the store macros,
-at (341.9, 303.8), and the worst VSS drop at the bank macro of lane 0, near
+at (344.7, 309.7), and the worst VSS drop at the bank macro of lane 0, near
 (27.4, 260.1). The drop from the package to the
 bumps is the chip's and is not included. A chip bump map that differs from
 the one above must be analysed again.
@@ -252,16 +253,16 @@ registers outside the scheduled memories. The figures of the final layouts,
 timed flat, are given in the following table, in functional mode but for
 the scan_clk row.
 
-.. table:: Clock tree, grade_closure (ps)
+.. table:: Clock tree, release_1_2 (ps)
 
    ==================================  =====  =====  =====  ============
    Figure                              SS     TT     FF     Limit
    ==================================  =====  =====  =====  ============
-   Largest core_clk insertion delay    464.3  361.8  309.9  595 at SS
-   core_clk skew                       47.6   40.1   38.7   100
+   Largest core_clk insertion delay    458.8  359.7  308.2  595 at SS
+   core_clk skew                       38.1   30.0   28.9   100
    rx_clk skew, worst lane             14.3   12.5   12.1   100
    hclk skew                           3.2    3.1    3.2    100
-   scan_clk skew, shift mode           47.6   41.4   39.2   100
+   scan_clk skew, shift mode           41.2   31.3   29.4   100
    ==================================  =====  =====  =====  ============
 
 The arrivals do not depend on the period, so the table serves both grades.
@@ -281,15 +282,15 @@ other ``core_clk`` registers are given in the following table. Each memory
 must lie within 15 ps of the plan for its own corner, and the paths from a
 memory are closed as if it arrived at the plan less 15 ps.
 
-.. table:: Memory clock offsets, grade_closure (ps, early)
+.. table:: Memory clock offsets, release_1_2 (ps, early)
 
    ===================================  ============  ============  ============
    Sinks                                SS            TT            FF
    ===================================  ============  ============  ============
    clk of the 8 bank macros, plan       80            62            53
    clk of the 4 store macros, plan      80            62            53
-   all 12 macros, range                 76.0 to 88.0  59.0 to 68.9  49.4 to 58.7
-   largest distance from the plan       8.0           6.9           5.7
+   all 12 macros, range                 71.9 to 84.1  54.7 to 65.0  45.4 to 55.0
+   largest distance from the plan       8.1           7.3           7.6
    ===================================  ============  ============  ============
 
 5.4 Flat timing
@@ -297,19 +298,22 @@ memory are closed as if it arrived at the plan less 15 ps.
 
 Both levels were timed together with extracted parasitics and the
 constraints of section 5.5, at each grade's period. The worst slacks are
-given in the following table. The total negative slack is 0 in every case.
-Hold and shift mode do not depend on the core period.
+given in the following table. The total negative slack is 0 in every case
+but functional hold at FF, where one output, ``coef_data[105]``, misses the
+check's hold by 0.8 ps (total -1.0 ps); its hold against the mean arrival,
+which the contract of section 5.6 states, is met. Hold and shift mode do not
+depend on the core period.
 
-.. table:: Worst slack across the hierarchy, grade_closure (ps)
+.. table:: Worst slack across the hierarchy, release_1_2 (ps)
 
    =========================  =======  =======  =======
    Check                      SS       TT       FF
    =========================  =======  =======  =======
-   func, setup, 888 ps        81.0     187.2    243.9
-   func, setup, 833 ps        26.0     132.2    188.9
-   func, hold                 30.2     18.2     8.2
-   shift, setup               6,835.4  7,144.1  7,317.7
-   shift, hold                30.2     18.2     8.5
+   func, setup, 888 ps        72.4     192.2    243.9
+   func, setup, 833 ps        17.4     137.2    188.9
+   func, hold                 26.4     16.6     -0.8
+   shift, setup               6,971.0  7,237.5  7,385.4
+   shift, hold                26.4     16.6     8.5
    =========================  =======  =======  =======
 
 5.5 Port timing
@@ -347,20 +351,20 @@ and the latest and earliest time at which a stream output changes, are given
 in the following table at each corner. All times count from the rising edge
 at the block's ``core_clk`` pin.
 
-.. table:: core_clk at the stream port, grade_closure (ps from the core_clk pin edge)
+.. table:: core_clk at the stream port, release_1_2 (ps from the core_clk pin edge)
 
    ======  ============  ================  =====================  =====================
    Corner  Mean arrival  Canceller window  Latest output          Earliest output
    ======  ============  ================  =====================  =====================
-   SS      417.0         367.0 to 467.0    777.6 (coef_data[6])   588.7 (coef_data[99])
-   TT      326.2         276.2 to 376.2    574.7 (coef_data[6])   445.0 (coef_data[99])
-   FF      277.6         227.6 to 327.6    463.8 (coef_data[6])   365.1 (coef_data[99])
+   SS      414.4         364.4 to 464.4    738.2 (coef_data[76])  551.6 (coef_data[105])
+   TT      325.4         275.4 to 375.4    548.5 (coef_data[76])  419.1 (coef_data[105])
+   FF      277.9         227.9 to 327.9    445.0 (coef_data[76])  346.5 (coef_data[105])
    ======  ============  ================  =====================  =====================
 
 These times do not depend on the period, so the table holds for both grades.
-At SS the latest output follows the mean arrival by 360.6 ps, which leaves
-42.4 ps of the stream's budget at 833 ps (833 less 400 and the 30 ps of
-setup uncertainty) and 97.4 ps at 888 ps.
+At SS the latest output follows the mean arrival by 323.8 ps, which leaves
+79.2 ps of the stream's budget at 833 ps (833 less 400 and the 30 ps of
+setup uncertainty) and 134.2 ps at 888 ps.
 
 The chip must clock the canceller's capturing registers, and the register
 that drives ``coef_ready``, within 50 ps of the mean arrival at every corner,
@@ -369,8 +373,10 @@ block's ``core_clk`` pin. The path from the ``coef_*`` pins to those
 registers, setup included, must then fit in the 400 ps budget less any lead
 of the canceller's clock over the mean arrival. Hold at the canceller is met
 when the wire from the pins covers the hold time of its registers, because
-the earliest output follows the mean arrival by 171.7, 118.8 and 87.5 ps at
-SS, TT and FF, more than the 50 ps of the window. The top's Liberty views
+the earliest output follows the mean arrival by 137.2, 93.7 and 68.6 ps at
+SS, TT and FF, more than the 50 ps of the window. The project's own flat
+check, which times this hold against a later register arrival than the
+mean, misses it by 0.8 ps at FF on ``coef_data[105]`` (section 5.4). The top's Liberty views
 carry these arcs at each corner for chip timing.
 
 5.7 Receive buses
@@ -424,7 +430,7 @@ signed-off mode.
 The block has 34 chains, and chain c enters at ``scan_in[c]`` and leaves at
 ``scan_out[c]``. Every scan flop passes its inverted output to the next, so
 a chain of odd length returns its input inverted. The lengths are given in
-the following table, traced through the final DEFs of run release_1_1, and
+the following table, traced through the final DEFs of run release_1_2, and
 each chain was shifted through by the scan shift simulation of ``make
 signoff`` in that run (4 chains of the lane and 34 of the top, each with
 its length and polarity).
@@ -436,8 +442,8 @@ its length and polarity).
    ===============  ==============  =====  ========
    4k and 4k+2      south, lane k   3,895  inverted
    4k+1 and 4k+3    south, lane k   3,896  true
-   32               west            7,091  inverted
-   33               west            7,092  true
+   32               west            7,107  inverted
+   33               west            7,108  true
    ===============  ==============  =====  ========
 
 Every chain starts and ends on a ``core_clk`` register and ends on no

@@ -53,8 +53,17 @@ GDS the sign-off's cell area without macros.
    release_1_1              lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
    release_1_1              top, GDS at 888 ps     +90.8 ps    0 ps         +7.0 ps   0 (0)      0     11,964 um2
    release_1_1              top, GDS at 833 ps     +35.8 ps    0 ps         +7.0 ps   0 (0)      0     11,964 um2
+   bench_first_run          bench only             n/a         n/a          n/a       n/a        n/a   n/a
+   solver_live_delay        top, GDS at 888 ps     +77.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   solver_live_delay        top, GDS at 833 ps     +22.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   release_1_2              lane, GDS at 888 ps    +91.8 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_2              lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_2              top, GDS at 888 ps     +77.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   release_1_2              top, GDS at 833 ps     +22.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
 sign-off command's timing group. The grade_closure row gives the own flat
-timing of both levels at 833 ps and the flow's cell area of the top.
+timing of both levels at 833 ps and the flow's cell area of the top. The
+bench_first_run row is a run of the release 1.1 testbench alone, at three
+core periods.
