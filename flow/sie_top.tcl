@@ -130,10 +130,14 @@ set hold_margin          5
 
 # Minimum output delays that the repair works to in place of the budget's:
 # mode, clock, ports and delay below the mean arrival (ps). Timed flat, the
-# lanes' registers move the core_clk mean arrival by about 10 ps, so the
-# stream outputs keep that much beyond their 50 ps hold bound.
+# mean arrival takes in the lanes' registers, and the register nearest it
+# clocks up to 20 ps later at FF (late derate and pessimism included) than the
+# one that the top alone is timed against: with 10 ps kept in hand, flat
+# timing held coef_data[105] by -0.8 ps (run record release_1_2). The stream
+# outputs keep 30 ps beyond their 50 ps hold bound; the earliest of them
+# leaves more than 100 ps of its setup budget at SS.
 set output_hold_margins {
-    func   core_clk  coef_*  60
+    func   core_clk  coef_*  80
 }
 
 # Shares of the specification: hold buffers of the cell area, SLVT of the cells

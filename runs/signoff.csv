@@ -28,30 +28,30 @@ sie_lane_1200,synth_cells,22522
 sie_lane_1200,timed_endpoints,62577
 sie_lane_1200,wire_length_um,146397
 sie_top,bench_sweep_cycles,4105
-sie_top,cell_area_um2,11840.1
+sie_top,cell_area_um2,11831.2
 sie_top,core_area_um2,202427
 sie_top,die_area_um2,206363
 sie_top,excepted_endpoints,900
 sie_top,exceptions,17
-sie_top,hold_slack_ns,0.006533
+sie_top,hold_slack_ns,0.004466
 sie_top,max_delays_ns,16.922
 sie_top,period_ns,0.888
-sie_top,power_mw,291.931
-sie_top,setup_slack_ns,0.077252
+sie_top,power_mw,291.946
+sie_top,setup_slack_ns,0.08343
 sie_top,synth_cells,47938
 sie_top,timed_endpoints,65684
-sie_top,wire_length_um,951882
+sie_top,wire_length_um,951181
 sie_top_1200,bench_sweep_cycles,4376
-sie_top_1200,cell_area_um2,11840.1
+sie_top_1200,cell_area_um2,11831.2
 sie_top_1200,core_area_um2,202427
 sie_top_1200,die_area_um2,206363
 sie_top_1200,excepted_endpoints,900
 sie_top_1200,exceptions,17
-sie_top_1200,hold_slack_ns,0.006533
+sie_top_1200,hold_slack_ns,0.004466
 sie_top_1200,max_delays_ns,16.867
 sie_top_1200,period_ns,0.833
-sie_top_1200,power_mw,296.216
-sie_top_1200,setup_slack_ns,0.022252
+sie_top_1200,power_mw,296.231
+sie_top_1200,setup_slack_ns,0.02843
 sie_top_1200,synth_cells,47938
 sie_top_1200,timed_endpoints,65684
-sie_top_1200,wire_length_um,951882
+sie_top_1200,wire_length_um,951181
