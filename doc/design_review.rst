@@ -191,7 +191,7 @@ bench_first_run, and release_1_2 is the release run.
                     undercounts
    TB-5   medium    steps placed at a schedule position after   a step whose position has passed fails the    runs resets, config and rx_resets at 833
                     a frame ran late at every period since      run, and the runs wait for the next           to 888 ps in eleven steps (commit
-                    release 1.0; at 838 and 845 ps a SCALE      occurrence of the position                    c43a0e0, after the release commit)
+                    release 1.0; at 838 and 845 ps a SCALE      occurrence of the position                    c43a0e0, in release 1.2)
                     write or hresetn met the first final
                     group, and every beat of a frame differed
    =====  ========  ==========================================  ============================================  ==========================================

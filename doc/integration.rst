@@ -21,13 +21,14 @@ document (Meaux-SIE interface).
 
 The layouts of release 1.2 are built and repaired at 833 ps and serve both
 grades. The lane's layout is that of release 1.1; the top was built again
-for the solver change of release 1.2. Every figure below comes from run
-release_1_2 (commit fecbea3): the clock and timing figures of section 5
-from the project's own checks (flat timing of both levels with extracted
-parasitics at each grade's period, the clock schedule report and the layout
-figures), and the pin, power, IR-drop and scan figures of sections 3, 4 and
-7 from the final DEFs, the lane's LEF, the sign-off command's power and
-IR-drop checks and the scan shift simulation. The sign-off corners are SS
+for the solver change and the stream outputs' hold of release 1.2. Every
+figure below comes from run release_1_2 (commit fabae84): the clock and
+timing figures of section 5 from the project's own checks (flat timing of
+both levels with extracted parasitics at each grade's period, the clock
+schedule report and the layout figures), and the pin, power, IR-drop and
+scan figures of sections 3, 4 and 7 from the final DEFs, the lane's LEF,
+the sign-off command's power and IR-drop checks and the scan shift
+simulation. The sign-off corners are SS
 (0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
@@ -209,8 +210,8 @@ in run release_1_2 are given in the following table, at each grade.
    Level         Share  VDD              VSS              Run
    ============  =====  ===============  ===============  =====================================
    sie_lane      0.5%   0.22% (1.5 mV)   0.24% (1.7 mV)   release_1_2, sie_lane (888 ps)
-   sie_top       2.5%   1.31% (9.2 mV)   1.83% (12.8 mV)  release_1_2, sie_top (888 ps)
-   Sum           3.0%   1.53%            2.07%            release_1_2, 888 ps
+   sie_top       2.5%   1.30% (9.1 mV)   1.82% (12.8 mV)  release_1_2, sie_top (888 ps)
+   Sum           3.0%   1.52%            2.06%            release_1_2, 888 ps
    sie_lane      0.5%   0.23% (1.6 mV)   0.25% (1.7 mV)   release_1_2, sie_lane_1200 (833 ps)
    sie_top       2.5%   1.35% (9.5 mV)   1.85% (13.0 mV)  release_1_2, sie_top_1200 (833 ps)
    Sum           3.0%   1.58%            2.10%            release_1_2, 833 ps
@@ -258,11 +259,11 @@ the scan_clk row.
    ==================================  =====  =====  =====  ============
    Figure                              SS     TT     FF     Limit
    ==================================  =====  =====  =====  ============
-   Largest core_clk insertion delay    458.8  359.7  308.2  595 at SS
-   core_clk skew                       38.1   30.0   28.9   100
+   Largest core_clk insertion delay    452.8  354.7  303.4  595 at SS
+   core_clk skew                       36.7   30.1   28.3   100
    rx_clk skew, worst lane             14.3   12.5   12.1   100
-   hclk skew                           3.2    3.1    3.2    100
-   scan_clk skew, shift mode           41.2   31.3   29.4   100
+   hclk skew                           5.7    5.7    6.0    100
+   scan_clk skew, shift mode           39.8   31.4   28.7   100
    ==================================  =====  =====  =====  ============
 
 The arrivals do not depend on the period, so the table serves both grades.
@@ -289,8 +290,8 @@ memory are closed as if it arrived at the plan less 15 ps.
    ===================================  ============  ============  ============
    clk of the 8 bank macros, plan       80            62            53
    clk of the 4 store macros, plan      80            62            53
-   all 12 macros, range                 71.9 to 84.1  54.7 to 65.0  45.4 to 55.0
-   largest distance from the plan       8.1           7.3           7.6
+   all 12 macros, range                 71.8 to 84.8  54.7 to 65.8  45.5 to 55.8
+   largest distance from the plan       8.2           7.3           7.5
    ===================================  ============  ============  ============
 
 5.4 Flat timing
@@ -298,22 +299,19 @@ memory are closed as if it arrived at the plan less 15 ps.
 
 Both levels were timed together with extracted parasitics and the
 constraints of section 5.5, at each grade's period. The worst slacks are
-given in the following table. The total negative slack is 0 in every case
-but functional hold at FF, where one output, ``coef_data[105]``, misses the
-check's hold by 0.8 ps (total -1.0 ps); its hold against the mean arrival,
-which the contract of section 5.6 states, is met. Hold and shift mode do not
-depend on the core period.
+given in the following table. The total negative slack is 0 in every case.
+Hold and shift mode do not depend on the core period.
 
 .. table:: Worst slack across the hierarchy, release_1_2 (ps)
 
    =========================  =======  =======  =======
    Check                      SS       TT       FF
    =========================  =======  =======  =======
-   func, setup, 888 ps        72.4     192.2    243.9
-   func, setup, 833 ps        17.4     137.2    188.9
-   func, hold                 26.4     16.6     -0.8
-   shift, setup               6,971.0  7,237.5  7,385.4
-   shift, hold                26.4     16.6     8.5
+   func, setup, 888 ps        72.7     187.9    244.8
+   func, setup, 833 ps        17.7     132.9    189.8
+   func, hold                 27.2     15.8     5.8
+   shift, setup               6,934.0  7,212.8  7,368.3
+   shift, hold                27.2     15.8     8.4
    =========================  =======  =======  =======
 
 5.5 Port timing
@@ -356,15 +354,15 @@ at the block's ``core_clk`` pin.
    ======  ============  ================  =====================  =====================
    Corner  Mean arrival  Canceller window  Latest output          Earliest output
    ======  ============  ================  =====================  =====================
-   SS      414.4         364.4 to 464.4    738.2 (coef_data[76])  551.6 (coef_data[105])
-   TT      325.4         275.4 to 375.4    548.5 (coef_data[76])  419.1 (coef_data[105])
-   FF      277.9         227.9 to 327.9    445.0 (coef_data[76])  346.5 (coef_data[105])
+   SS      409.6         359.6 to 459.6    780.6 (coef_data[38])  583.0 (coef_last)
+   TT      321.0         271.0 to 371.0    577.9 (coef_data[38])  439.6 (coef_last)
+   FF      273.8         223.8 to 323.8    467.8 (coef_data[38])  360.5 (coef_last)
    ======  ============  ================  =====================  =====================
 
 These times do not depend on the period, so the table holds for both grades.
-At SS the latest output follows the mean arrival by 323.8 ps, which leaves
-79.2 ps of the stream's budget at 833 ps (833 less 400 and the 30 ps of
-setup uncertainty) and 134.2 ps at 888 ps.
+At SS the latest output follows the mean arrival by 371.0 ps, which leaves
+32.0 ps of the stream's budget at 833 ps (833 less 400 and the 30 ps of
+setup uncertainty) and 87.0 ps at 888 ps.
 
 The chip must clock the canceller's capturing registers, and the register
 that drives ``coef_ready``, within 50 ps of the mean arrival at every corner,
@@ -373,10 +371,10 @@ block's ``core_clk`` pin. The path from the ``coef_*`` pins to those
 registers, setup included, must then fit in the 400 ps budget less any lead
 of the canceller's clock over the mean arrival. Hold at the canceller is met
 when the wire from the pins covers the hold time of its registers, because
-the earliest output follows the mean arrival by 137.2, 93.7 and 68.6 ps at
+the earliest output follows the mean arrival by 173.4, 118.6 and 86.7 ps at
 SS, TT and FF, more than the 50 ps of the window. The project's own flat
-check, which times this hold against a later register arrival than the
-mean, misses it by 0.8 ps at FF on ``coef_data[105]`` (section 5.4). The top's Liberty views
+check, which times this hold against the register nearest the mean arrival
+of the whole hierarchy, meets it at FF (section 5.4). The top's Liberty views
 carry these arcs at each corner for chip timing.
 
 5.7 Receive buses

@@ -56,14 +56,20 @@ GDS the sign-off's cell area without macros.
    bench_first_run          bench only             n/a         n/a          n/a       n/a        n/a   n/a
    solver_live_delay        top, GDS at 888 ps     +77.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
    solver_live_delay        top, GDS at 833 ps     +22.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   release_1_2_first        lane, GDS at 888 ps    +91.8 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_2_first        lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
+   release_1_2_first        top, GDS at 888 ps     +77.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   release_1_2_first        top, GDS at 833 ps     +22.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
    release_1_2              lane, GDS at 888 ps    +91.8 ps    0 ps         +8.1 ps   0          0     7,055 um2
    release_1_2              lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
-   release_1_2              top, GDS at 888 ps     +77.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
-   release_1_2              top, GDS at 833 ps     +22.3 ps    0 ps         +6.5 ps   0 (2)      0     11,840 um2
+   release_1_2              top, GDS at 888 ps     +83.4 ps    0 ps         +4.5 ps   0 (1)      0     11,831 um2
+   release_1_2              top, GDS at 833 ps     +28.4 ps    0 ps         +4.5 ps   0 (1)      0     11,831 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
 sign-off command's timing group. The grade_closure row gives the own flat
 timing of both levels at 833 ps and the flow's cell area of the top. The
 bench_first_run row is a run of the release 1.1 testbench alone, at three
-core periods.
+core periods. The release_1_2_first rows are the first candidate of release
+1.2, commit fecbea3, which the own flat timing failed; the release_1_2 rows
+are the release.

@@ -3,16 +3,25 @@
 .. Release 1.2: testbench for every core period, both grades signed off
 .. ============================================================================
 
-===========================================================
+==============================================================
 Release 1.2: a testbench for every core period, both grades
-===========================================================
+==============================================================
 
 1 Run
 =====
 
-Release 1.2 is commit fecbea3. A clean checkout of that commit was built and
-signed off with the three commands of the release, in an empty build
-folder, at the default of eight threads:
+Release 1.2 is commit fabae84, its second candidate. The first, commit
+fecbea3 (run record release_1_2_first), gave SIGNOFF PASS on all four
+configurations, but the project's own flat timing missed functional hold at
+FF by 0.8 ps on the stream output ``coef_data[105]``, so ``make signoff``
+failed. Commit fabae84 repairs the stream outputs to more hold (section 4)
+and renews ``runs/signoff.csv`` for the top at both grades; the commits
+between the two candidates changed only the testbench, the unit
+testbenches, CI and documents, and the release run includes them.
+
+A clean checkout of commit fabae84 was built and signed off with the three
+commands of the release, in an empty build folder, at the default of eight
+threads:
 
 ::
 
@@ -20,30 +29,30 @@ folder, at the default of eight threads:
    make handoff
    make signoff
 
-``make`` took 6 minutes 19 seconds and ``make handoff`` 4 seconds (both
+``make`` took 7 minutes 20 seconds and ``make handoff`` 5 seconds (both
 levels from the RTL to GDS with their views; started at
-2026-12-26T23:27:23Z). ``make signoff`` ran the sign-off command whole and
-with the release bars (``--release``: nothing may stand open) on the two
-grades of the lane side by side on 7 threads each (46 minutes), then on the
-two grades of the top one after the other on 8 threads (88 minutes for
-``sie_top`` and 97 for ``sie_top_1200``, the top's mutant check alone 71
-minutes), and then the project's own checks at both periods. The whole of
-``make signoff`` took 239 minutes 27 seconds, to 2026-12-27T03:33:13Z, and
-ended with status 2 on the own checks (section 3).
+2026-12-27T05:49:10Z).
+``make signoff`` ran the sign-off command whole and with the release bars
+(``--release``: nothing may stand open) on the two grades of the lane side
+by side on 7 threads each (51 minutes), then on the two grades of the top
+one after the other on 8 threads (102 minutes for ``sie_top``
+and 97 for ``sie_top_1200``), and then the project's own
+checks at both periods. The whole of ``make signoff`` took
+261 minutes 16 seconds, to 2026-12-27T10:17:50Z, and ended with status
+0. CI (below) ran at the same time as the top's sign-off of
+the 888 ps grade and slowed it.
 
-The lane's layout is byte-identical to that of release 1.1 (DEF
-``5b7c6993...``, GDS ``34969d7e...``, synthesized netlist ``a493b90b...``,
-SHA-256): the lane's RTL did not change. The top's layout changed with the
-solver (run record solver_live_delay) and is byte-identical to the main
-build of the same RTL from which ``runs/signoff.csv`` was renewed (DEF
-``6e19fb08...``, GDS ``77fdc3aa...``, synthesized netlist
-``7dd718c8...``).
+The lane's layout is byte-identical to that of releases 1.1 and 1.2's first
+candidate (DEF ``5b7c6993...``, GDS ``34969d7e...``, SHA-256): the lane's
+RTL and flow did not change. The top's layout is byte-identical to the main
+build from which ``runs/signoff.csv`` was renewed (DEF ``6fd96a32...``, GDS
+``d9b8d7c1...``; synthesized netlist ``7dd718c8...``, as in the first
+candidate).
 
-CI (``.ci/run`` with an empty HOME, in a clean clone of commit fc2a9f2,
-which differs from the release commit only in ``runs/``) passed 14 of 14
-targets in 24 minutes, against 17 minutes 22 seconds at release 1.1: the
-bench's runs take 72 to 76 seconds together in the sign-off's build (58 in
-release 1.1), and the top's mutant check repeats them.
+CI (``.ci/run`` with an empty HOME) passed in a clean clone of commit
+fabae84: 15 of 15 targets in 27 minutes 33 seconds. It ran while the top's
+sign-off of the release run held 8 of the 15 cores; alone it took 19
+minutes 29 seconds at commit a74e9b7.
 
 2 Layouts
 =========
@@ -57,7 +66,7 @@ The final layout of the top is shown below. The lane is that of release
 3 Verdicts
 ==========
 
-Every configuration gave SIGNOFF PASS, with ``signoff/pending`` empty:
+The four configurations gave:
 
 ::
 
@@ -67,17 +76,8 @@ Every configuration gave SIGNOFF PASS, with ``signoff/pending`` empty:
    SIGNOFF PASS sie_top_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The record check of each configuration compared its figures with
-``runs/signoff.csv`` and passed; the gate-level runs (24 items each at the
-top) passed on the synthesized and the final netlists of both grades.
-
-The project's own checks failed on one item, the flat functional hold at
-FF, at both periods, so ``make signoff`` ended with a non-zero status:
-
-::
-
-   FAIL  flat func_FF hold WNS -0.8 ps, TNS -1.0 ps at coef_data[105]
-
-The summary that ``make signoff`` printed is given below.
+``runs/signoff.csv``. The summary that ``make signoff`` printed is given
+below.
 
 ::
 
@@ -87,7 +87,7 @@ The summary that ``make signoff`` printed is given below.
    handoff            pass
    signoff-lane-run   pass
    signoff-top-run    pass
-   signoff-own        FAIL
+   signoff-own        pass
    bumps-current      pass
    scan-shift-lane    pass
    scan-shift-top     pass
@@ -96,153 +96,68 @@ The summary that ``make signoff`` printed is given below.
    scan-shift-bad     pass
    xprop-bad          pass
 
-Within ``signoff-own``, ``flat_888_FF`` and ``flat_833_FF`` failed and the
-other nine steps passed.
+The steps of the own checks were:
 
-Section 7 gives the cause. Every other own check passed: flat timing at SS
-and TT at both periods (setup +72.4 ps at 888 ps and +17.4 ps at 833 ps,
-SS), the clock schedule (every memory within 8.1 ps of its plan, insertion
-458.8 ps, core_clk skew 38.1 ps at SS), the hold-buffer report (4.75% and
-2.10%), the bump currents, scan shift through every chain of both levels,
-the reset-state simulations and the planted faults of each check.
+::
 
-4 Testbench
-===========
+   figures_sie_lane         pass
+   figures_sie_top          pass
+   flat_888_SS              pass
+   flat_888_TT              pass
+   flat_888_FF              pass
+   flat_833_SS              pass
+   flat_833_TT              pass
+   flat_833_FF              pass
+   skew-schedule-888        pass
+   skew-schedule-833        pass
+   hold-buffers             pass
 
-4.1 What changed
-----------------
+4 Stream output hold
+====================
 
-Run record bench_first_run gives the failures of the release 1.1 bench at
-833, 857 and 888 ps. The bench now follows the rules below.
+The top's repair stages work the stream outputs (``coef_valid``,
+``coef_last``, ``coef_data``) to a minimum output delay of -80 ps against
+the mean ``core_clk`` arrival, 30 ps beyond their -50 ps bound (the first
+candidate used -60 ps). Timed flat, the mean arrival takes in the lanes'
+registers, and the hold check at FF counts from the register nearest that
+mean at its late arrival, with derate, uncertainty and the pessimism
+credit: 19.4 ps after the mean in the first candidate. The repair, which
+times the top alone against its own registers, had kept 10 ps in hand,
+which left -0.8 ps flat. The figures of the flat timing at FF follow.
 
-- Every clock has exactly its stated period: femtosecond precision, and the
-  core clock's edges placed from a count of half periods since its period
-  was last set.
-- STATUS is read after the latency of the specification's section 5.3 has
-  passed in functional mode; time in shift mode does not count.
-- The overrun step runs at fixed periods, 0.92 ns with nothing overwritten
-  and then 1.1 ns with OVERWRITE at least 3,072 (section 3.5); the OVERWRITE
-  chunk probe runs at 1.3 ns. No period is scaled from the grade's.
-- The reference keeps a window when the last lane taking part starts the
-  next one, derives each dump's edges from those starts (section 3.4), and
-  takes back the streams of a lane that leaves the live state before their
-  last update left it. A lane taken out by a gap or a lag keeps the streams
-  of a window already kept.
-- A twelfth run, leave, takes lanes out between the stream dumps of one
-  group: receive resets at every edge from four before to four after the
-  last update of streams 7, 19, 25 and 30 by the core_clk path, three more
-  by the rx_clk path around the last update of stream 31, a gap and a lag
-  between the dumps of streams 26 and 27. It compares every beat, STALE,
-  LIVE and STATUS with the reference, and fails unless each offset from -4
-  to +4 and three rx_clk-path leaves occurred.
-- A restart without a planned time lands every lane within one sample of
-  chip 0 (it was chip 0 or one after), since lanes that joined at different
-  restarts stand up to two samples apart; this is stimulus only, and the
-  chip 0 checks are those of release 1.1.
+.. table:: Stream outputs at FF, flat timing (ps)
 
-On the bench of the release commit, every run passes on the RTL at 833,
-857 and 888 ps. Run at eight more periods (838, 845, 850, 863, 870, 875,
-880 and 885 ps), 92 of the 96 runs passed; resets and config failed at 838
-and 845 ps, every beat of a frame differing. Their steps placed at a
-schedule position just after a frame had always run late, at every period
-since release 1.0, and at those two periods a SCALE write or hresetn's
-reset values reached the solver just before the first final group, which
-samples SCALE, while the reference took them after the crossing's worst
-case (TB-5). Commit c43a0e0, after the release commit, makes such a step
-fail when its position has passed and has the three runs wait for the next
-occurrence; on that bench all 132 runs pass at the eleven periods from 833
-to 888 ps. The gate-level runs of both grades are those of the release run
-(section 3), on the release commit's bench.
+   ===========================================  ===================  ======================
+   Figure                                       First candidate      Release (this run)
+   ===========================================  ===================  ======================
+   Earliest output after the mean arrival       68.6                 86.7
+   Hold slack of the earliest output            -0.8                 +17.3
+   Functional hold WNS, whole design            -0.8                 +5.8
+   ===========================================  ===================  ======================
 
-4.2 Checks that changed, and the faults they catch
---------------------------------------------------
+The cost is on the latest output at SS, which now follows the mean arrival
+by 371.0 ps of its 400 ps budget (323.8 ps in the first candidate). It
+is the flat setup WNS at 833 ps, +17.7 ps. The top's hold buffers grew
+from 3,003 to 3,351 (2.32% of its cell area), and the sign-off's worst hold
+of the top fell from +6.5 ps to +4.5 ps.
 
-Each changed check was run on a copy of the RTL with a fault planted, at
-833 and 888 ps, on the bench of the release commit. Every run failed, with
-the first error below (the same text at both periods unless two are given).
+5 Testbench and mutants
+=======================
 
-.. table:: Planted faults
+The bench is that of the first candidate with the fix of TB-5 (a step
+placed at a schedule position fails when the position has passed, and the
+runs resets, config and rx_resets wait for the next one), so the gate-level
+runs, coverage and mutant checks of both grades now run it. Its checks and
+the faults planted in them are those of run record release_1_2_first,
+section 4. The unit testbenches of the lane and the code generator run in
+CI (``make unit``); the release run does not run them.
 
-   ===========================  ===========  =================================================================
-   Fault                        Run          First error
-   ===========================  ===========  =================================================================
-   gap flag never flips         stream       gap flags 00 after the buses stopped for shift mode, expected ff
-   gap flag never flips         gaps         after a gap of one sample on lane 4: gap flags 00, expected 10
-   OVERWRITE never counts       stream       OVERWRITE reads 0 at 1.100 ns, expected at least 3072
-   OVERWRITE never counts       probes       watchdog expired after 250 us, waiting for OVERWRITE past its
-                                             third chunk
-   OVERWRITE counts lane 0      stream       OVERWRITE reads 448 at 1.100 ns, expected at least 3072
-   only
-   FIFO overflow never set      probes       after the core clock fell behind the receive clocks: overflow
-                                             flags 00, expected ff
-   CTRL.run ignored             config       LIVE shows lanes ff taking part, expected 00
-   core clock mux ignores       stream       an output changed in shift mode with scan_clk still
-   scan_mode
-   release 1.1 solver           leave        frame 4 (888 ps) or 3 (833 ps) stream 19 lane 4 tx 0: got ...
-                                             expected ...; 32 of 2,048 beats differ
-   ===========================  ===========  =================================================================
-
-The release 1.1 bench caught the same faults at 888 ps, but for OVERWRITE
-counting lane 0 only, which it passed, and the solver fault, which it had no
-run for.
-
-4.3 Unit testbenches
---------------------
-
-The unit benches of the lane and the code generator had fallen behind the
-RTL (the lane's no longer compiled). They were brought up to the
-specification after the release commit (commit 3db1b0e), with new checks
-for realignment, SLOTLEN, the stream count of each kept window (DR-17) and
-take-outs, each shown failing on a planted fault; ``make unit`` runs all
-five, and CI runs it. The release run does not run them.
-
-5 Mutants
-=========
-
-Coverage and the mutant scores of both grades equal those of release 1.1
-at 888 ps: the lane 98.2% of lines and 97.7% of branches, 93.3% of all
-mutants and 100% of control mutants; the top 99.5%, 99.3%, 93.3% and 80%.
-
-The eight mutants that survived release 1.1 still survive; no test could be
-written for them within the specification. Each has an argument that it is
-equivalent, written with monitors run on the bench and planted copies of
-the RTL, and read once against the RTL and the specification by a reader
-who had not written it. The readings are given in the following table.
-
-.. table:: Surviving mutants
-
-   =======  ==============================================  ===================================================
-   Mutant   Change                                          Argument, and the reading
-   =======  ==============================================  ===================================================
-   top 5    configuration crossing: ``~core_live`` stuck    differs only in the cycle after hresetn falls,
-            at 1 in ``core_stopped``                        when core_run is 0 and every hclk reader is held
-                                                            in reset; holds at any core period
-   top 15   solver result gate [0][1] clock inverted        the register loads half a cycle early, at least
-                                                            two edges before the next write of its buffer;
-                                                            holds with scan_en at 0, as the sign-off holds it
-   top 91   lane 3 port: verdict valid stuck at 1           only the two descriptors after a restart carry no
-                                                            verdict, and no window is pending then (window 1
-                                                            takes 256 pops, descriptor 2 comes within 167
-                                                            cycles); holds at any clock ratio
-   top 92   lane 3 ``dump_last_q`` and lane 4               differ only if a window ends while the group 6
-   top 96   ``dump_first_q`` loaded away from dump_start    dump before it runs (at most 343 cycles against a
-                                                            window of 586 or 625); holds below about 1.5 ns,
-                                                            so at both grades, and is exposed at 1.6 ns with a
-                                                            lane leading by about 150 cycles
-   top 106  bank 5: slot 0 not reloaded on a bypass miss    a word's updates come in slot order two cycles
-                                                            apart, so slots 1 to 3 always take the bypass and
-                                                            slot 0 reads the macro; holds at any period
-   lane 3   ``live`` stuck at 1 in ``joining``              differs only when core_hold is high for at most
-                                                            two or three cycles, below the minimum receive and
-                                                            core resets of section 7 at both grades; a 0.2 ns
-                                                            receive reset glitch exposes it (REALIGNS one
-                                                            higher), which the specification does not define
-   lane 19  ``next_stream[2]`` stuck at 0 in                the top always sends a count of min(S, 32 - first
-            ``streams_left``                                stream), so the lane's own cut never acts; exposed
-                                                            only by a descriptor the top never sends (stream
-                                                            30, count 3 to 5), which the lane's unit bench now
-                                                            checks at the code generator
-   =======  ==============================================  ===================================================
+Coverage and mutant scores are those of the first candidate: the lane
+98.2% of lines and 97.7% of branches, 93.3% of all
+mutants and 100% of control mutants at both grades; the top 99.5%,
+99.3%, 93.3% and 80% at 888 ps and 99.5%, 99.3%, 93.3% and
+80% at 833 ps. The eight surviving mutants and the argument for each
+are in run record release_1_2_first, section 5.
 
 6 Figures
 =========
@@ -256,11 +171,11 @@ are given in the following table.
    Figure                          sie_lane            sie_lane_1200       sie_top             sie_top_1200
    ==============================  ==================  ==================  ==================  ==================
    Verdict                         PASS                PASS                PASS                PASS
-   Setup slack, SS (ps)            +91.8               +55.9               +77.3               +22.3
-   Hold slack, FF, func (ps)       +8.1                +8.1                +6.5                +6.5
-   Hold slack, FF, shift (ps)      +8.1                +8.1                +8.5                +8.5
-   IR drop VDD / VSS               0.22 / 0.24%        0.23 / 0.25%        1.31 / 1.83%        1.35 / 1.85%
-   Power, workload at TT (mW)      14.64               14.76               291.93              296.23
+   Setup slack, SS (ps)            +91.8               +55.9               +83.4               +28.4
+   Hold slack, FF, func (ps)       +8.1                +8.1                +4.5                +4.5
+   Hold slack, FF, shift (ps)      +8.1                +8.1                +7.9                +7.9
+   IR drop VDD / VSS               0.22 / 0.24%        0.23 / 0.25%        1.30 / 1.82%        1.35 / 1.85%
+   Power, workload at TT (mW)      14.64               14.76               291.95              296.25
    Lines / branches covered        98.2 / 97.7%        98.2 / 97.7%        99.5 / 99.3%        99.5 / 99.3%
    Mutants caught, all / control   93.3 / 100%         93.3 / 100%         93.3 / 80%          93.3 / 80%
    Cells after synthesis           22,522              22,522              47,938              47,938
@@ -268,31 +183,43 @@ are given in the following table.
    ==============================  ==================  ==================  ==================  ==================
 
 The power of each top counts every lane with the power of the lane's own
-run of the same grade.
+run of the same grade. The own checks' flat timing gave, at SS, TT and FF:
+setup at 888 ps +72.7, +187.9 and +244.8 ps; at 833 ps +17.7, +132.9 and
++189.8 ps; functional hold +27.2, +15.8 and +5.8 ps; shift hold +27.2, +15.8 and
++8.4 ps. The clock schedule put every memory within 8.2, 7.3 and 7.5 ps of its
+plan, with an insertion delay of 452.8 ps and a core_clk skew of 36.7 ps at
+SS. The top's global route ended with one gcell edge one track over its
+adjusted capacity, with free tracks, before detailed routing (two in the
+first candidate).
 
 7 Not covered
 =============
 
-- The own flat timing fails functional hold at FF by 0.8 ps on one stream
-  output, ``coef_data[105]``, at both periods, so ``signoff-own`` and with
-  it ``make signoff`` fail. The check times the output's hold against the
-  register that the mean-arrival helper picks, which arrives 19.6 ps after
-  the FF mean; against the mean arrival, as the specification states the
-  contract and as the sign-off command times it, the output holds by
-  18.6 ps. Release 1.1 held it by 8.2 ps. The fix, a hold margin on the
-  stream outputs in the top's ECO stage, needs another build and sign-off
-  of the top and was not made in this release.
-- The top's whole-block global route ends with two gcell edges one track
-  over their adjusted capacity (run record solver_live_delay).
-- The bench of the release commit fails resets and config at 838 and
-  845 ps (TB-5, section 4.1); the corrected bench of commit c43a0e0 was run
-  on the RTL only, not through the sign-off command's gate-level, coverage
-  and mutant checks.
-- The eight surviving mutants have arguments, not tests (section 5); top 92
-  and 96 hold only below about 1.5 ns, and lane 3 only for resets of the
-  specified minimum length.
+- The repair pads some stream outputs far past their need. In the top's own
+  timing at FF, ``coef_data[38]`` holds by 56 ps beyond its 80 ps target,
+  with eight hold buffers. A probe of the route stage on the main build
+  (its script with reports added, not committed) showed the path holding by
+  34.8 ps after the whole-block global route, 12.7 ps after the setup
+  repair, and 57.2 ps after the hold repair, which added four buffers
+  though the path held by more than its 5 ps margin; the repair reported 83
+  endpoints below the margin and inserted 1,828 buffers. By its own
+  description the router's hold repair keeps slack in hand at ends that
+  meet the margin as well. A trial of the route stage with the setting that
+  keeps nothing in hand there (``tools/README.rst``, section 4) inserted
+  140 buffers, left the path at 11.7 ps and the top with 1,663 hold buffers
+  against 3,351, with the stage's worst hold at +0.9 ps against +7.3 ps; it
+  needs the top built and signed off again, and is not in this release.
+  The output's setup at SS is the flat WNS at 833 ps (section 4).
+- The top's whole-block global route ends with one gcell edge one track
+  over its adjusted capacity, with free tracks; detailed routing ends with
+  0 violations.
 - OVERWRITE undercounts with the solver more than a period behind, past
   0.952 ns (TB-4); the bench asserts the bound of section 3.5 only for a
   period that starts with the solver idle.
+- The eight surviving mutants have arguments, not tests (run record
+  release_1_2_first, section 5); top 92 and 96 hold only below about
+  1.5 ns, and lane 3 only for resets of the specified minimum length.
+- The bench's runs take 88 to 105 seconds together in the sign-off's
+  build, over its 40-second advice.
 - Every memory figure rests on the typical-only fakeram7 model, derated by
   10%.
