@@ -64,6 +64,10 @@ GDS the sign-off's cell area without macros.
    release_1_2              lane, GDS at 833 ps    +55.9 ps    0 ps         +8.1 ps   0          0     7,055 um2
    release_1_2              top, GDS at 888 ps     +83.4 ps    0 ps         +4.5 ps   0 (1)      0     11,831 um2
    release_1_2              top, GDS at 833 ps     +28.4 ps    0 ps         +4.5 ps   0 (1)      0     11,831 um2
+   releases_rebuilt         lane, GDS (1.0)        not run     not run      not run   n/a        0     7,031 um2
+   releases_rebuilt         top, GDS (1.0)         not run     not run      not run   n/a        0     12,084 um2
+   releases_rebuilt         lane, GDS (1.1)        not run     not run      not run   n/a        0     7,055 um2
+   releases_rebuilt         top, GDS (1.1)         not run     not run      not run   n/a        0     11,964 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
@@ -73,3 +77,7 @@ bench_first_run row is a run of the release 1.1 testbench alone, at three
 core periods. The release_1_2_first rows are the first candidate of release
 1.2, commit fecbea3, which the own flat timing failed; the release_1_2 rows
 are the release.
+
+The releases_rebuilt rows are the commits of releases 1.0 and 1.1 built
+again from clean checkouts, without the sign-off; their area is the flow's
+final cell area, equal to that of each release's run record.
