@@ -209,13 +209,19 @@ TOP_HANDOFF  := $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/sie_top.lef \
                 $(foreach corner,SS TT FF,$(TOP)/views/sie_top_$(corner).lib) \
                 $(call handoff_sdc,$(TOP),sie_top)
 
-.PHONY: handoff
-handoff: $(LANE_HANDOFF) $(TOP_HANDOFF)
-	@for level in $(LANE) $(TOP); do \
-		name=$$(basename $$level); mkdir -p $$level/handoff; \
-		cp $$level/final.gds $$level/final.v $$level/views/$$name.lef $$level/views/$${name}_*.lib $$level/handoff/; \
-	done
-	@ls -l $(LANE)/handoff $(TOP)/handoff
+# $(call collect_handoff,DIR,LEVEL)
+define collect_handoff
+	@mkdir -p $(1)/handoff
+	@cp $(1)/final.gds $(1)/final.v $(1)/views/$(2).lef $(1)/views/$(2)_*.lib $(1)/handoff/
+	@ls -l $(1)/handoff
+endef
+
+# The hand-off of release 1.2's top, the start of the ECO. make handoff
+# hands off the ECO layout in its place (below).
+.PHONY: handoff-start
+handoff-start: $(LANE_HANDOFF) $(TOP_HANDOFF)
+	$(call collect_handoff,$(LANE),sie_lane)
+	$(call collect_handoff,$(TOP),sie_top)
 
 # The committed bump feed points follow from the final top grid
 $(TOP)/sie_top.bumps.toml: $(TOP)/final.def flow/bumps.py
@@ -224,6 +230,97 @@ $(TOP)/sie_top.bumps.toml: $(TOP)/final.def flow/bumps.py
 .PHONY: bumps-current
 bumps-current: $(TOP)/sie_top.bumps.toml
 	@diff -q $< signoff/sie_top.bumps.toml && echo "bump feed points match the final grid"
+
+# -----------------------------------------------------------------------------
+# Functional ECO of the OVERWRITE count
+# -----------------------------------------------------------------------------
+# The RTL and testbench of the signed-off top stay as they are, so that the
+# stages above rebuild its layout exactly. The change is a patch that is
+# applied to a copy of the sources, and the ECO stage edits the routed top
+# from its final DEF.
+ECO       := $(BUILD)/sie_top_eco
+ECO_SRC   := $(BUILD)/eco/src
+ECO_PATCH := eco/overwrite_count.patch
+ECO_TREE  := rtl tb tests
+
+ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+
+$(ECO_SRC)/.patched: $(ECO_SRC)/.patched.inputs
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r $(ECO_TREE) $(ECO_SRC)/
+	@patch --quiet --forward --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	@echo "patched copy of $(ECO_TREE) in $(ECO_SRC)"
+	@touch $@
+$(ECO_SRC)/.patched.inputs: $(ECO_PATCH) $(shell find $(ECO_TREE) -type f | sort)
+
+$(ECO_TOP_SOURCES): $(ECO_SRC)/.patched
+
+$(ECO)/1_synth.v: $(ECO)/.1_synth.inputs
+	@rm -rf $(ECO)/stages
+	$(call run,$(TOP_ENV) RESULTS=$(ECO) SYNTH_TOP=sie_top SYNTH_SOURCES="$(ECO_TOP_SOURCES)" SYNTH_BLACKBOXES=sie_lane \
+		SYNTH_NETLIST=$@ SYNTH_STAGES=$(ECO)/stages,$(SYNTH_RUN),$(ECO)/1_synth.log)
+$(ECO)/.1_synth.inputs: $(ECO)/.patched.stamp $(TOP_SDC) tools/synth.tcl flow/kit.mk $(GRADE)
+
+# The synthesis input stamp follows the patched sources' content
+$(ECO)/.patched.stamp: $(ECO_SRC)/.patched
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_TOP_SOURCES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Registers whose next state the patch changes: the solver's stream limits
+# and counts, and its overwrite flags. Registers that only the patched netlist holds are found by
+# name. The equivalence check of the ECO layout against the patched
+# synthesis shows that no other register changed.
+ECO_REGISTERS := u_solver.limit* u_solver.received* u_solver.overwritten*
+
+$(ECO)/eco_cells.tcl: $(ECO)/.eco_cells.inputs
+	$(call run,,python3 flow/eco_cones.py --start $(TOP)/1_synth.v --changed $(ECO)/1_synth.v \
+		--layout $(TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef \
+		--registers $(ECO_REGISTERS) --prefix eco_overwrite_ --tcl $@ --report $(ECO)/eco_cones.rpt,$(ECO)/eco_cones.log)
+$(ECO)/.eco_cells.inputs: flow/eco_cones.py $(TOP)/1_synth.v $(ECO)/1_synth.v $(TOP)/final.odb $(LANE)/views/sie_lane.lef
+
+# The layout stages of the ECO count the hold buffers of the start's stages
+ECO_STAGE_ENV := $(TOP_ENV) RESULTS=$(ECO) ECO_START_DEF=$(TOP)/final.def ECO_CELLS=$(ECO)/eco_cells.tcl
+
+$(ECO)/10_eco.odb: $(ECO)/.10_eco.inputs
+	@cp $(TOP)/hold_buffers_*.txt $(ECO)/
+	$(call run,$(ECO_STAGE_ENV),$(PNR_RUN) flow/functional_eco.tcl,$(ECO)/10_eco.log)
+$(ECO)/.10_eco.inputs: flow/functional_eco.tcl $(ECO)/eco_cells.tcl $(TOP)/final.odb $(FLOW_COMMON) flow/sie_top.tcl \
+                       $(TOP_SDC) $(TOP_VIEWS)
+
+$(ECO)/final.odb: $(ECO)/.final.inputs
+	$(call run,$(ECO_STAGE_ENV),$(PNR_RUN) flow/final.tcl,$(ECO)/final.log)
+$(ECO)/.final.inputs: flow/final.tcl $(ECO)/10_eco.odb $(FLOW_COMMON) flow/sie_top.tcl $(TOP_SDC) $(TOP_VIEWS)
+
+$(ECO)/final.gds: $(ECO)/.final_gds.inputs
+	$(call run,DEF=$(ECO)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef" \
+		CELL_GDS="$(CELL_GDS) $(LANE)/final.gds" EMPTY_CELLS="fakeram7_256x256" \
+		LAYER_MAP=$(KLAYOUT_TECH) GDS=$@,klayout -zz -r flow/stream.py,$(ECO)/final_gds.log)
+$(ECO)/.final_gds.inputs: flow/stream.py flow/kit.mk $(ECO)/final.odb $(LANE)/final.gds
+
+# The sign-off's frozen exceptions follow from the ECO's change list
+ECO_ADDED_REGISTERS := u_solver.ahead* u_solver.refusal_due*
+
+$(ECO)/sie_top_eco.frozen.toml: $(ECO)/10_eco.odb flow/eco_frozen.py
+	python3 flow/eco_frozen.py --changes $(ECO)/eco_changes.txt --added $(foreach pattern,$(ECO_ADDED_REGISTERS),"$(pattern)") --out $@
+
+.PHONY: eco-frozen-current
+eco-frozen-current: $(ECO)/sie_top_eco.frozen.toml
+	@diff -q $< signoff/sie_top_eco.frozen.toml && echo "the frozen exceptions match the ECO's change list"
+
+# The start of the ECO is the layout of release 1.2, and each level's final
+# DEF and GDS must equal that release's by SHA-256
+.PHONY: start-layouts
+start-layouts: $(LANE)/final.gds $(TOP)/final.gds
+	@sha256sum --check eco/release_1_2.sha256
+
+.PHONY: eco-source eco-synth eco-cells eco-route eco-final eco-views
+eco-source: $(ECO_SRC)/.patched
+eco-synth:  $(ECO)/1_synth.v
+eco-cells:  $(ECO)/eco_cells.tcl
+eco-route:  $(ECO)/10_eco.odb
+eco-final:  $(ECO)/final.odb $(ECO)/final.gds
 
 # -----------------------------------------------------------------------------
 # Floorplan and scan checks
@@ -284,8 +381,14 @@ $(LANE)/final_layout.png: $(LANE)/final.odb flow/layout_picture.py
 $(TOP)/final_layout.png: $(TOP)/final.odb flow/layout_picture.py
 	$(call run,DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef" LAYER_MAP=$(KLAYOUT_TECH) PNG=$@ WIDTH=900,klayout -zz -r flow/layout_picture.py,$(TOP)/picture_final.log)
 
+# The ECO layout with the cells that the change added in red, whole and around
+# the change
+$(ECO)/eco_layout.png: $(ECO)/final.odb flow/eco_picture.py
+	$(call run,DEF=$(ECO)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef" LAYER_MAP=$(KLAYOUT_TECH) \
+		CHANGES=$(ECO)/eco_changes.txt PNG=$@ ZOOM_PNG=$(ECO)/eco_zoom.png WIDTH=900,klayout -zz -r flow/eco_picture.py,$(ECO)/picture_eco.log)
+
 .PHONY: pictures
-pictures: $(LANE)/7_place.png $(LANE)/final_layout.png $(TOP)/7_place.png $(TOP)/final_layout.png
+pictures: $(LANE)/7_place.png $(LANE)/final_layout.png $(TOP)/7_place.png $(TOP)/final_layout.png $(ECO)/eco_layout.png
 
 # -----------------------------------------------------------------------------
 # Equivalence of the stitched lane with the RTL
@@ -461,11 +564,65 @@ include tb/checks.mk
 include flow/checks/signoff.mk
 
 # -----------------------------------------------------------------------------
+# Views, hand-off and own checks of the ECO layout
+# -----------------------------------------------------------------------------
+define eco_views
+$(ECO)/views/sie_top_$(1).lib: $(ECO)/.views_$(1).inputs
+	$$(call run,$$(TOP_ENV) RESULTS=$(ECO) CORNER=$(1) FREE_PORTS=1 ABSTRACT_STAGE=final,$$(PNR_RUN) flow/abstract.tcl,$(ECO)/views_$(1).log)
+$(ECO)/.views_$(1).inputs: flow/abstract.tcl flow/sie_top.tcl $(ECO)/final.odb $$(TOP_SDC) $$(FLOW_COMMON) $$(TOP_VIEWS)
+endef
+$(foreach corner,SS TT FF,$(eval $(call eco_views,$(corner))))
+$(ECO)/views/sie_top.lef: $(ECO)/views/sie_top_SS.lib
+
+$(foreach period,$(GRADE_PERIODS),$(foreach mode,func shift,$(eval $(call handoff,$(ECO),$(TOP_ENV) RESULTS=$(ECO),sie_top,$(mode),$(period)))))
+
+ECO_HANDOFF := $(ECO)/final.gds $(ECO)/final.v $(ECO)/views/sie_top.lef \
+               $(foreach corner,SS TT FF,$(ECO)/views/sie_top_$(corner).lib) \
+               $(call handoff_sdc,$(ECO),sie_top)
+
+eco-views: $(ECO_HANDOFF)
+
+.PHONY: handoff
+handoff: $(LANE_HANDOFF) $(ECO_HANDOFF)
+	$(call collect_handoff,$(LANE),sie_lane)
+	$(call collect_handoff,$(ECO),sie_top)
+
+# The own checks of make signoff, on the ECO layout. The flat timing and
+# layout figures run in a folder of their own, and the scan shift, the
+# reset-state runs and the bump feed points take the ECO's netlist, RTL and
+# DEF.
+ECO_CHECKS := $(CHECKS)/eco
+ECO_OWN    := OWN_TOP_DIR=$(ECO) OWN=$(BUILD)/checks/own_eco
+
+.PHONY: signoff-own-eco signoff-own-bad-eco scan-shift-eco xprop-eco bumps-current-eco
+signoff-own-eco:
+	@$(MAKE) --no-print-directory signoff-own $(ECO_OWN)
+signoff-own-bad-eco:
+	@$(MAKE) --no-print-directory signoff-own-bad $(ECO_OWN)
+
+scan-shift-eco: $(LANE)/final.odb $(ECO)/final.odb $(CELL_MODELS)
+	$(call trace,$(ECO)/final.v,sie_top,$(ECO_CHECKS)/scan_top,--lane-netlist $(LANE)/final.v)
+	$(call simulate,-n -i $(ECO_CHECKS)/scan_top,tb_scan_top,$(ECO_CHECKS)/scan_top/shift.log,\
+		$(CELL_MODELS) $(MEMORY_MODEL) $(LANE)/final.v $(ECO)/final.v $(SCAN_BENCH) tb/scan/tb_scan_top.sv,chains PASS)
+
+xprop-eco: $(ECO_SRC)/.patched $(LANE)/final.odb $(ECO)/final.odb $(CELL_MODELS)
+	$(call simulate,,tb_xprop_top,$(ECO_CHECKS)/xprop/top_rtl.log,\
+		$(ECO_TOP_SOURCES) $(RTL_CELLS) $(MEMORY_MODEL) $(XPROP_TOP_BENCH),xprop: PASS)
+	$(call simulate,-n,tb_xprop_top,$(ECO_CHECKS)/xprop/top_final.log,\
+		$(CELL_MODELS) $(MEMORY_MODEL) $(LANE)/final.v $(ECO)/final.v $(XPROP_TOP_BENCH),xprop: PASS)
+
+bumps-current-eco: $(ECO)/final.odb flow/bumps.py
+	@mkdir -p $(ECO_CHECKS)
+	@python3 flow/bumps.py --def $(ECO)/final.def --pitch 50 --pad 16 --out $(ECO_CHECKS)/sie_top.bumps.toml
+	@diff -q $(ECO_CHECKS)/sie_top.bumps.toml signoff/sie_top.bumps.toml && echo "bump feed points match the ECO layout's grid"
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 # Each level is signed off at both grades from its one layout: sie_lane and
 # sie_top at 888 ps, sie_lane_1200 and sie_top_1200 at 833 ps, and a top run
-# reads the lane report of its own grade. The two lane runs go side by side on
+# reads the lane report of its own grade. The top after the ECO has its own
+# two runs, sie_top_eco and sie_top_eco_1200. The two lane runs go side by side on
 # 7 threads each, so that they keep within the 15 cores. The two top runs go
 # one after the other on 8 threads: side by side on 7 threads each they
 # outgrew the 47 GB of memory about four minutes in: the kernel stopped the
@@ -481,7 +638,8 @@ SIGNOFF_TOP_THREADS  ?= 8
 SIGNOFF_THREADS      ?= 8
 LANE_SIGNOFFS   := $(foreach period,$(GRADE_PERIODS),sie_lane$(GRADE_SUFFIX_$(period)))
 TOP_SIGNOFFS    := $(foreach period,$(GRADE_PERIODS),sie_top$(GRADE_SUFFIX_$(period)))
-SIGNOFF_RUNS    := $(addprefix signoff-run-,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS))
+ECO_SIGNOFFS    := $(foreach period,$(GRADE_PERIODS),sie_top_eco$(GRADE_SUFFIX_$(period)))
+SIGNOFF_RUNS    := $(addprefix signoff-run-,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS) $(ECO_SIGNOFFS))
 
 .PHONY: $(SIGNOFF_RUNS)
 $(SIGNOFF_RUNS): signoff-run-%:
@@ -493,35 +651,43 @@ $(SIGNOFF_RUNS): signoff-run-%:
 # log in build/signoff follows it meanwhile.
 SIGNOFF_SIDE_BY_SIDE = $(MAKE) --no-print-directory -k --output-sync=target
 
-.PHONY: signoff-lane signoff-top signoff-lane-run signoff-top-run
+.PHONY: signoff-lane signoff-top signoff-eco signoff-lane-run signoff-top-run signoff-eco-run
 signoff-lane: lane-final
 	@$(MAKE) --no-print-directory signoff-lane-run
 signoff-top: top-final
 	@$(MAKE) --no-print-directory signoff-top-run
+signoff-eco: eco-final
+	@$(MAKE) --no-print-directory signoff-eco-run
 signoff-lane-run:
 	@$(SIGNOFF_SIDE_BY_SIDE) -j $(SIGNOFF_LANE_JOBS) SIGNOFF_THREADS=$(SIGNOFF_LANE_THREADS) \
 		$(addprefix signoff-run-,$(LANE_SIGNOFFS))
 signoff-top-run:
 	@$(SIGNOFF_SIDE_BY_SIDE) -j $(SIGNOFF_TOP_JOBS) SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) \
 		$(addprefix signoff-run-,$(TOP_SIGNOFFS))
+signoff-eco-run:
+	@$(SIGNOFF_SIDE_BY_SIDE) -j $(SIGNOFF_TOP_JOBS) SIGNOFF_THREADS=$(SIGNOFF_TOP_THREADS) \
+		$(addprefix signoff-run-,$(ECO_SIGNOFFS))
 
-# make signoff builds both levels to GDS and their hand-off views, runs the
-# sign-off command on both grades of the lane and then of the top, each run
-# whole with the release bars, and then the project's own checks at both
-# periods on the final layouts and netlists. Every step runs even when an
+# make signoff builds both levels to GDS, the ECO on the top and the hand-off
+# views, shows the layouts of both levels equal to release 1.2's, runs the
+# sign-off command on both grades of the lane and then of the top after the
+# ECO, each run whole with the release bars, and then the project's own
+# checks at both periods on the lane and the ECO layout. The top of release
+# 1.2 is not signed off again, since its layout is that release's byte for
+# byte: make signoff-top-run judges it. Every step runs even when an
 # earlier one failed, so that each verdict is known. The reports of the own
 # checks stay in the build folder.
-SIGNOFF_BUILD  := lane-final lane-views top-final handoff
-SIGNOFF_LEVELS := signoff-lane-run signoff-top-run
-SIGNOFF_OWN    := signoff-own bumps-current scan-shift-lane scan-shift-top xprop \
-                  signoff-own-bad scan-shift-bad xprop-bad
+SIGNOFF_BUILD  := lane-final lane-views top-final start-layouts eco-final handoff eco-frozen-current
+SIGNOFF_LEVELS := signoff-lane-run signoff-eco-run
+SIGNOFF_OWN    := signoff-own-eco bumps-current-eco scan-shift-lane scan-shift-eco xprop xprop-eco \
+                  signoff-own-bad-eco scan-shift-bad xprop-bad
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD) $(SIGNOFF_LEVELS) $(SIGNOFF_OWN)
 SIGNOFF_OWN_STAGES := SCAN_LANE_STAGE=final SCAN_TOP_STAGE=final XPROP_STAGE=final
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)/signoff
-	@rm -f $(BUILD)/signoff/steps.txt $(foreach run,$(LANE_SIGNOFFS) $(TOP_SIGNOFFS),$(BUILD)/signoff/$(run).log)
+	@rm -f $(BUILD)/signoff/steps.txt $(foreach run,$(LANE_SIGNOFFS) $(ECO_SIGNOFFS),$(BUILD)/signoff/$(run).log)
 	@for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step $(SIGNOFF_OWN_STAGES) SIGNOFF_FLAGS=--release; then verdict=pass; else verdict=FAIL; fi; \
@@ -529,7 +695,7 @@ signoff:
 	done
 	@echo "== summary"
 	@cat $(BUILD)/signoff/steps.txt
-	@for run in $(LANE_SIGNOFFS) $(TOP_SIGNOFFS); do \
+	@for run in $(LANE_SIGNOFFS) $(ECO_SIGNOFFS); do \
 		grep -h "^SIGNOFF " $(BUILD)/signoff/$$run.log 2>/dev/null || echo "$$run: no sign-off verdict"; \
 	done
 	@! grep -q " FAIL$$" $(BUILD)/signoff/steps.txt
