@@ -506,7 +506,7 @@ CI_BENCH_PERIOD_NS := 0.857
 bench-between:
 	@$(MAKE) --no-print-directory bench BENCH_PERIOD_NS=$(CI_BENCH_PERIOD_NS)
 
-.PHONY: function-lane function-top function-lane-1200 function-top-1200
+.PHONY: function-lane function-top function-lane-1200 function-top-1200 function-eco function-eco-1200
 function-lane:
 	$(call function_run,sie_lane,$(CI_FUNCTION))
 function-top:
@@ -516,20 +516,28 @@ function-lane-1200:
 function-top-1200:
 	$(call function_run,sie_top_1200,$(CI_FUNCTION_GRADE))
 
+# The ECO's configurations read the patched copy of the sources. Their
+# mutants and coverage run in make signoff.
+function-eco: $(ECO_SRC)/.patched
+	$(call function_run,sie_top_eco,$(CI_FUNCTION_GRADE))
+function-eco-1200: $(ECO_SRC)/.patched
+	$(call function_run,sie_top_eco_1200,$(CI_FUNCTION_GRADE))
+
 # Three streams run at the same time, and in each the targets run in turn,
 # even after one has failed. The function checks of the top take longest, so
 # that stream gets the most of the 15 cores. The lane stream, which ends
 # first, then takes the 1.2 GHz grade's function checks of both levels
-# (about 3.5 minutes on 4 threads), the top-level testbench at a core
-# period between the grades and the unit testbenches. The flow takes the
-# lane's views from its placed layout, so that no lane stage after placement
-# runs in CI. Each
-# verdict line gives the target's time.
+# (about 3.5 minutes on 4 threads), those of the top after the ECO at 888 ps,
+# the top-level testbench at a core period between the grades and the unit
+# testbenches. The flow stream ends with the ECO's function checks at 833
+# ps. The flow takes the lane's views from its placed layout, so that no
+# lane stage after placement runs in CI. Each verdict line gives the
+# target's time.
 CI_STREAMS      := top lane flow
 CI_top          := function-top
-CI_lane         := function-lane function-lane-1200 function-top-1200 bench-between unit
+CI_lane         := function-lane function-lane-1200 function-top-1200 function-eco bench-between unit
 CI_flow         := ci-flow equiv early-lane-grades early-top-grades scan-shift-lane scan-shift-top xprop \
-                   scan-shift-bad xprop-bad
+                   scan-shift-bad xprop-bad function-eco-1200
 CI_THREADS_top  := 8
 CI_THREADS_lane := 4
 CI_THREADS_flow := 3
