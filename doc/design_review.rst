@@ -184,11 +184,11 @@ bench_first_run, and release_1_2 is the release run.
                     shift mode, while the gap flags are still   gap to its STATUS flag in edges of each       ps (section 5.3); a gap flag that never
                     in the crossing                             clock, counted in functional mode only        flips fails both at 833 and 888 ps
                                                                 (section 5.3); the bench reads after it
-   TB-4   low       with the solver more than a period behind,  none in this release: it needs a core         run stream asserts the bound of section
-                    a period's end clears the stream limits of  period past 0.952 ns, outside both grades,    3.5 only for a period that starts with
-                    groups of the next period already kept, so  and OVERWRITE still counts; listed as a       the solver idle (3,701 at 1.1 ns against
-                    those streams are skipped and OVERWRITE     weakness                                      3,072 at 833 ps)
-                    undercounts
+   TB-4   low       with the solver more than a period behind,  fixed in release 1.3 by the ECO of section    run directed,overwrite_after at 1.1 ns
+                    a period's end clears the stream limits of  5: a lane whose next period has started       (record overwrite_run: fails on release
+                    groups of the next period already kept, so  keeps its limit and count at the period's     1.2's RTL, period 1 rose by 2,964 against
+                    those streams are skipped and OVERWRITE     end, and an update that meets a refused       4,248; passes on the ECO at 888 and 833
+                    undercounts                                 read counts (specification, section 3.5)      ps)
    TB-5   medium    steps placed at a schedule position after   a step whose position has passed fails the    runs resets, config and rx_resets at 833
                     a frame ran late at every period since      run, and the runs wait for the next           to 888 ps in eleven steps (commit
                     release 1.0; at 838 and 845 ps a SCALE      occurrence of the position                    c43a0e0, in release 1.2)
@@ -202,4 +202,50 @@ the top at 833 ps against 48,057 before, since the mapping moved. It was
 read once against the specification by a reader who had not written it,
 who found no fault and asked for the rule to be stated for the live state
 rather than for the period, which the specification now does.
+
+5 Review of the functional ECO
+==============================
+
+The plan for changing the OVERWRITE count as an ECO on the signed-off top
+was reviewed against the statement of work, the plan and release 1.2, and
+found EC-1 to EC-5. The release run of 1.3 is run record release_1_3, and
+the ECO stage's run is functional_eco.
+
+.. table:: Cases of the functional ECO
+
+   =====  ========  ==========================================  ============================================  ==========================================
+   No.    Severity  Failing case                                Fix                                           Covered by
+   =====  ========  ==========================================  ============================================  ==========================================
+   EC-1   high      the change lands in the files that build    release 1.2's RTL, testbench, scripts and     make start-layouts (DEF and GDS of both
+                    the frozen design, so make no longer        configurations stay; the change is a patch    levels equal to release 1.2's by SHA-256);
+                    rebuilds the start and the lane's bench     applied to a copy, with configurations        the release run of 1.3
+                    fails on the unchanged solver               sie_top_eco and sie_top_eco_1200
+   EC-2   high      spare flops as drafted stop the tree        no spares in this release                     not applicable: no spare cell is placed
+                    builder, the endpoint check and the chain
+                    check
+   EC-3   high      the spares cannot hold the change, and no   new cells next to the solver: the changed     equiv and rtl checks of the ECO
+                    tool computes a functional patch            registers' cones from the patched             configurations; cells added and removed
+                                                                synthesis, dead gates removed                 in record functional_eco
+   EC-4   high      the drafted test cannot be observed and     mu = 0, a level that differs in every         runs directed,overwrite_after (1.1 ns)
+                    fails on a correct design                   period, OVERWRITE's rise against the          and probes,overwrite_after (grade) at
+                                                                coefficients not solved from their own        888 and 833 ps; record overwrite_run
+                                                                period; left-out lanes not counted
+   EC-5   medium    the router moves neighbouring nets while    start from release 1.2's final DEF, clock     own checks and sign-off of the ECO layout
+                    release 1.2 holds little margin             tree kept but for the added registers,        at both periods, margins before and after
+                                                                margins given before and after                in record release_1_3
+   =====  ========  ==========================================  ============================================  ==========================================
+
+The first ECO run of the new test found a second undercount, which the
+table's cases did not name: an update that met a read in the last two
+places of the solver's flight was taken as coming after that read, also
+when the bank refused the read and the word was read again after the
+update, so OVERWRITE missed two or three accumulators a period past
+0.952 ns. The change counts such an update once the read's answer is a
+refusal. The change of the stream limits was read once against the
+specification by a reader who had not written it, who found no fault that
+changes a count and asked that two effects of an overrun be stated: a lane
+whose next period starts before the period ends is not loaded and is named
+by STALE, and the SCALE setting of the new period already reaches the
+older period's last words. Section 3.5 states both. The refusal change was
+made after that reading and has not been read by a second reader.
 

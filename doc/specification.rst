@@ -336,6 +336,40 @@ sweep starts with the solver idle, and which runs with the first sweep
 after it at 1.1 ns, therefore adds at least 3,072 to OVERWRITE
 (2 x 1,280 + 512).
 
+OVERWRITE counts every accumulator of a lane taking part in a period that
+the solver does not read whole from that period, at any core period. An
+accumulator that the solver reads after the next period's first update has
+reached it counts as overwritten and not as read, and the coefficient
+written from it is wrong. A lane left out of a period (section 2.5) is
+neither read nor counted. The count of a period is complete once the next
+period's first sweep has been dumped. The rule rests on two edges of the
+solver:
+
+* A read is taken by its bank before an update that the solver sees at the
+  same edge when the read is in the last two places of its flight. If the
+  bank refuses that read, the solver asks for the word again after the
+  update, so the update counts once the read's answer is a refusal, or once
+  a refusal ahead of it drops the read.
+* With the solver more than a period behind (above about 1.02 ns at M = 2),
+  the next period's first final group is kept before the solver ends the
+  period. For each lane in that group, the group's keep sets the lane's
+  stream limit, its dump count starts again, and the streams of the older
+  period past the new limit are skipped (each of them has already counted
+  as overwritten). At the period's end such a lane keeps its limit and
+  count, so the new group is solved. Such a lane is not loaded at that
+  period's end and STALE names it, and the SCALE setting sampled at the new
+  group's keep already applies to the older period's words still in the
+  scale pipeline.
+
+Release 1.2 took every read in those two places as done, and cleared the
+limits and counts of every lane at a period's end. OVERWRITE then missed
+two or three accumulators a period from 0.952 ns and, above about 1.02 ns,
+every accumulator of the next period's groups already kept (about 1,280 a
+period at 1.1 ns), whose streams were skipped. Both grades lie far inside
+the overrun point, so neither change alters a coefficient or the count at
+888 or 833 ps. The change was made as an ECO on the routed top of release
+1.2 (section 10).
+
 4 Memories
 ==========
 
@@ -688,3 +722,33 @@ the next period if that starts before the lane takes part again.
 
 Every figure of the memories rests on the typical-only fakeram7 model, which
 the timing derates by 10% at the other corners.
+
+10 Functional ECO of release 1.3
+================================
+
+Release 1.3 changes the OVERWRITE count (section 3.5) on the signed-off top
+of release 1.2, as a block takes a late change of function. The RTL,
+testbench, layout scripts and sign-off configurations of release 1.2 stay
+as they were, and ``make`` still rebuilds that release's layouts byte for
+byte. The change to the solver and its test is a patch
+(``eco/overwrite_count.patch``) that ``make`` applies to a copy of the
+sources, and the lane takes no change.
+
+The ECO stage starts from the final DEF of release 1.2's top. It
+synthesizes the patched RTL, takes the fan-in cones of the registers whose
+next state changed (the solver's stream limits, dump counts and overwrite
+flags, 104 registers) and of the 16 registers that the change adds, down to
+nets that the layout already has, and places them in free sites next to
+the registers that they feed while every start cell stays where it is. The
+start cells that the change leaves without a load are removed, the new
+cells alone are repaired, and the changed nets are routed again. The added
+registers take the clock from the leaf net of a changed register that they
+feed, and they are not on a scan chain.
+
+The ECO has sign-off configurations of its own, ``sie_top_eco`` (888 ps)
+and ``sie_top_eco_1200`` (833 ps), with the top's limits. Their frozen
+table holds the ports, pins, pin order, outline, placement and clock tree
+of release 1.2, except the added registers and the removed cells, which the
+stage lists. The equivalence check reads the synthesis of the patched RTL,
+and the RTL check the patched RTL.
+
