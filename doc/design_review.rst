@@ -246,6 +246,10 @@ specification by a reader who had not written it, who found no fault that
 changes a count and asked that two effects of an overrun be stated: a lane
 whose next period starts before the period ends is not loaded and is named
 by STALE, and the SCALE setting of the new period already reaches the
-older period's last words. Section 3.5 states both. The refusal change was
-made after that reading and has not been read by a second reader.
+older period's last words. Section 3.5 states both. The refusal change, made
+after that reading, was read by a second reader as well, who worked its
+cases edge by edge (a read at either place taken or refused, a refusal that
+drops the read behind it, two lanes, updates two cycles apart, the solver
+idle, reset) and found no fault, and no count that can change at the
+grades.
 

@@ -18,7 +18,7 @@ added = set()
 for line in open(os.environ["CHANGES"]):
     kind, name = line.split()
     if kind == "added":
-        added.add(name)
+        added.add(name.replace("\\", ""))
 
 # Cell sizes from the LEF, and the added cells' boxes from the DEF (in DEF units)
 sizes = {}

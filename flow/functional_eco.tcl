@@ -97,9 +97,11 @@ foreach cell $eco_cells {
 
 # An added register takes the clock net of the changed register that it feeds
 set added_flops {}
+# Register names keep the escaped brackets that the start's names have in
+# the database, so that the DEF, netlist and parasitics name them alike
 foreach flop $eco_flops {
     lassign $flop name master twin pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [string map {[ \\[ ] \\]} $name]]
     lappend added $inst
     lappend added_flops $name
     foreach {pin reference} $pins { connect $inst $pin [eco_net $reference] }
