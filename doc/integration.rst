@@ -19,16 +19,19 @@ AHB-Lite at its west edge. Its function is given in the specification
 (Meaux-SIE specification) and its ports and registers in the interface
 document (Meaux-SIE interface).
 
-The layouts of release 1.2 are built and repaired at 833 ps and serve both
-grades. The lane's layout is that of release 1.1; the top was built again
-for the solver change and the stream outputs' hold of release 1.2. Every
-figure below comes from run release_1_2 (commit fabae84): the clock and
-timing figures of section 5 from the project's own checks (flat timing of
-both levels with extracted parasitics at each grade's period, the clock
-schedule report and the layout figures), and the pin, power, IR-drop and
-scan figures of sections 3, 4 and 7 from the final DEFs, the lane's LEF,
-the sign-off command's power and IR-drop checks and the scan shift
-simulation. The sign-off corners are SS
+The layouts are built and repaired at 833 ps and serve both grades. The
+lane's layout is that of releases 1.1 and 1.2. The top is release 1.2's
+with the ECO of the OVERWRITE count (the specification, section 10), which
+added cells next to the solver and left pins, outline, placement and clock
+tree as they were, and ``make handoff`` writes the top's views from that
+layout. The clock and timing figures of section 5 come from the project's
+own checks on the ECO layout (flat timing of both levels with extracted
+parasitics at each grade's period, the clock schedule report and the layout
+figures), and the power and IR-drop figures of section 4 from the sign-off
+runs of the ECO layout, both in run record eco_signoff (commit 2232fe0,
+main build). The pin and scan figures of sections 3 and 7 come from the
+final DEFs and the lane's LEF of run release_1_2, which the ECO keeps.
+The sign-off corners are SS
 (0.63 V, 100 C), TT and FF.
 
 2 Outline and placement
@@ -176,7 +179,7 @@ The top's grid is fed from bump pads over its M9 straps, as a bump grid above
 the block would feed it. The feed is given in the following table. The
 strap and bump figures are those of the final top grid, from which the
 sign-off configuration's feed points are generated, and the powers are
-those of run release_1_2 at each grade.
+those of run eco_signoff at each grade (the lane's those of release_1_2).
 
 .. table:: Power feed
 
@@ -194,7 +197,7 @@ those of run release_1_2 at each grade.
    Memory current        9 mW per macro, 12.9 mA at 0.7 V, 154 mA for the twelve
    Lane power            14.6 mW (888 ps) and 14.8 mW (833 ps) on the workload
                          at TT
-   Block power           291.9 mW (888 ps) and 296.2 mW (833 ps) on the workload at
+   Block power           292.1 mW (888 ps) and 296.4 mW (833 ps) on the workload at
                          TT, memories and lanes included
    ====================  ============================================================
 
@@ -202,7 +205,8 @@ Static IR drop is limited to 3% per rail, shared as 0.5% in a lane and 2.5%
 at the top, because the drops of the two levels add. Each level is analysed
 with ideal supplies at its own boundary (the lane at its M6 pins, the top at
 the bump feed points), with every memory taken at 9 mW. The drops measured
-in run release_1_2 are given in the following table, at each grade.
+in runs release_1_2 (lane) and eco_signoff (top) are given in the following
+table, at each grade.
 
 .. table:: Static IR drop
 
@@ -210,11 +214,11 @@ in run release_1_2 are given in the following table, at each grade.
    Level         Share  VDD              VSS              Run
    ============  =====  ===============  ===============  =====================================
    sie_lane      0.5%   0.22% (1.5 mV)   0.24% (1.7 mV)   release_1_2, sie_lane (888 ps)
-   sie_top       2.5%   1.30% (9.1 mV)   1.82% (12.8 mV)  release_1_2, sie_top (888 ps)
-   Sum           3.0%   1.52%            2.06%            release_1_2, 888 ps
+   sie_top       2.5%   1.32% (9.3 mV)   1.82% (12.8 mV)  eco_signoff, sie_top_eco (888 ps)
+   Sum           3.0%   1.54%            2.06%            888 ps
    sie_lane      0.5%   0.23% (1.6 mV)   0.25% (1.7 mV)   release_1_2, sie_lane_1200 (833 ps)
-   sie_top       2.5%   1.35% (9.5 mV)   1.85% (13.0 mV)  release_1_2, sie_top_1200 (833 ps)
-   Sum           3.0%   1.58%            2.10%            release_1_2, 833 ps
+   sie_top       2.5%   1.37% (9.6 mV)   1.85% (13.0 mV)  eco_signoff, sie_top_eco_1200 (833 ps)
+   Sum           3.0%   1.60%            2.10%            833 ps
    ============  =====  ===============  ===============  =====================================
 
 The worst VDD drop of the top is at a clock buffer near the store macros,
@@ -254,16 +258,16 @@ registers outside the scheduled memories. The figures of the final layouts,
 timed flat, are given in the following table, in functional mode but for
 the scan_clk row.
 
-.. table:: Clock tree, release_1_2 (ps)
+.. table:: Clock tree, ECO layout (ps)
 
    ==================================  =====  =====  =====  ============
    Figure                              SS     TT     FF     Limit
    ==================================  =====  =====  =====  ============
-   Largest core_clk insertion delay    452.8  354.7  303.4  595 at SS
-   core_clk skew                       36.7   30.1   28.3   100
+   Largest core_clk insertion delay    452.9  354.8  303.4  595 at SS
+   core_clk skew                       36.7   30.0   28.3   100
    rx_clk skew, worst lane             14.3   12.5   12.1   100
    hclk skew                           5.7    5.7    6.0    100
-   scan_clk skew, shift mode           39.8   31.4   28.7   100
+   scan_clk skew, shift mode           39.8   31.3   28.7   100
    ==================================  =====  =====  =====  ============
 
 The arrivals do not depend on the period, so the table serves both grades.
@@ -283,15 +287,15 @@ other ``core_clk`` registers are given in the following table. Each memory
 must lie within 15 ps of the plan for its own corner, and the paths from a
 memory are closed as if it arrived at the plan less 15 ps.
 
-.. table:: Memory clock offsets, release_1_2 (ps, early)
+.. table:: Memory clock offsets, ECO layout (ps, early)
 
    ===================================  ============  ============  ============
    Sinks                                SS            TT            FF
    ===================================  ============  ============  ============
    clk of the 8 bank macros, plan       80            62            53
    clk of the 4 store macros, plan      80            62            53
-   all 12 macros, range                 71.8 to 84.8  54.7 to 65.8  45.5 to 55.8
-   largest distance from the plan       8.2           7.3           7.5
+   all 12 macros, range                 71.7 to 84.5  54.7 to 65.6  45.5 to 55.6
+   largest distance from the plan       8.3           7.3           7.5
    ===================================  ============  ============  ============
 
 5.4 Flat timing
@@ -302,15 +306,15 @@ constraints of section 5.5, at each grade's period. The worst slacks are
 given in the following table. The total negative slack is 0 in every case.
 Hold and shift mode do not depend on the core period.
 
-.. table:: Worst slack across the hierarchy, release_1_2 (ps)
+.. table:: Worst slack across the hierarchy, ECO layout (ps)
 
    =========================  =======  =======  =======
    Check                      SS       TT       FF
    =========================  =======  =======  =======
-   func, setup, 888 ps        72.7     187.9    244.8
-   func, setup, 833 ps        17.7     132.9    189.8
+   func, setup, 888 ps        72.5     188.7    245.5
+   func, setup, 833 ps        17.5     133.7    190.5
    func, hold                 27.2     15.8     5.8
-   shift, setup               6,934.0  7,212.8  7,368.3
+   shift, setup               6,934.2  7,213.0  7,368.0
    shift, hold                27.2     15.8     8.4
    =========================  =======  =======  =======
 
@@ -349,14 +353,14 @@ and the latest and earliest time at which a stream output changes, are given
 in the following table at each corner. All times count from the rising edge
 at the block's ``core_clk`` pin.
 
-.. table:: core_clk at the stream port, release_1_2 (ps from the core_clk pin edge)
+.. table:: core_clk at the stream port, ECO layout (ps from the core_clk pin edge)
 
    ======  ============  ================  =====================  =====================
    Corner  Mean arrival  Canceller window  Latest output          Earliest output
    ======  ============  ================  =====================  =====================
-   SS      409.6         359.6 to 459.6    780.6 (coef_data[38])  583.0 (coef_last)
-   TT      321.0         271.0 to 371.0    577.9 (coef_data[38])  439.6 (coef_last)
-   FF      273.8         223.8 to 323.8    467.8 (coef_data[38])  360.5 (coef_last)
+   SS      409.7         359.7 to 459.7    780.7 (coef_data[38])  583.0 (coef_last)
+   TT      321.1         271.1 to 371.1    578.0 (coef_data[38])  439.7 (coef_last)
+   FF      273.9         223.9 to 323.9    467.9 (coef_data[38])  360.6 (coef_last)
    ======  ============  ================  =====================  =====================
 
 These times do not depend on the period, so the table holds for both grades.
@@ -371,7 +375,7 @@ block's ``core_clk`` pin. The path from the ``coef_*`` pins to those
 registers, setup included, must then fit in the 400 ps budget less any lead
 of the canceller's clock over the mean arrival. Hold at the canceller is met
 when the wire from the pins covers the hold time of its registers, because
-the earliest output follows the mean arrival by 173.4, 118.6 and 86.7 ps at
+the earliest output follows the mean arrival by 173.3, 118.6 and 86.7 ps at
 SS, TT and FF, more than the 50 ps of the window. The project's own flat
 check, which times this hold against the register nearest the mean arrival
 of the whole hierarchy, meets it at FF (section 5.4). The top's Liberty views
@@ -431,7 +435,9 @@ a chain of odd length returns its input inverted. The lengths are given in
 the following table, traced through the final DEFs of run release_1_2, and
 each chain was shifted through by the scan shift simulation of ``make
 signoff`` in that run (4 chains of the lane and 34 of the top, each with
-its length and polarity).
+its length and polarity). The ECO layout keeps these chains: its 16 added
+registers in the solver are not on a chain, and the scan shift simulation
+of the ECO netlist passes through all 34 chains.
 
 .. table:: Scan chains
 

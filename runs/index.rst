@@ -68,6 +68,9 @@ GDS the sign-off's cell area without macros.
    releases_rebuilt         top, GDS (1.0)         not run     not run      not run   n/a        0     12,084 um2
    releases_rebuilt         lane, GDS (1.1)        not run     not run      not run   n/a        0     7,055 um2
    releases_rebuilt         top, GDS (1.1)         not run     not run      not run   n/a        0     11,964 um2
+   functional_eco           top, ECO stage         +23.0 ps    0 ps         +8.1 ps   0          0     11,876 um2
+   eco_signoff              top ECO, GDS, 888 ps   +83.7 ps    0 ps         +4.5 ps   0          0     11,876 um2
+   eco_signoff              top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   0          0     11,876 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
@@ -81,3 +84,8 @@ are the release.
 The releases_rebuilt rows are the commits of releases 1.0 and 1.1 built
 again from clean checkouts, without the sign-off; their area is the flow's
 final cell area, equal to that of each release's run record.
+
+The functional_eco row is the ECO stage on release 1.2's top, timed by the
+stage at its own corners at 833 ps; its overflow is that of the global
+route of the changed nets. The eco_signoff rows are the sign-off runs of the
+ECO layout on the main build, which is not a release run.
