@@ -407,8 +407,9 @@ the following table (the specification, section 7).
    ==============  ===================  ==========================  ========================================
    core_rst_n      16 core_clk cycles   3 core_clk edges after      the top's core side, every lane and the
                                         the rising edge             core side of the configuration crossing
-   rx_rst_n{k}     4 rx_clk{k} cycles   about 5 rx_clk{k} cycles    lane k, which takes part again from the
-                                        after the rising edge       next slot restart
+   rx_rst_n{k}     4 rx_clk{k} cycles   first sample at the 6th or  lane k, which takes part again from the
+                                        7th rx_clk{k} edge after    next slot restart
+                                        the rising edge
    hresetn         4 hclk cycles        2 hclk edges after the      the AHB registers and the hclk side of
                                         rising edge                 the configuration crossing
    ==============  ===================  ==========================  ========================================

@@ -114,11 +114,14 @@ beat.
    Q of coefficient  ``[32j+15 : 32j]``
    ================  ================================
 
-A beat carries what the coefficient store holds when the beat is read. If
-the solver rewrites a word of the next period before the frame has read it,
-the beat carries the new value and STATUS.overtake is set. A frame that
-becomes due while another is being sent starts right after it. Frames are
-never interleaved, and a due frame is sent once even if several periods end
+A beat carries what the coefficient store holds when its word is read. The
+stream reads the store up to two words (four beats) ahead of the beat that
+it offers. With ``coef_ready`` high it offers a beat every cycle, and pauses
+only while the solver holds the store macro that it reads. If the solver
+rewrites a word of the next period before the frame has read it, the beat
+carries the new value and STATUS.overtake is set. A frame that becomes due
+while another is being sent starts right after it. Frames are never
+interleaved, and a due frame is sent once even if several periods end
 before it starts (the count of such merged frames is not kept).
 
 1.4 AHB-Lite configuration port
@@ -273,12 +276,14 @@ which sets its STATUS bit once through a synchronizer.
    0x020    STATUS       W1C   0x00000000  [7:0] overflow, [15:8] gap, [16] overtake,
                                            [31:24] lag
    0x024    LIVE         RO    0x00000000  [7:0] lanes live, [15:8] lanes taking part
-   0x028    STALE        RO    0x00000000  [7:0] lanes left out of the last frame
+   0x028    STALE        RO    0x00000000  [7:0] lanes left out of the period whose
+                                           frame became due last
    0x02C    OVERWRITE    RO    0x00000000  accumulators overwritten before the solver read them
    0x030    SWEEPS       RO    0x00000000  sweeps completed
    0x034    FRAMES       RO    0x00000000  frames sent
    0x038    SLOTS        RO    0x00000000  slot restarts taken
-   0x03C    DISCARDS     RO    0x00000000  windows discarded
+   0x03C    DISCARDS     RO    0x00000000  restarts that cut a window, one each, also
+                                           when some lanes had started the next window
    0x040    CHIP0_0      RO    0x00000000  stat_chip0 of lane 0
    ...      ...          ...   ...         ...
    0x05C    CHIP0_7      RO    0x00000000  stat_chip0 of lane 7
@@ -289,10 +294,11 @@ which sets its STATUS bit once through a synchronizer.
 A PERIOD value of 0 is taken as 1, and a SEED value of 0 as 1; both read
 back as written. A clear of OVERWRITE is queued ahead of later status reads,
 so a read after the write returns the cleared count. While the core is in
-reset a core-side read returns 0. The counters
-are 32 bits, wrap, and are cleared by a core reset; a write of any value to
-OVERWRITE clears it. STATUS bits are set by the core side and cleared by
-writing 1; a bit set again in the cycle it is cleared stays set.
+reset a core-side read returns 0. CHIP0_k is held while lane k does not take
+part, and is 0 after the lane's reset. The counters are 32 bits, wrap, and
+are cleared by a core reset; a write of any value to OVERWRITE clears it.
+STATUS bits are set by the core side and cleared by writing 1; a bit set
+again in the cycle it is cleared stays set.
 
 3.1 When a written value takes effect
 -------------------------------------
@@ -304,10 +310,14 @@ writing 1; a bit set again in the cycle it is cleared stays set.
    ============================  ==============================================
    CTRL.run, CTRL lane enable    every slot restart
    SEED                          every slot restart
-   PERIOD                        the first descriptor of every period
+   PERIOD                        the first descriptor of every period, and
+                                 again when a restart reissues it
    SCALE                         the first final group of every period
    SLOTLEN                       at once: each lane compares its count with L
-                                 as it stands when the count reaches it
+                                 as it stands when the count reaches it, and a
+                                 lane whose count is already past the new
+                                 L - 1 ends the slot at the next sample that
+                                 it pops
    ============================  ==============================================
 
 A field changed between these points has no effect until the next one, so a
@@ -331,9 +341,11 @@ The outcome wherever two requests meet on one resource is given below.
    (DR-2, DR-15)                                 store holds when read, STATUS.overtake set if new
    Solver read of a coefficient word and its     each word is read and written once per period
    write (DR-15)                                 by the solver, two bank words gathered first
-   Slot strobe at a window end (DR-5)            one verdict per window index for all lanes:
-                                                 kept only if every participating lane ended it
-                                                 before the restart was issued
+   Slot strobe at a window end (DR-5)            one verdict per window index for all lanes.
+                                                 The window is kept if the last participating
+                                                 lane started the next window two or more
+                                                 edges before the edge that samples the
+                                                 strobe, and discarded otherwise
    Strobe in mid-window                          the window is discarded and its group repeated
    Strobe during a guard window                  the guard window restarts, nothing is discarded
    Two strobes in a row                          each is a restart; the second ends the first's

@@ -202,6 +202,7 @@ before any lane needs it, so no cycle count paces the code. The descriptor of
 window j + 1 carries the verdict on window j - 1, which every participating
 lane has then ended. A lane takes part from a slot restart at which it was
 live and enabled and CTRL.run was set, until it leaves the live state.
+With no lane taking part, no window is issued and no sweep is counted.
 
 On a slot strobe code_gen issues the restart to every lane and, in the same
 cycle, the descriptor of guard window 0 of the new slot with SEED as its PN
@@ -268,6 +269,11 @@ time, and the testbench's reference follows it.
    ================================  ============================================================
    Event                             Rising core_clk edge
    ================================  ============================================================
+   Sample popped                     third after the rx_clk edge that follows its capture, or the
+                                     first edge after that at which the lane pops
+   Lane registers a restart          third after the edge that samples ``slot_strobe`` high. A
+                                     sample popped at that edge comes before the restart, and
+                                     none is popped at the next two edges
    Lane starts window w              third after the rx_clk edge that follows the capture of
                                      the window's first sample (``stat_window`` flips)
    Window w - 1 kept                 when the last participating lane has started window w
@@ -365,10 +371,13 @@ Release 1.2 took every read in those two places as done, and cleared the
 limits and counts of every lane at a period's end. OVERWRITE then missed
 two or three accumulators a period from 0.952 ns and, above about 1.02 ns,
 every accumulator of the next period's groups already kept (about 1,280 a
-period at 1.1 ns), whose streams were skipped. Both grades lie far inside
-the overrun point, so neither change alters a coefficient or the count at
-888 or 833 ps. The change was made as an ECO on the routed top of release
-1.2 (section 10).
+period at 1.1 ns), whose streams were skipped. Above about 1.02 ns, when
+lanes leave while the solver is more than a period behind, release 1.2 also
+stops sending frames, and FRAMES stands still while SWEEPS counts on until a
+core reset. Both grades lie far inside the overrun point, so neither change
+alters a coefficient or the count at 888 or 833 ps. The change, made as an
+ECO on the routed top of release 1.2 (section 10), corrects both the count
+and the frames.
 
 4 Memories
 ==========
@@ -407,12 +416,13 @@ it.
 Chip 0 of a slot is placed by the lane's own count of the samples that it
 pops, because a restart that crosses from the core clock lands on either of
 two neighbouring samples. At the first restart after a lane takes part
-(after its reset, after it is enabled, or after a gap or a lag took it out),
-chip 0 is the first sample popped after the lane registers the restart. Its
-count is N0. Later chips 0 are expected at N0 + k x L, where L is the slot
-length in samples (SLOTLEN, reset value 245,760, which is 0.5 ms at
-491.52 Msps). The lane compares its count with L as it stands when the count
-reaches it, so SLOTLEN takes effect at once.
+(after its reset, after it is enabled or CTRL.run is set, or after a gap or
+a lag took it out), chip 0 is the first sample popped after the lane
+registers the restart. Its count is N0. Chips 0 are expected at N0 + k x L
+for k = 0, 1, 2 and on, where L is the slot length in samples (SLOTLEN,
+reset value 245,760, which is 0.5 ms at 491.52 Msps). The lane compares its
+count with L as it stands when the count reaches it, so SLOTLEN takes
+effect at once.
 
 The tolerance is one sample. A restart after which the first sample popped
 is the expected chip 0, the sample after it, or the sample before it keeps
@@ -420,7 +430,9 @@ chip 0 at the expected count. A restart further off realigns the lane: chip
 0 becomes the first sample popped after the restart, and REALIGNS counts one.
 The realigned lane's bank is then left out of the period in progress, as for
 a lane that rejoins after its reset, because its accumulators would
-otherwise mix two alignments. As for a lane that leaves, the coefficients of
+otherwise mix two alignments. A period whose first window is cut by a
+restart is not yet in progress, and a lane that joins or realigns at that
+restart takes part in it. As for a lane that leaves, the coefficients of
 streams already solved in that period stand, and STALE names the lane for
 the frame. The lane keeps taking part, and the other lanes and the period
 count run on. ``stat_chip0`` (CHIP0_k) holds the count
@@ -596,9 +608,16 @@ A reset ends when its synchronizer and the registers that distribute it
 release: two ``hclk`` edges after ``hresetn`` rises, and three ``core_clk``
 edges after ``core_rst_n`` rises, since the synchronized core reset passes
 one register per region of the die. The logic behind each port takes
-transfers from the first cycle after that. The receive side of a lane releases last, after
-the core side has released (about five ``rx_clk`` cycles after
-``rx_rst_n{k}`` rises). A transfer offered earlier is not taken.
+transfers from the first cycle after that. The receive side of a lane
+releases last, after the core side has released. After ``rx_rst_n{k}``
+alone, the lane's core side releases at the third ``core_clk`` edge after
+the second rising ``rx_clk{k}`` edge after the rise. The first sample is
+taken at the third ``rx_clk{k}`` edge after the first one that follows that
+release, which is the sixth or seventh ``rx_clk{k}`` edge after the rise.
+After a core reset the lane's core side releases at the sixth ``core_clk``
+edge after ``core_rst_n`` rises, and the first sample follows in the same
+way. Each synchronizer whose first stage misses an edge adds one edge, as in
+section 5.3. A transfer offered earlier is not taken.
 
 The core reset's length covers three cycles of the slowest clock that it
 must reach through a synchronizer (``hclk``, 12 ns = 14 core cycles) with
