@@ -232,29 +232,34 @@ bumps-current: $(TOP)/sie_top.bumps.toml
 	@diff -q $< signoff/sie_top.bumps.toml && echo "bump feed points match the final grid"
 
 # -----------------------------------------------------------------------------
-# Functional ECO of the OVERWRITE count
+# Functional ECO of release 1.3
 # -----------------------------------------------------------------------------
 # The RTL and testbench of the signed-off top stay as they are, so that the
-# stages above rebuild its layout exactly. The change is a patch that is
-# applied to a copy of the sources, and the ECO stage edits the routed top
-# from its final DEF.
+# stages above rebuild its layout exactly. The changes (the OVERWRITE count
+# and the slot strobe at a core reset) are patches that are applied in turn
+# to a copy of the sources, and the ECO stage edits the routed top from its
+# final DEF.
 ECO       := $(BUILD)/sie_top_eco
 ECO_SRC   := $(BUILD)/eco/src
-ECO_PATCH := eco/overwrite_count.patch
+ECO_PATCH := eco/overwrite_count.patch eco/reset_strobe.patch
 ECO_TREE  := rtl tb tests
+
+# The stamps stay beside the copy, which each patching run replaces whole
+ECO_PATCHED := $(BUILD)/eco/.patched
 
 ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
 
-$(ECO_SRC)/.patched: $(ECO_SRC)/.patched.inputs
+$(ECO_PATCHED): $(ECO_PATCHED).inputs
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r $(ECO_TREE) $(ECO_SRC)/
-	@patch --quiet --forward --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $(ECO_PATCH)
+	@for patch in $(ECO_PATCH); do \
+		patch --quiet --forward --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
 	@echo "patched copy of $(ECO_TREE) in $(ECO_SRC)"
 	@touch $@
-$(ECO_SRC)/.patched.inputs: $(ECO_PATCH) $(shell find $(ECO_TREE) -type f | sort)
+$(ECO_PATCHED).inputs: $(ECO_PATCH) $(shell find $(ECO_TREE) -type f | sort)
 
-$(ECO_TOP_SOURCES): $(ECO_SRC)/.patched
+$(ECO_TOP_SOURCES): $(ECO_PATCHED)
 
 $(ECO)/1_synth.v: $(ECO)/.1_synth.inputs
 	@rm -rf $(ECO)/stages
@@ -263,21 +268,21 @@ $(ECO)/1_synth.v: $(ECO)/.1_synth.inputs
 $(ECO)/.1_synth.inputs: $(ECO)/.patched.stamp $(TOP_SDC) tools/synth.tcl flow/kit.mk $(GRADE)
 
 # The synthesis input stamp follows the patched sources' content
-$(ECO)/.patched.stamp: $(ECO_SRC)/.patched
+$(ECO)/.patched.stamp: $(ECO_PATCHED)
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_TOP_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Registers whose next state the patch changes: the solver's stream limits
-# and counts, and its overwrite flags. Registers that only the patched netlist holds are found by
+# Registers whose next state the patches change: the solver's stream limits
+# and counts, its overwrite flags and the slot strobe's history. Registers that only the patched netlist holds are found by
 # name. The equivalence check of the ECO layout against the patched
 # synthesis shows that no other register changed.
-ECO_REGISTERS := u_solver.limit* u_solver.received* u_solver.overwritten*
+ECO_REGISTERS := u_solver.limit* u_solver.received* u_solver.overwritten* u_code_gen.strobe_seen*
 
 $(ECO)/eco_cells.tcl: $(ECO)/.eco_cells.inputs
 	$(call run,,python3 flow/eco_cones.py --start $(TOP)/1_synth.v --changed $(ECO)/1_synth.v \
 		--layout $(TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE)/views/sie_lane.lef \
-		--registers $(ECO_REGISTERS) --prefix eco_overwrite_ --tcl $@ --report $(ECO)/eco_cones.rpt,$(ECO)/eco_cones.log)
+		--registers $(ECO_REGISTERS) --prefix eco_ --tcl $@ --report $(ECO)/eco_cones.rpt,$(ECO)/eco_cones.log)
 $(ECO)/.eco_cells.inputs: flow/eco_cones.py $(TOP)/1_synth.v $(ECO)/1_synth.v $(TOP)/final.odb $(LANE)/views/sie_lane.lef
 
 # The layout stages of the ECO count the hold buffers of the start's stages
@@ -316,7 +321,7 @@ start-layouts: $(LANE)/final.gds $(TOP)/final.gds
 	@sha256sum --check eco/release_1_2.sha256
 
 .PHONY: eco-source eco-synth eco-cells eco-route eco-final eco-views
-eco-source: $(ECO_SRC)/.patched
+eco-source: $(ECO_PATCHED)
 eco-synth:  $(ECO)/1_synth.v
 eco-cells:  $(ECO)/eco_cells.tcl
 eco-route:  $(ECO)/10_eco.odb
@@ -518,9 +523,9 @@ function-top-1200:
 
 # The ECO's configurations read the patched copy of the sources. Their
 # mutants and coverage run in make signoff.
-function-eco: $(ECO_SRC)/.patched
+function-eco: $(ECO_PATCHED)
 	$(call function_run,sie_top_eco,$(CI_FUNCTION_GRADE))
-function-eco-1200: $(ECO_SRC)/.patched
+function-eco-1200: $(ECO_PATCHED)
 	$(call function_run,sie_top_eco_1200,$(CI_FUNCTION_GRADE))
 
 # Three streams run at the same time, and in each the targets run in turn,
@@ -613,7 +618,7 @@ scan-shift-eco: $(LANE)/final.odb $(ECO)/final.odb $(CELL_MODELS)
 	$(call simulate,-n -i $(ECO_CHECKS)/scan_top,tb_scan_top,$(ECO_CHECKS)/scan_top/shift.log,\
 		$(CELL_MODELS) $(MEMORY_MODEL) $(LANE)/final.v $(ECO)/final.v $(SCAN_BENCH) tb/scan/tb_scan_top.sv,chains PASS)
 
-xprop-eco: $(ECO_SRC)/.patched $(LANE)/final.odb $(ECO)/final.odb $(CELL_MODELS)
+xprop-eco: $(ECO_PATCHED) $(LANE)/final.odb $(ECO)/final.odb $(CELL_MODELS)
 	$(call simulate,,tb_xprop_top,$(ECO_CHECKS)/xprop/top_rtl.log,\
 		$(ECO_TOP_SOURCES) $(RTL_CELLS) $(MEMORY_MODEL) $(XPROP_TOP_BENCH),xprop: PASS)
 	$(call simulate,-n,tb_xprop_top,$(ECO_CHECKS)/xprop/top_final.log,\

@@ -160,14 +160,14 @@
    "+test=directed +overwrite_after +overwrite_ns=1.1",
    "+test=strobes",
    "+test=rx_resets",
-   "+test=resets",
+   "+test=resets +reset_strobe_after",
    "+test=config",
    "+test=stream",
    "+test=probes +overwrite_after",
    "+test=align +rx_phase_ns=0",
    "+test=gaps",
    "+test=lag",
-   "+test=leave"
+   "+test=leave +behind_leave_after +behind_ns=1.1"
   ],
   "timescale": "1ns/1fs"
  },

@@ -208,8 +208,10 @@ rather than for the period, which the specification now does.
 
 The plan for changing the OVERWRITE count as an ECO on the signed-off top
 was reviewed against the statement of work, the plan and release 1.2, and
-found EC-1 to EC-5. The release run of 1.3 is run record release_1_3, and
-the ECO stage's run is functional_eco.
+found EC-1 to EC-5. EC-6 and EC-7 are faults of the top that were found
+after the ECO's first sign-off. The release run of 1.3 is run record
+release_1_3, the first ECO stage's run is functional_eco, and the run that
+added EC-6's change is reset_strobe_eco.
 
 .. table:: Cases of the functional ECO
 
@@ -233,6 +235,12 @@ the ECO stage's run is functional_eco.
    EC-5   medium    the router moves neighbouring nets while    start from release 1.2's final DEF, clock     own checks and sign-off of the ECO layout
                     release 1.2 holds little margin             tree kept but for the added registers,        at both periods, margins before and after
                                                                 margins given before and after                in record release_1_3
+   EC-6   high      a strobe level that is high when the core   the core reset holds the strobe's history     runs resets,reset_strobe_after at 888 and
+                    reset ends reads as a new strobe and        register at 1, so that the first strobe       833 ps; record reset_strobe_eco
+                    starts a restart, in every release          taken is an edge sampled at E4 or later
+   EC-7   medium    past about 1.02 ns release 1.2 sends no     the solver change of the specification,       runs leave,behind_leave_after (1.1 ns) at
+                    frame when lanes leave while the solver is  section 3.5: a lane whose next period has     888 and 833 ps; record reset_strobe_eco
+                    more than a period behind                   started keeps its limit and count
    =====  ========  ==========================================  ============================================  ==========================================
 
 The first ECO run of the new test found a second undercount, which the

@@ -81,7 +81,10 @@ is taken while the lane is in reset.
 
 ``slot_strobe`` is sampled on ``core_clk``. Each rising edge of the sampled
 signal is one strobe, so a level held high counts once. A strobe starts the
-slot restart described in the specification, section 5.
+slot restart described in the specification, section 5. The first strobe
+taken after a core reset is a rising edge of the sampled signal at the
+fourth ``core_clk`` edge after ``core_rst_n`` rises or later, and a level
+that is high when the reset ends is no strobe.
 
 1.3 Coefficient stream
 ----------------------

@@ -745,18 +745,24 @@ the timing derates by 10% at the other corners.
 10 Functional ECO of release 1.3
 ================================
 
-Release 1.3 changes the OVERWRITE count (section 3.5) on the signed-off top
-of release 1.2, as a block takes a late change of function. The RTL,
-testbench, layout scripts and sign-off configurations of release 1.2 stay
-as they were, and ``make`` still rebuilds that release's layouts byte for
-byte. The change to the solver and its test is a patch
-(``eco/overwrite_count.patch``) that ``make`` applies to a copy of the
-sources, and the lane takes no change.
+Release 1.3 makes two changes of function on the signed-off top of release
+1.2, as a block takes a late change. The solver's OVERWRITE count and
+stream limits follow section 3.5. The slot strobe's history register is
+held at 1 by the core reset, so that a strobe level that is high when the
+reset ends is no new strobe (section 7). Release 1.2 cleared that register,
+so a pin that was high at the release started a slot restart, and the lanes
+took a chip 0 that no strobe placed until the next strobe realigned them.
+The RTL, testbench, layout scripts and sign-off configurations of release
+1.2 stay as they were, and ``make`` still rebuilds that release's layouts
+byte for byte. Each change and its tests is a patch
+(``eco/overwrite_count.patch``, then ``eco/reset_strobe.patch``) that
+``make`` applies to a copy of the sources, and the lane takes no change.
 
 The ECO stage starts from the final DEF of release 1.2's top. It
 synthesizes the patched RTL, takes the fan-in cones of the registers whose
 next state changed (the solver's stream limits, dump counts and overwrite
-flags, 104 registers) and of the 16 registers that the change adds, down to
+flags and the strobe's history, 105 registers) and of the 16 registers that
+the change adds, down to
 nets that the layout already has, and places them in free sites next to
 the registers that they feed while every start cell stays where it is. The
 start cells that the change leaves without a load are removed, the new

@@ -1,6 +1,6 @@
 # ============================================================================
 # sie_top_eco.common.toml
-# Sign-off of the top after the OVERWRITE ECO, both grades
+# Sign-off of the top after the ECO of release 1.3, both grades
 # ============================================================================
 
 # The patched RTL's synthesis, and the layout that the ECO stage made from
@@ -23,9 +23,9 @@ gds   = "build/sie_top_eco/final.gds"
 [frozen]
 start  = "build/sie_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "functional ECO of the OVERWRITE count on the routed top of release 1.2: new cells only, no start cell moved"
+reason = "functional ECO of the OVERWRITE count and the slot strobe at a core reset on the routed top of release 1.2: new cells only, no start cell moved"
 
-# Targets of the ECO. The added cells (cones of the 104 changed registers,
+# Targets of the ECO. The added cells (cones of the 105 changed registers,
 # the 16 new registers and the buffers of their repair) stay within 1.5% of
 # the top's 81,000 cells and the cells that the change leaves dead within
 # 1%. The nets routed again, those of the change and those that the router

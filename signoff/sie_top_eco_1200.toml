@@ -1,6 +1,6 @@
 # ============================================================================
 # sie_top_eco_1200.toml
-# Sign-off of the top after the OVERWRITE ECO, 1.2 GHz grade
+# Sign-off of the top after the ECO of release 1.3, 1.2 GHz grade
 # ============================================================================
 
 include = ["signoff/sie_top_eco_1200.limits.toml", "signoff/sie_top.bumps.toml", "signoff/sie_top_eco.common.toml",
