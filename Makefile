@@ -235,13 +235,13 @@ bumps-current: $(TOP)/sie_top.bumps.toml
 # Functional ECO of release 1.3
 # -----------------------------------------------------------------------------
 # The RTL and testbench of the signed-off top stay as they are, so that the
-# stages above rebuild its layout exactly. The changes (the OVERWRITE count
-# and the slot strobe at a core reset) are patches that are applied in turn
-# to a copy of the sources, and the ECO stage edits the routed top from its
-# final DEF.
+# stages above rebuild its layout exactly. The changes (the OVERWRITE count,
+# the slot strobe at a core reset and a testbench step) are patches that are
+# applied in turn to a copy of the sources, and the ECO stage edits the
+# routed top from its final DEF.
 ECO       := $(BUILD)/sie_top_eco
 ECO_SRC   := $(BUILD)/eco/src
-ECO_PATCH := eco/overwrite_count.patch eco/reset_strobe.patch
+ECO_PATCH := eco/overwrite_count.patch eco/reset_strobe.patch eco/waiting_window.patch
 ECO_TREE  := rtl tb tests
 
 # The stamps stay beside the copy, which each patching run replaces whole

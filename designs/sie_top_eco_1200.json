@@ -165,7 +165,7 @@
    "+test=stream",
    "+test=probes +overwrite_after",
    "+test=align +rx_phase_ns=0",
-   "+test=gaps",
+   "+test=gaps +waiting_window_after",
    "+test=lag",
    "+test=leave +behind_leave_after +behind_ns=1.1"
   ],

@@ -756,7 +756,8 @@ The RTL, testbench, layout scripts and sign-off configurations of release
 1.2 stay as they were, and ``make`` still rebuilds that release's layouts
 byte for byte. Each change and its tests is a patch
 (``eco/overwrite_count.patch``, then ``eco/reset_strobe.patch``) that
-``make`` applies to a copy of the sources, and the lane takes no change.
+``make`` applies to a copy of the sources, followed by a testbench step of
+its own (``eco/waiting_window.patch``), and the lane takes no change.
 
 The ECO stage starts from the final DEF of release 1.2's top. It
 synthesizes the patched RTL, takes the fan-in cones of the registers whose
