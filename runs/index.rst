@@ -71,6 +71,8 @@ GDS the sign-off's cell area without macros.
    functional_eco           top, ECO stage         +23.0 ps    0 ps         +8.1 ps   0          0     11,876 um2
    eco_signoff              top ECO, GDS, 888 ps   +83.7 ps    0 ps         +4.5 ps   0          0     11,876 um2
    eco_signoff              top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   0          0     11,876 um2
+   reset_strobe_eco         top ECO, GDS, 888 ps   +83.7 ps    0 ps         +4.5 ps   0          0     11,875 um2
+   reset_strobe_eco         top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   0          0     11,875 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
@@ -88,4 +90,6 @@ final cell area, equal to that of each release's run record.
 The functional_eco row is the ECO stage on release 1.2's top, timed by the
 stage at its own corners at 833 ps; its overflow is that of the global
 route of the changed nets. The eco_signoff rows are the sign-off runs of the
-ECO layout on the main build, which is not a release run.
+ECO layout on the main build, which is not a release run. The
+reset_strobe_eco rows are the ECO run again with the slot strobe change,
+judged on the main build check by check.

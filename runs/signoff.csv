@@ -56,30 +56,30 @@ sie_top_1200,synth_cells,47938
 sie_top_1200,timed_endpoints,65684
 sie_top_1200,wire_length_um,951181
 sie_top_eco,bench_sweep_cycles,4105
-sie_top_eco,cell_area_um2,11875.7
+sie_top_eco,cell_area_um2,11875.3
 sie_top_eco,core_area_um2,202427
 sie_top_eco,die_area_um2,206363
 sie_top_eco,excepted_endpoints,900
 sie_top_eco,exceptions,17
-sie_top_eco,hold_slack_ns,0.004461
+sie_top_eco,hold_slack_ns,0.004466
 sie_top_eco,max_delays_ns,16.922
 sie_top_eco,period_ns,0.888
 sie_top_eco,power_mw,292.08
-sie_top_eco,setup_slack_ns,0.083749
-sie_top_eco,synth_cells,48448
+sie_top_eco,setup_slack_ns,0.083712
+sie_top_eco,synth_cells,48481
 sie_top_eco,timed_endpoints,65716
-sie_top_eco,wire_length_um,964059
+sie_top_eco,wire_length_um,963481
 sie_top_eco_1200,bench_sweep_cycles,4376
-sie_top_eco_1200,cell_area_um2,11875.7
+sie_top_eco_1200,cell_area_um2,11875.3
 sie_top_eco_1200,core_area_um2,202427
 sie_top_eco_1200,die_area_um2,206363
 sie_top_eco_1200,excepted_endpoints,900
 sie_top_eco_1200,exceptions,17
-sie_top_eco_1200,hold_slack_ns,0.004461
+sie_top_eco_1200,hold_slack_ns,0.004466
 sie_top_eco_1200,max_delays_ns,16.867
 sie_top_eco_1200,period_ns,0.833
-sie_top_eco_1200,power_mw,296.361
-sie_top_eco_1200,setup_slack_ns,0.028749
-sie_top_eco_1200,synth_cells,48448
+sie_top_eco_1200,power_mw,296.379
+sie_top_eco_1200,setup_slack_ns,0.028712
+sie_top_eco_1200,synth_cells,48481
 sie_top_eco_1200,timed_endpoints,65716
-sie_top_eco_1200,wire_length_um,964059
+sie_top_eco_1200,wire_length_um,963481
