@@ -750,8 +750,8 @@ Release 1.3 makes two changes of function on the signed-off top of release
 stream limits follow section 3.5. The slot strobe's history register is
 held at 1 by the core reset, so that a strobe level that is high when the
 reset ends is no new strobe (section 7). Release 1.2 cleared that register,
-so a pin that was high at the release started a slot restart, and the lanes
-took a chip 0 that no strobe placed until the next strobe realigned them.
+so a pin that was high at the release was counted in SLOTS and sent a slot
+restart to the lanes.
 The RTL, testbench, layout scripts and sign-off configurations of release
 1.2 stay as they were, and ``make`` still rebuilds that release's layouts
 byte for byte. Each change and its tests is a patch

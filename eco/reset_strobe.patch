@@ -2,11 +2,11 @@ Slot strobe held through a core reset is no new strobe.
 
 The slot strobe's history register was cleared by the core reset, so a pin
 that was high at the release read as a rising edge in the first cycle out
-of reset, and a restart reached the lanes with a chip 0 that no strobe of
-the timing unit placed. The reset now holds the history at 1, so the first
-strobe taken is a rising edge of the sampled pin at the fourth core_clk
-edge after core_rst_n rises or later. No other input's history register is
-reset to a value that turns a level held through the reset into an event.
+of reset, SLOTS counted it and a slot restart went to the lanes. The reset
+now holds the history at 1, so the first strobe taken is a rising edge of
+the sampled pin at the fourth core_clk edge after core_rst_n rises or
+later. No other input's history register is reset to a value that turns
+a level held through the reset into an event.
 
 The testbench gains two runs. The reset_strobe run offers the strobe
 sampled at E3 only, raised in or before the reset and held past E8, and
