@@ -73,6 +73,8 @@ GDS the sign-off's cell area without macros.
    eco_signoff              top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   0          0     11,876 um2
    reset_strobe_eco         top ECO, GDS, 888 ps   +83.7 ps    0 ps         +4.5 ps   0          0     11,875 um2
    reset_strobe_eco         top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   0          0     11,875 um2
+   release_1_3              top ECO, GDS, 888 ps   +83.7 ps    0 ps         +4.5 ps   1          0     11,875 um2
+   release_1_3              top ECO, GDS, 833 ps   +28.7 ps    0 ps         +4.5 ps   1          0     11,875 um2
    =======================  =====================  ==========  ===========  ========  =========  ====  ============
 
 The grade_first_timing row is the release 1.0 layout timed at 833 ps by the
@@ -92,4 +94,6 @@ stage at its own corners at 833 ps; its overflow is that of the global
 route of the changed nets. The eco_signoff rows are the sign-off runs of the
 ECO layout on the main build, which is not a release run. The
 reset_strobe_eco rows are the ECO run again with the slot strobe change,
-judged on the main build check by check.
+judged on the main build check by check. The release_1_3 rows are the release run of
+the ECO layout, whose overflow is the end of the ECO stage's whole-block
+global route; the lane of that run is that of release 1.2.
